@@ -1,0 +1,425 @@
+..
+   ===========================================================================
+   interface.rst
+   Ports, registers and outcomes seen at the ports
+   ===========================================================================
+
+=========================================
+Neverset-BIN interface specification
+=========================================
+
+Neverset-BIN takes post-cull primitives from the setup unit, one per core
+clock cycle, finds the screen tiles that each one touches, and appends it to
+a list for every such tile. Consecutive primitives of one draw in one tile
+share a list entry (a run). Lists leave as 256-bit chunks of four entries on
+a second stream to the memory writer. This document states what is seen at
+the ports and in the registers, fully enough to verify the unit from outside.
+The plan of the implementation is in *Neverset-BIN design specification*.
+
+1. Conventions
+==============
+
+Every time in core clock cycles counts rising edges of ``core_clk``. A
+transfer on a valid/ready port happens at a rising edge at which both valid
+and ready are high. A field ``[m:n]`` is a bit range of a port or register.
+Signed fields are two's complement. "Reserved" bits are driven as zero and
+must be written as zero.
+
+The constants used below are the following.
+
+=================  =====  ===============================================
+Name               Value  Meaning
+=================  =====  ===============================================
+``LANES``          8      tile-test lanes, windows tested per cycle
+``BANKS``          8      bank partitions
+``TABLES``         16     tile-state tables, two in each bank
+``SCAN_CHAINS``    19     top-level scan chains
+``MAX_COUNT``      131071 largest count of one run (17 bits)
+=================  =====  ===============================================
+
+2. Ports
+========
+
+The ports of ``neverset_bin`` are listed below by edge of the die.
+
+====================  ====  ======  ==========  ====================================
+Port                  Dir   Width   Clock       Function
+====================  ====  ======  ==========  ====================================
+``core_clk``          in    1       --          core clock, 1.1 GHz
+``core_rst_n``        in    1       async       core reset, active low
+``prim_valid``        in    1       core_clk    primitive word offered
+``prim_ready``        out   1       core_clk    primitive word taken at this edge
+``prim_data``         in    256     core_clk    primitive word (section 3)
+``chunk_valid``       out   1       core_clk    chunk or marker offered
+``chunk_ready``       in    1       core_clk    memory writer takes it
+``chunk_data``        out   256     core_clk    four list entries (section 4)
+``chunk_tile``        out   11      core_clk    tile number, ``y * 64 + x``
+``chunk_last``        out   1       core_clk    frame marker (section 4.3)
+``perf_append``       out   16      core_clk    one pulse per append (section 5)
+``fabric_clk``        in    1       --          configuration clock, 400 MHz
+``ahb_hresetn``       in    1       fabric_clk  register reset, active low
+``ahb_hsel``          in    1       fabric_clk  AHB-Lite slave select
+``ahb_haddr``         in    12      fabric_clk  byte address
+``ahb_htrans``        in    2       fabric_clk  transfer type
+``ahb_hwrite``        in    1       fabric_clk  write
+``ahb_hsize``         in    3       fabric_clk  transfer size
+``ahb_hwdata``        in    32      fabric_clk  write data
+``ahb_hready``        in    1       fabric_clk  bus ready
+``ahb_hreadyout``     out   1       fabric_clk  slave ready, always high
+``ahb_hrdata``        out   32      fabric_clk  read data
+``ahb_hresp``         out   1       fabric_clk  response, always OKAY (0)
+``scan_en``           in    1       shift       scan shift enable
+``scan_mode``         in    1       static      scan test mode
+``scan_in``           in    19      shift       scan chain inputs
+``scan_out``          out   19      shift       scan chain outputs
+====================  ====  ======  ==========  ====================================
+
+In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
+
+3. Primitive input
+==================
+
+3.1 Handshake
+-------------
+
+``prim_ready`` is driven from a register. It is low while the core is in
+reset and until the core has finished its initialization (section 8.1), and
+low while the input FIFO of 16 words is full. A word is taken at every edge
+at which ``prim_valid`` and ``prim_ready`` are both high. ``prim_data`` need
+not be stable while ``prim_valid`` is low. A word offered while
+``prim_ready`` is low stays offered until it is taken, as usual for the
+protocol; the unit never takes a word at an edge at which ``prim_ready`` was
+low.
+
+3.2 Primitive word
+------------------
+
+Every word with ``prim_data[255]`` low is a primitive. Its fields are given
+in the following table.
+
+==========  =======  ========================================================
+Bits        Field    Meaning
+==========  =======  ========================================================
+[26:0]      index    primitive index within the draw, unsigned
+[42:27]     draw     draw ID
+[48:43]     x0       first tile column of the bounding box, 0 to 63
+[54:49]     x1       last tile column, inclusive
+[59:55]     y0       first tile row, 0 to 31
+[64:60]     y1       last tile row, inclusive
+[80:65]     a0       edge 0, x coefficient, signed
+[96:81]     b0       edge 0, y coefficient, signed
+[124:97]    c0       edge 0, constant, signed
+[184:125]   edge 1   a1 [140:125], b1 [156:141], c1 [184:157]
+[244:185]   edge 2   a2 [200:185], b2 [216:201], c2 [244:217]
+[254:245]   --       reserved
+[255]       flush    0 for a primitive
+==========  =======  ========================================================
+
+3.3 Tile test
+-------------
+
+Let W and H be the screen width and height in tiles from the configuration
+in force for the primitive's frame (section 6.3). The box is first clamped
+to the screen: ``x1c = min(x1, W - 1)`` and ``y1c = min(y1, H - 1)``. A
+tile (x, y) is hit by the primitive exactly when all of the following hold,
+computed without overflow:
+
+* ``x0 <= x <= x1c`` and ``y0 <= y <= y1c``,
+* ``a_k * x + b_k * y + c_k >= 0`` for each edge k of 0, 1 and 2.
+
+The setup unit is expected to bias each ``c_k`` to the tile corner that
+makes the test conservative; the unit applies the formula as stated. A
+primitive with ``x0 > x1c`` or ``y0 > y1c`` hits no tile and is still taken
+and counted in order.
+
+3.4 Flush word
+--------------
+
+A word with ``prim_data[255]`` high is a flush. All its other bits are
+ignored. The primitives taken since the previous flush (or since the core
+reset) form a frame, and the flush ends it: every open run of the frame is
+closed, every list is sent, and a marker follows (section 4.3). Primitives
+that follow a flush belong to the next frame. They may be taken while the
+flush is still being processed.
+
+4. Chunk output
+===============
+
+4.1 Lists and runs
+------------------
+
+For each tile, the appends of one frame are grouped into runs in submission
+order. An append to a tile extends the tile's current run exactly when the
+run has the same draw ID, the append's index equals the last index of the
+run plus one (modulo 2^27), and the run's count is below ``MAX_COUNT``.
+Otherwise the current run, if there is one, is closed and the append starts
+a new run with a count of 1. The flush closes the last run of every tile.
+
+A closed run is one list entry, with the fields below. The first index is
+the index of the run's first append.
+
+=========  ===========  ======================================================
+Bits       Field        Meaning
+=========  ===========  ======================================================
+[16:0]     count        number of primitives in the run, 1 to ``MAX_COUNT``
+[43:17]    first        index of the first primitive of the run
+[59:44]    draw         draw ID of the run
+[62:60]    --           reserved
+[63]       valid        1 for an entry, 0 for an unused place
+=========  ===========  ======================================================
+
+4.2 Chunks
+----------
+
+The entries of a tile in one frame are numbered from 0 in the order in which
+their runs close, and are sent in groups of four: entries 4k to 4k+3 form
+chunk k of the tile. ``chunk_data[64j+63:64j]`` holds entry 4k+j. A chunk
+leaves once its fourth entry is closed, that is at the append that starts
+the next run or at the flush. At the flush, a tile whose last chunk is not
+full sends it with the unused places invalid; an unused place is all zeros.
+A tile that had no append in the frame sends nothing.
+
+``chunk_tile`` gives the tile as ``y * 64 + x``, with ``chunk_tile[5:0]``
+the column x and ``chunk_tile[10:6]`` the row y.
+
+The chunks of one tile leave in their order. The order of chunks of
+different tiles is free and follows the internal arbitration.
+
+4.3 Frame marker
+----------------
+
+After the last chunk of a frame the unit sends one marker: a transfer with
+``chunk_last`` high, ``chunk_data`` and ``chunk_tile`` zero. It is sent for
+every flush, also for a frame without primitives, and always after every
+chunk of that frame and before every chunk of the next. On a chunk transfer
+``chunk_last`` is low.
+
+4.4 Handshake
+-------------
+
+``chunk_valid`` is driven from a register. Once raised it stays high, with
+stable ``chunk_data``, ``chunk_tile`` and ``chunk_last``, until the transfer,
+except that the core reset lowers it (section 8.1). ``chunk_ready`` may
+change freely. While ``chunk_ready`` is low, chunks back up into the banks,
+the banks stop taking appends, and ``prim_ready`` falls once the input FIFO
+is full; nothing is lost.
+
+5. Append events
+================
+
+``perf_append[2b + t]`` is high for one cycle for each append written to
+table t of bank b. Bank b holds the tiles with ``b = (y mod 2) * 4 +
+(x mod 4)``, and table t the tiles with ``t = (y div 2) mod 2``. A sweep
+raises no event.
+
+Let edge 0 be the edge at which a primitive is taken, and let the append be
+written to its table's state at edge L. The event bit is driven high by a
+register at edge L + 3 and low again at edge L + 4, so a testbench that
+samples at rising edges sees it high at edge L + 4. L is the append latency.
+
+Without contention, that is with the input FIFO empty, the append FIFOs of
+the tables that the primitive hits empty, and no chunk back-pressure, every
+append of the primitive's first ``LANES`` windows has L = 10, for every
+table alike. Later windows of a large primitive follow one cycle later for
+every further ``LANES`` windows.
+
+A table writes at most one append in each cycle, so a bit is never high for
+two appends at once.
+
+6. Configuration registers
+==========================
+
+6.1 Bus
+-------
+
+The registers are an AHB-Lite slave on ``fabric_clk``. The slave takes an
+address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
+high (NONSEQ or SEQ); IDLE and BUSY transfers are answered OKAY and do
+nothing. ``ahb_hreadyout`` is always high, so every access has zero wait
+states, and ``ahb_hresp`` is always OKAY. Read data is driven in the data
+phase. A write takes the bytes that ``ahb_hsize`` and ``ahb_haddr[1:0]``
+select from ``ahb_hwdata`` in the data phase; sizes over a word act as a
+word. Reads always return the whole word. Addresses not in the map read as
+zero and ignore writes. Bits [11:0] of the address are decoded.
+
+6.2 Register map
+----------------
+
+The registers are the following.
+
+=======  ==========  ======  ============  =====================================
+Offset   Name        Access  Reset         Contents
+=======  ==========  ======  ============  =====================================
+0x000    ``ID``      RO      0x4E42_0108   [31:16] 0x4E42, [15:8] version 1,
+                                           [7:0] ``LANES``
+0x004    ``SCREEN``  RW      0x0000_1F3F   [5:0] ``WIDTH_M1``, [12:8]
+                                           ``HEIGHT_M1``, others reserved
+0x008    ``STATUS``  RO      0x0000_0001   [0] ``CORE_RESET``, [1] ``CFG_BUSY``,
+                                           [2] ``CORE_READY``, [31:16] ``FRAMES``
+=======  ==========  ======  ============  =====================================
+
+The screen is ``WIDTH_M1 + 1`` tiles wide (1 to 64) and ``HEIGHT_M1 + 1``
+tiles high (1 to 32).
+
+The ``STATUS`` fields are the following. Each is a copy taken across the
+clock crossing and may lag the core by up to 8 core and 6 fabric cycles.
+
+==============  ============================================================
+Field           Meaning
+==============  ============================================================
+``CORE_RESET``  the core logic is held in reset
+``CFG_BUSY``    a ``SCREEN`` value has been written (or must be replayed
+                after a core reset) and is not yet in force in the core
+``CORE_READY``  the core has left reset and finished its initialization
+``FRAMES``      markers sent at the chunk port since the core reset, modulo
+                2^16; zero after either reset until the first update
+==============  ============================================================
+
+6.3 When a configuration takes effect
+-------------------------------------
+
+The core uses one screen size for a whole frame. A ``SCREEN`` value that
+reaches the core while a frame is open waits until the walker has passed
+that frame's flush, and is then in force from the next primitive on. A value
+that reaches the core between frames, or before the first primitive after a
+core reset, is in force at once. ``CFG_BUSY`` is high from the write's data
+phase until the value is in force. To bin a frame with a new size, software
+writes ``SCREEN``, waits for ``CFG_BUSY`` low, and only then lets the setup
+unit send the frame. Writes made while ``CFG_BUSY`` is high are not lost:
+the newest value follows once the earlier one is in force.
+
+After a core reset the core has the reset value (64 x 32 tiles) and
+requests the registers' current value again before it raises ``prim_ready``
+for the first time.
+
+7. Scan
+=======
+
+Scan is mux-D. With ``scan_mode`` high the synchronized core reset is held
+inactive, and with ``scan_en`` high every scan register shifts from
+``scan_in[c]`` to ``scan_out[c]`` along chain c on the rising edge of its
+clock. Chains 2b and 2b+1 lie in bank b, chains 16 and 17 in the top's core
+domain, and chain 18 in the fabric domain. ASAP7's scan flop has only an
+inverted output, so a chain may invert its data; the chain order and
+inversions are listed with the netlist. Clock gates are open while
+``scan_en`` is high. Shift runs at up to 200 MHz on both clocks.
+
+8. Resets
+=========
+
+8.1 Core reset
+--------------
+
+``core_rst_n`` is asynchronous. Both its assertion and its release pass a
+two-stage synchronizer, so the reset reaches the core logic at a clock edge,
+and ``prim_ready`` and ``chunk_valid`` change only at clock edges. They are
+low from the fourth ``core_clk`` edge after ``core_rst_n`` falls at the
+latest. The minimum length of a core reset is 16 ``core_clk`` cycles with
+the clock running, which covers the synchronizer and the reset pipeline to
+the banks.
+
+A core reset alone clears the input FIFO, the walker, the lanes, the banks,
+the chunk path and the core side of the clock crossings. Every primitive,
+append, chunk and marker in flight is discarded, and the lists start empty.
+Nothing is sent at the chunk port and no event is raised because of the
+reset. The registers keep their values; ``STATUS.CORE_RESET`` reads 1.
+
+After the release every tile-state table clears its 128 rows, the banks
+return their append credits, and the core requests the configuration again.
+``prim_ready`` then rises, at most 400 core cycles plus 16 fabric cycles
+after the release. A word offered from the first cycle after the release
+waits for ``prim_ready``.
+
+8.2 Fabric reset
+----------------
+
+``ahb_hresetn`` is synchronous to ``fabric_clk``, as AHB-Lite requires. Its
+minimum length is 4 ``fabric_clk`` cycles. It returns the registers to their
+reset values and the fabric side of the crossings to idle. Binning goes on
+with the configuration that the core last received. If the reset meets a
+``SCREEN`` value that is not yet in force, the core either takes that value
+or keeps its previous one. The slave serves an access whose address phase is
+in the first cycle after ``ahb_hresetn`` rises.
+
+8.3 Both resets
+---------------
+
+The two resets may overlap in any way. Each side behaves as above, and
+after both releases the core takes the registers' value (the reset value
+when the fabric reset came last).
+
+9. Requests that meet
+=====================
+
+The cases in which requests meet on one resource, and their outcome, are
+listed below.
+
+=========================================  ===================================
+Case                                       Outcome
+=========================================  ===================================
+two lanes hit one table in one cycle       both appends are kept, in
+                                           submission order
+two primitives in one lane word            the older one's appends come first
+appends to one tile in consecutive         the same lists as when they are
+cycles                                     apart (section 4.1)
+next frame's primitive behind a flush      it waits while the flush's sweep
+                                           runs and joins the next frame; its
+                                           chunks follow the marker
+flush while ``chunk_ready`` is low         the flush waits for room; input
+                                           backs up to ``prim_ready``; no
+                                           chunk or marker is lost
+flushes with no primitive between them     one marker each, in order
+two tables with chunks in one cycle        both are sent; their order is free
+AHB access during a core reset             served; a ``SCREEN`` write is in
+                                           force after the core's reset
+``SCREEN`` write while a frame runs        in force from the first frame
+                                           after the walker passes the flush
+core reset during a chunk transfer         the transfer completes if it is at
+                                           an edge before ``chunk_valid``
+                                           falls; nothing after it
+=========================================  ===================================
+
+10. Performance
+===============
+
+The unit takes one primitive in every cycle while the primitives' boxes
+average under four tiles and the memory writer does not stall. It tests up
+to 128 tiles, writes up to 16 appends and sends one chunk or marker in each
+cycle.
+
+11. Partition ports
+===================
+
+Each ``bin_bank`` partition has the ports below, all on its south edge. The
+top connects bank b's ``chunk_row`` to ``chunk_tile`` as
+``{chunk_row[7:4], b div 4, chunk_row[3:0], b mod 4}``.
+
+===================  ====  ======  =====================================================
+Port                 Dir   Width   Function
+===================  ====  ======  =====================================================
+``core_clk``         in    1       core clock
+``core_rst_n``       in    1       synchronous reset from the top, active low
+``lane_ref``         in    400     reference of lane l at ``[50l+49:50l]``: [3:0] window
+                                   column, [6:4] window row, [33:7] index, [49:34] draw
+``lane_hit``         in    16      bit ``2l + t``: lane l hits this bank's table t
+``lane_flush``       in    1       a flush word, with no hit bits
+``credit_return``    out   2       bit t: one append credit of table t returned
+``chunk_valid``      out   1       chunk or marker offered
+``chunk_ready``      in    1       the top takes it
+``chunk_data``       out   256     as at the top
+``chunk_row``        out   8       [3:0] window column, [4] table, [7:5] window row
+``chunk_marker``     out   1       bank's flush marker, with zero data
+``perf_append``      out   2       bit t: one append written to table t
+``scan_en``          in    1       scan shift enable
+``scan_mode``        in    1       scan test mode
+``scan_in``          in    2       scan chain inputs
+``scan_out``         out   2       scan chain outputs
+===================  ====  ======  =====================================================
+
+A word on ``lane_ref``, ``lane_hit`` and ``lane_flush`` is a single cycle's
+value, with no handshake: the top sends it only when its credits allow.
+Each table holds 16 credits, one for each place in its append FIFO. A lane
+hit takes one, and a flush takes one in each table. An append's credit
+returns when it leaves the FIFO; a flush's returns when the bank's marker is
+queued. After the bank's reset ends, each table returns its 16 credits once
+its clearing sweep is done.
