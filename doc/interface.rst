@@ -262,7 +262,7 @@ The screen is ``WIDTH_M1 + 1`` tiles wide (1 to 64) and ``HEIGHT_M1 + 1``
 tiles high (1 to 32).
 
 The ``STATUS`` fields are the following. Each is a copy taken across the
-clock crossing and may lag the core by up to 8 core and 6 fabric cycles.
+clock crossing and may lag the core by up to 8 core and 7 fabric cycles.
 
 ==============  ============================================================
 Field           Meaning
@@ -327,7 +327,7 @@ reset. The registers keep their values; ``STATUS.CORE_RESET`` reads 1.
 After the release every tile-state table clears its 128 rows, the banks
 return their append credits, and the core requests the configuration again.
 ``prim_ready`` then rises, at most 400 core cycles plus 16 fabric cycles
-after the release. A word offered from the first cycle after the release
+after the release if ``ahb_hresetn`` is inactive by then. A word offered from the first cycle after the release
 waits for ``prim_ready``.
 
 8.2 Fabric reset
@@ -338,8 +338,9 @@ minimum length is 4 ``fabric_clk`` cycles. It returns the registers to their
 reset values and the fabric side of the crossings to idle. Binning goes on
 with the configuration that the core last received. If the reset meets a
 ``SCREEN`` value that is not yet in force, the core either takes that value
-or keeps its previous one. The slave serves an access whose address phase is
-in the first cycle after ``ahb_hresetn`` rises.
+or keeps its previous one. No address phase is taken while ``ahb_hresetn``
+is low, and the slave serves an access whose address phase is in the first
+cycle after ``ahb_hresetn`` rises.
 
 8.3 Both resets
 ---------------
