@@ -1,0 +1,158 @@
+..
+   ===========================================================================
+   design_review.rst
+   Review findings, fixes and covering tests
+   ===========================================================================
+
+===============================
+Neverset-BIN design review
+===============================
+
+The plan of Neverset-BIN was reviewed before any design work, against the
+requirements and the plan alone. Each finding below is a case worked through
+the plan that shows a fault, or a suspected fault that the case did not
+confirm. The plan was then changed as the fix column says, and no
+requirement was eased. Later changes to the architecture were reviewed the
+same way, and their findings are in section 2.
+
+1. Plan review
+==============
+
+The findings of the plan review are listed in the following table.
+
+===  ====================================  ========  ====================================  ====================================
+#    Failing case                          Severity  Fix or reason for none                Test or run that covers it
+===  ====================================  ========  ====================================  ====================================
+1    The clearing sweep after reset was    high      The clearing sweep only writes the    Four-state reset simulation, in
+     the flush sweep. After power-up or              cleared word to the 128 rows of       which no control output may be
+     a core reset in mid-traffic a row               each table. It reads nothing and      unknown after reset. Bench run with
+     can read open = 1 and tail = 2, so              sends no chunk, marker or event.      a core reset in mid-traffic and
+     the sweep writes an entry and sends             The initial credits return when it    ``chunk_ready`` held low, in which
+     a chunk of unknown data, and every              ends.                                 no chunk or marker may appear.
+     bank sends a marker that no flush
+     asked for. With ``chunk_ready`` low
+     the sweep stalls and ``prim_ready``
+     never rises.
+2    The stock macro models do not         high      Each memory wrapper has a model of    Gate-level simulation of both
+     match the macros. The register                  its own with the pins of the macro    levels. A bench case that rewrites
+     file's model has single-port pins               and plain writes, named under the     a row with fewer ones than before
+     unlike its LEF and Liberty, and                 macro in the sign-off                 and reads it back through a chunk.
+     both models OR a write into the old             configuration.
+     word, so writing zero clears
+     nothing and a netlist simulation of
+     the clearing sweep fails.
+3    A port could accept a transfer while  high      ``ahb_hresetn`` is taken as a         AHB write and read in the first
+     the logic behind it was in reset. A             synchronous reset by the register     cycle after ``ahb_hresetn`` rises.
+     synchronized fabric reset loses the             block. The core reset holds           ``core_rst_n`` asserted in each
+     first write after its release.                  ``prim_ready`` and ``chunk_valid``    phase of a primitive transfer, with
+     ``core_rst_n`` falling 0.3 ns before            low, and ``prim_ready`` stays low     no word taken. A primitive offered
+     an edge leaves ``prim_ready`` high,             until every table has returned its    in the first cycle after the core
+     so a word is counted as delivered               initial credits.                      reset ends.
+     and dropped. After the release
+     ``prim_ready`` rose before the banks
+     had credits.
+4    A flush took no credit. With the      high      A flush takes one credit and one      Flush with every table full and
+     writer stalled a table holds 16                 FIFO place in each of the 16          ``chunk_ready`` low. Back-to-back
+     appends and no credit, and the                  tables, and is held until all of      flushes of empty frames under
+     frame's flush finds no FIFO place.              them have room. Its credit returns    output stall, in which
+     Back-to-back flushes of empty                   after the sweep (section 2, case      ``prim_ready`` must fall and no
+     frames outrun sweeps of at least                11).                                  marker may be lost.
+     128 cycles, nothing backs up to
+     ``prim_ready``, a lost flush loses
+     a bank marker and ``chunk_last``
+     never comes.
+5    Chunks of the next frame could        high      A merge stage that has taken a        Bench run of this case, in which
+     overtake ``chunk_last``. Frame N                marker on one input takes nothing     every chunk of frame N+1 must
+     leaves 256 non-empty halves in bank             more from that input until all its    follow ``chunk_last`` of frame N.
+     7 and one in bank 0. Bank 0 ends its            inputs have given one, then passes
+     sweep after about 130 cycles, takes             a single marker east.
+     five one-tile primitives of frame
+     N+1 in tile (0, 0) and sends their
+     chunk at about 136 cycles, while
+     bank 7 sends its marker after 256.
+6    The configuration crossing broke      medium    Four-phase handshakes that either     ``ahb_hresetn`` asserted in each
+     under a reset of one side. A fabric             reset returns to idle. The data       cycle of a configuration transfer.
+     reset one cycle after a write clears            comes from a holding register that    A core reset alone followed by
+     the source register while the core              no reset clears and that loads only   binning, which must use the
+     loads it, in about a quarter of the             while the handshake is idle. The      programmed screen size.
+     clock phases, so binning runs with a            core asks for the configuration
+     word nobody wrote. After a core                 again after each core reset.
+     reset alone the core holds reset
+     values while the registers read back
+     the programmed ones.
+7    The next-index adder sat in the       medium    The state word holds the next index   Placed timing of the state loop at
+     one-cycle state loop. With the first            in place of the first index, so the   SS in the trial netlist. Bench runs
+     index and count stored, a 27-bit add            run compare is an equality and only   of consecutive and interleaved
+     stands between read data and                    the 17-bit count increment stays in   appends to one row, forwarded and
+     compare. At SS 909 - 27 - 240 (macro            the loop. The first index is formed   from the macro.
+     read, derated) - 55 (setup) leaves              on the list write path.
+     587 ps for logic, against about 805
+     ps for that path.
+8    A 40 um spine could not carry the     medium    Spine of 60 um, about 1,640 usable    Global route of the top without
+     east-west buses. Just west of the               tracks and 62% use at the worst       overflow. The congestion map is
+     centre about 1,009 nets cross                   cut. The die becomes about 428 x      kept with the record of the first
+     (primitive stream 258, western lane             409 um, aspect 1.05.                  placed top.
+     buses 465, chunk chain 270, credits
+     and events 16) against about 1,094
+     usable M4 and M6 tracks, where the
+     top's logic is densest.
+9    East and west port registers seemed   none      No fault. Port budgets count from     Sign-off timing at both levels and
+     to miss their budgets behind a                  the mean clock arrival at the port    the port-register items of its
+     balanced tree. With about 415 ps of             registers, so insertion delay         clock check.
+     insertion an east output seemed to              cancels. The spread of the port
+     arrive at 568 ps against 427 ps.                registers about that mean is held
+                                                     to 30 ps at every corner.
+10   Insertion delay from the southwest    none      Not shown to fail. The trunk runs     The insertion delay and skew script
+     corner is tight. The farthest sink    shown     on M6 and M7 with low-threshold       after each clock tree build.
+     is about 790 um from the root, and              buffers.
+     standard-threshold repeaters give
+     550 to 650 ps against 650 ps.
+===  ====================================  ========  ====================================  ====================================
+
+2. Review of later changes
+==========================
+
+The second review covered the flush, configuration and reset rules as
+changed after the plan review. Its cases are listed in the following table.
+
+===  ====================================  ========  ====================================  ====================================
+#    Failing case                          Severity  Fix or reason for none                Test or run that covers it
+===  ====================================  ========  ====================================  ====================================
+11   A bank could send chunks of the next  high      A table that has ended its sweep      Bench case with table 0 of a bank
+     frame before its marker. Table 0 of             pops nothing until the bank's         empty and table 1 busy at the
+     a bank has no open row and ends its             marker is queued. The flush credit    flush, followed at once by
+     sweep early. It pops next-frame                 of each table returns when the        next-frame primitives that close
+     appends and queues a chunk while                marker is queued.                     runs in a table-0 tile of that
+     table 1 still sends frame-N chunks                                                    bank. The message model, which
+     through the shared chunk queue, so                                                    shows the case without the rule.
+     the bank marker, and ``chunk_last``,
+     follow a chunk of frame N+1.
+12   A ``SCREEN`` write could change       medium    The walker takes a new value only     Bench case that writes ``SCREEN``
+     primitives taken before it, and                 between frames, as the interface      while frame N waits in the input
+     software could not tell when it was             specification gives in section 6.3.   FIFO under ``chunk_ready`` low.
+     in force. A write that reached the              ``STATUS.CFG_BUSY`` reads 1 until     Frame N keeps the old size, and a
+     core during a frame split the frame             the value is in force.                frame sent after ``CFG_BUSY`` reads
+     between two screen sizes.                                                             0 uses the new one.
+13   An asynchronous reset assertion       high      Assertion and release of the core     Bench case asserting
+     reached running neighbours in                   reset both pass a two-stage           ``core_rst_n`` at a random phase in
+     mid-cycle. The asynchronously                   synchronizer, and every core          mid-traffic, with a check sampled
+     cleared synchronizer output dropped             register takes a synchronous reset,   just before each edge and one in
+     ``prim_ready`` and ``chunk_valid``              so the ports change only at clock     mid-cycle. Nothing is taken or sent
+     between edges, so the setup unit and            edges. The minimum core reset is 16   after the reset takes effect.
+     the memory writer could sample them             core cycles.
+     as they changed.
+14   The top's IR-drop analysis had no     medium    Each partition's power from its own   The top's IR-drop run, which must
+     stated load for the eight                       sign-off run (cells and SRAMs, on     show that load on each partition
+     partitions, so it could pass with               the top's workload) is applied to     instance. Not yet run.
+     the partitions drawing only the                 its instances at their M6 supply
+     macro estimates, or nothing.                    pins. The sign-off command does
+                                                     this by default for a hardened
+                                                     block.
+===  ====================================  ========  ====================================  ====================================
+
+3. Status
+=========
+
+None of the tests and runs in the tables above has been made yet. Each is
+part of the verification plan in the *Neverset-BIN design specification*,
+section 12, and its result will be recorded with the run that makes it.

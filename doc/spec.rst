@@ -1,0 +1,824 @@
+..
+   ===========================================================================
+   spec.rst
+   Design, floorplan, clocking, power and verification plan
+   ===========================================================================
+
+=====================================
+Neverset-BIN design specification
+=====================================
+
+1. Design
+=========
+
+Neverset-BIN is the tile binning and primitive compaction unit of the GPU.
+It takes post-cull primitives from the setup unit, tests each one against
+the screen tiles of its bounding box, and appends it to the list of every
+tile that it hits. Consecutive primitives of one draw in one tile share a
+list entry (a run). Full halves of a list leave as 256-bit chunks towards
+the memory writer. What is seen at the ports and registers is binding as
+given in the *Neverset-BIN interface specification*, and this document
+describes how the unit is built to meet it.
+
+The unit is built in ASAP7 for a 1.1 GHz core clock. The top level
+``neverset_bin`` holds the input stage, the window walker, the tile-test
+lanes, the lane crossbar, the chunk merge chain and the AHB-Lite register
+block. Eight copies of one hardened partition, ``bin_bank``, hold the tile
+state and the lists.
+
+1.1 Tiles, banks and tables
+---------------------------
+
+A tile (x, y) of the screen, which is at most 64 x 32 tiles, belongs to bank
+``b = (y mod 2) * 4 + (x mod 4)``. In that bank it lies in table
+``t = (y div 2) mod 2`` at row ``{y div 4, x div 4}`` (7 bits, 128 rows).
+The walker cuts each box into windows of 4 x 4 tiles aligned to multiples of
+four. The window at window column ``wc`` and window row ``wr`` holds tile
+``(4wc + i, 4wr + j)`` of bank ``(j mod 2) * 4 + i`` and table ``j div 2``,
+so a window holds one tile of each of the 16 tables and all its tiles share
+the row ``{wr, wc}``.
+
+A box of at most 4 x 4 tiles, wherever it lies, covers each value of
+``x mod 4`` and ``y mod 4`` once at most, and so appends at most once to
+each table. One append per table per cycle therefore sustains one primitive
+per cycle, and 16 appends per cycle is the peak.
+
+1.2 Size
+--------
+
+The number of tile-test lanes is the parameter ``LANES``. It is set at the
+first synthesis, between 4 and 8, to bring the total cell count nearest the
+estimate below. The main sizes are given in the following table.
+
+===========================  =========  ===================================
+Item                         Plan       Final
+===========================  =========  ===================================
+``LANES``                    8          set at the first synthesis
+cells in one partition       31,000     set at the first synthesis
+cells in the top             38,000     set at the first synthesis
+cells in all                 286,000    set at the first synthesis
+SRAM macros                  80         80
+===========================  =========  ===================================
+
+1.3 Performance
+---------------
+
+The unit takes one primitive per cycle while the boxes average under four
+tiles and the memory writer does not stall. The testbench must measure at
+least 1.0 primitive per cycle on its sustained workload. The peak in one
+cycle is ``LANES`` windows (128 tile tests at 8 lanes), 16 appends and one
+chunk or marker.
+
+2. Pipeline
+===========
+
+Latency is counted in core clock edges, from the edge that loads the input
+register (edge 0) to the edge that writes the tile-state table (edge L). The
+requirement is L of at most 12, equal for every table, because a flush
+relies on that equality in place of ordering tags. The pipeline below gives
+L = 10 for all tables. The stages are listed by edge in the following table.
+
+====  ===================  ===================================================
+Edge  Unit                 Work
+====  ===================  ===================================================
+0     ``bin_prim_in``      input register at the west edge
+1     ``bin_prim_in``      transit register, primitive FIFO (bypassed when
+                           empty)
+2     ``bin_walker``       box clamped to the screen, window range
+3     ``bin_walker``       windows of at most two primitives assigned to lanes
+4     ``bin_lane``         edge functions at the window origin
+5     ``bin_lane``         16 tile tests, hit bits sorted by bank and table
+6     ``bin_issue``        credit check, launch registers of the lane bus
+7     ``bin_bank_in``      partition port registers
+8     ``bin_compact``      prefix sum over the lanes, append FIFO write
+9     ``bin_tile_state``   FIFO head to the state read address
+10    ``bin_tile_state``   state read, run compare, state write
+====  ===================  ===================================================
+
+The count is the same for all banks because each passes the same registers.
+The two spare edges are kept for repeater registers in case the floorplan
+needs them, and any that are added must be added for all banks alike.
+
+The append event for a write at edge L is carried by a bank register loaded
+at edge L + 1, a ``bin_perf`` register at L + 2 and the east output register
+at L + 3. ``perf_append`` therefore rises at edge L + 3 in all tables.
+
+3. Units
+========
+
+Each unit is one module, in a file named after it. The units are listed in
+the following table.
+
+==========================  =====  ============================================
+Unit                        Level  Function
+==========================  =====  ============================================
+``bin_prim_in``             top    input register, 16-word primitive FIFO,
+                                   registered ``prim_ready``
+``bin_walker``              top    box clamp, windows in raster order, lanes
+                                   filled from the head primitive and then the
+                                   next, flush kept in order
+``bin_lane``                top    edge functions at the 16 tiles of a window,
+                                   box test, 16 hit bits
+``bin_issue``               top    16 table credit counters, lane bus launch
+                                   registers, one copy for each column
+``bin_chunk_merge``         top    one stage under each column, merging its two
+                                   banks with the stream from the west, marker
+                                   alignment, tile number
+``bin_perf``                top    append events at a fixed depth
+``bin_regs``                top    AHB-Lite slave and registers on
+                                   ``fabric_clk``
+``bin_cfg_sync``            top    configuration and status crossings
+``bin_reset``               top    core reset synchronizer, scan bypass, reset
+                                   pipeline to the banks
+``bin_bank_in``             bank   port registers
+``bin_compact``             bank   prefix sum of the hits of each table into
+                                   its 16-entry append FIFO, in lane order
+``bin_tile_state``          bank   state read-modify-write with same-row
+                                   forwarding, flush sweep, clearing sweep
+``bin_list``                bank   entry writes and chunk reads on the four
+                                   list SRAMs of each table
+``bin_chunk_queue``         bank   chunk FIFO shared by both tables, room held
+                                   for reads in flight, credit return, marker
+``bin_state_ram``           bank   wrapper of ``fakeregfile_128x64``
+``bin_list_ram``            bank   wrapper of ``fakeram_256x64``
+``bin_clock_gate``          both   wrapper of ``ICGx1_ASAP7_75t_R``
+``bin_sync``                both   two-flop synchronizer, no reset
+==========================  =====  ============================================
+
+The walker fills the lanes in submission order. A lane word holds windows of
+at most two primitives, the head primitive and the one behind it. A
+primitive with more windows than ``LANES`` takes several cycles, and one
+with no window takes no lane but is consumed in order. A flush travels alone
+in one lane word.
+
+A lane carries a 50-bit reference (window column 4 bits, window row 3 bits,
+index 27 bits, draw 16 bits) and one hit bit for each table of each bank.
+Every bank receives all references and its ``2 * LANES`` hit bits, 417 wires
+at 8 lanes with the flush bit.
+
+The lane launch register of ``bin_issue`` is replicated once per column, and
+each copy drives the two banks of its column. Synthesis keeps the copies
+apart.
+
+4. Memories
+===========
+
+Each bank holds ten macros. Both macros have a typical timing view only, so
+their arcs carry a 10% derate and any figure that rests on them is an
+estimate. The memories are listed in the following table.
+
+================  ======================  ========  ===============  ==============================
+Memory            Macro                   Per bank  Size (um)        Organization
+================  ======================  ========  ===============  ==============================
+tile-state table  ``fakeregfile_128x64``  2         8.36 x 33.60     1R1W, one per table, one
+                                                                     64-bit word per row
+list SRAM         ``fakeram_256x64``      8         16.72 x 42.00    1RW, four per table
+================  ======================  ========  ===============  ==============================
+
+A state word holds the fields below, from the top bit down. The cleared word
+is all zeros, which is an empty row with no open run.
+
+==============  =====  =========================================================
+Field           Bits   Meaning
+==============  =====  =========================================================
+tail            3      next free entry slot of eight
+open            1      a run is open
+draw            16     draw ID of the open run
+next index      27     index that extends the open run
+count           17     primitives in the open run
+==============  =====  =========================================================
+
+The open run keeps its next index (the first index plus the count) in place
+of its first index, so the run compare is a plain equality and no adder sits
+in the state loop. The first index is formed on the list write path as the
+next index minus the count.
+
+Entry slot s (0 to 7) of row r is held in list SRAM ``s mod 4`` of the
+table, at address ``{r, s div 4}``. Slots 0 to 3 form the first half and
+slots 4 to 7 the second. The four entries of a half therefore lie at one
+address in the four SRAMs of the table, and the SRAM that takes a write is
+not one of the three that are read with it. The entry format is that of the
+interface specification, section 4.1.
+
+The stock simulation models of the two macros do not serve. The register
+file model has single-port pins that differ from the LEF and Liberty, and
+both models OR a write into the old word. Each wrapper therefore has a
+separate model with the pins of the macro, plain writes and synchronous
+reads. A read and a write of one address at one edge return the old word.
+The models hold unknown data until written, and they are named under their
+macros in the sign-off configuration.
+
+5. Operation
+============
+
+5.1 Appends and runs
+--------------------
+
+An append reads the state of its row. The open run is extended when its draw
+ID equals the append's, the append's index equals the next index, and the
+count is below ``MAX_COUNT``. The count is then incremented. Otherwise an
+open run is closed by writing its entry at the tail slot, the tail advances,
+and a new run opens with a count of 1. In both cases the new next index is
+the append's index plus one (modulo 2^27), formed before the read and
+carried with the read address.
+
+A run whose count has reached ``MAX_COUNT`` stays open and is closed by the
+next append to its row, or by the flush. It is never extended.
+
+The loop from the macro's read data through the equality compare and the
+17-bit increment to the write data must close in one cycle. At SS it has 909
+ps less 27 ps of uncertainty, about 240 ps of derated macro read and about
+55 ps of setup, which leaves about 587 ps of logic. Entry formation and
+chunk assembly stay outside the loop, after the write register.
+
+5.2 Same-row forwarding
+-----------------------
+
+The new state is also held in a write register. An append to the same row in
+the next cycle takes its state from that register and not from the macro,
+because the macro returns the old word when one row is read and written at
+one edge. An append two or more cycles later reads the macro, which by then
+holds the new word, so one register is enough.
+
+5.3 Chunks
+----------
+
+A closed run that fills a half is written to its SRAM, and the other three
+entries of the half are read from the other three SRAMs in the same cycle.
+The four leave together as a 256-bit chunk, with entry j of the half in bits
+``[64j+63:64j]``, and the next runs go to the other half. The chunk carries
+``chunk_row = {window row, table, window column}``, and the merge stage adds
+the bank number to form ``chunk_tile`` as the interface specification gives
+in section 11.
+
+The two tables of a bank share one chunk queue of about four entries. The
+queue holds room for every SRAM read in flight, so a table pops its append
+FIFO, or sweeps a row, only when the chunk that the step may produce is sure
+to fit. The two tables compete for the last free place. Chunks of one table
+keep their order.
+
+5.4 Credits and back-pressure
+-----------------------------
+
+Each table has 16 credits, one for each place in its append FIFO, and
+``bin_issue`` keeps a counter of them for each of the 16 tables. The
+counters start at zero after a core reset. A lane hit takes one credit of
+its table, and ``bin_issue`` holds a lane word until each table that it hits
+has credits for all its hits in that word (up to ``LANES`` in one table). A
+flush takes one credit in each of the 16 tables and is held until all of
+them have one.
+
+The credit of an append returns when the append leaves the FIFO. The credit
+of a flush returns when the bank's marker is queued (section 5.5). The bank
+drives ``credit_return`` from registers, and ``bin_issue`` registers it
+again at its input before counting.
+
+When the chunk queue is short of room, a table stops popping its FIFO, so
+credits stop returning, ``bin_issue`` holds, the lanes and the walker hold,
+and ``prim_ready`` falls once the input FIFO is full. Nothing is dropped.
+
+5.5 Flush sweep and bank marker
+-------------------------------
+
+A flush is an input word with ``prim_data[255]`` set (interface
+specification, section 3.4). It follows the last lane word of its frame to
+all banks with the same latency, so no ordering tag is needed. It puts one
+flush token into the append FIFO of each table of the bank.
+
+When a table pops the token it sweeps its 128 rows. For each row it reads
+the state, closes an open run by writing its entry, sends the current half
+as a chunk if it holds any entry, and writes the cleared word. The unused
+places of that half are sent as all zeros, with the valid bit low. The sweep
+stalls while the chunk queue has no room.
+
+When both tables have ended their sweeps the bank queues one marker
+(``chunk_marker`` with zero data) behind all chunks of both sweeps. A table
+that has ended its sweep pops nothing more until the marker is queued.
+Without that rule a table with little to sweep would pop the next frame's
+appends and queue their chunks ahead of the marker, while the other table
+was still sending chunks of the frame. The flush credit of each table
+returns when the marker is queued.
+
+Primitives of the next frame may enter during a flush. They wait in the
+append FIFOs and are binned into the next frame.
+
+5.6 Marker alignment
+--------------------
+
+The merge chain has one stage under each column, chained from west to east.
+Each stage has three inputs: the stream from the stage to its west and the
+two banks of its column (bank c and bank c + 4). The westmost stage has no
+west input. A stage that has taken a marker on one input takes nothing more
+from that input until each of its inputs has given one. It then sends a
+single marker east and starts the next frame. Between inputs the stage
+arbitrates round robin, and the chunks of one input keep their order.
+
+The marker of the last stage leaves as ``chunk_last``. It therefore follows
+every chunk of its frame and precedes every chunk of the next, as the
+interface specification requires in section 4.3. The top counts these
+markers, and the count reaches ``STATUS.FRAMES`` through the status crossing
+(section 5.8).
+
+Every stage boundary is registered in both directions, with a two-entry
+buffer on the east side, because the chain spans about 400 um at 1.1 GHz.
+The output registers of the last stage drive the chunk port from the east
+end of the spine.
+
+5.7 Clearing sweep after reset
+------------------------------
+
+After a core reset each table writes the cleared word to its 128 rows. The
+clearing sweep reads nothing and sends no chunk, marker or event, because
+the macros hold unknown words at power-up and stale ones after a reset in
+mid-traffic. When it ends, the table returns its 16 initial credits on
+``credit_return``.
+
+5.8 Configuration and status crossings
+--------------------------------------
+
+The register map and its fields are those of the interface specification,
+section 6.2. The screen size crosses from the fabric clock to the core clock
+in a four-phase handshake, and the status crosses back in a second one.
+Either side's reset returns its own side to idle. The synchronizer stages
+take no reset, so that they keep tracking the far side while their own side
+is in reset.
+
+The fabric side of the configuration crossing has a dirty flag (set by a
+write to the ``SCREEN`` fields, cleared by the fabric reset), a holding
+register and the request. The holding register takes no reset and loads only
+while the handshake is idle, so its value is stable whenever the request is
+high. A transfer starts when the dirty flag or the core's need for a
+configuration is seen and the synchronized acknowledge is low. It loads the
+holding register, raises the request and clears the dirty flag. The request
+falls when the acknowledge is seen high, and the handshake is idle again
+once the acknowledge is seen low.
+
+The core side captures the holding register into a pending register when it
+sees the request. It applies the pending value only when the walker is
+between frames, that is, when no primitive has been walked since the last
+flush or core reset (interface specification, section 6.3). At that point it
+loads the walker's configuration and raises the acknowledge. If the request
+falls before the value is applied, a fabric reset has aborted the transfer,
+and the core drops the pending value. The acknowledge falls when the request
+is seen low.
+
+A core reset sets a core-side level, "need configuration", which the first
+applied value clears. It crosses to the fabric side through a synchronizer,
+and there it starts a replay of the current ``SCREEN`` value.
+``STATUS.CFG_BUSY`` reads 1 while the dirty flag is set, a transfer is in
+progress or the need level is seen, so it stays high from a write until the
+value is in force in the core.
+
+The status handshake carries the marker count. A core holding register loads
+it while the handshake is idle, and the fabric side captures it into
+``STATUS.FRAMES``. ``CORE_RESET`` and ``CORE_READY`` cross as levels through
+synchronizers, each taken from a single core register.
+
+The core is ready when every table has returned its 16 initial credits and a
+configuration has been applied since the core reset. ``prim_ready`` rises
+only then. The clearing sweep and the replay run side by side.
+
+Each crossing, and the asynchronous ``core_rst_n`` input, is timed with a
+maximum delay of one core period (0.909 ns) and no hold check. A holding
+register is sampled only after its request has passed two synchronizer
+stages, more than one receiving cycle after launch, so data held to that
+bound has settled by then.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other. Both run at 200 MHz in scan
+shift. The clocks and their periods in each mode are given in the following
+table.
+
+==============  ==============  =============  ==============
+Clock           Port            Mode ``func``  Mode ``shift``
+==============  ==============  =============  ==============
+``core_clk``    ``core_clk``    0.909 ns       5.0 ns
+``fabric_clk``  ``fabric_clk``  2.5 ns         5.0 ns
+==============  ==============  =============  ==============
+
+Every clock in both modes carries 27 ps of setup and 8 ps of hold
+uncertainty, with a 5% derate early and late on cells and nets. The slow
+corner is SS at 0.63 V and 100 C. Timing is signed off at the SS, TT and FF
+corners. Cells come from the RVT and LVT libraries, and SLVT cells, if
+timing needs them, must stay at or below 32% of the cells.
+
+6.2 Core reset
+--------------
+
+``core_rst_n`` may be asserted at any time. Both its assertion and its
+release pass the two-stage synchronizer of ``bin_reset``, and every core
+register takes the synchronized reset synchronously. ``prim_ready`` and
+``chunk_valid`` therefore change only at clock edges. The banks take the
+same reset through two further registers, the same for all banks.
+
+A core reset alone clears the input FIFO, walker, lanes, credits, banks,
+merge chain and the core side of both crossings. Everything in flight is
+discarded, and nothing is sent and no event is raised because of the reset.
+The AHB registers keep their values, and ``STATUS.CORE_RESET`` reads 1.
+After the release the tables clear their rows, the credits return, the
+configuration is replayed, and ``prim_ready`` rises (section 5.8).
+
+The minimum length is 16 core cycles with the clock running. The
+synchronizer and the bank pipeline take four edges, after which one edge in
+reset clears the registers. The other cycles keep the reset longer than five
+fabric cycles (16 core cycles are 14.5 ns), so that the fabric side always
+sees ``STATUS.CORE_RESET``.
+
+6.3 Fabric reset
+----------------
+
+``ahb_hresetn`` is synchronous to ``fabric_clk``, as AHB-Lite requires, and
+``bin_regs`` takes it directly as a synchronous reset. An address phase
+while it is low is not taken. The first access after its release is served.
+
+A fabric reset alone returns the registers to their reset values and the
+fabric side of both crossings to idle. Binning goes on with the
+configuration that the core last applied. A value that the core has captured
+but not applied when the request falls is dropped. Note that ``SCREEN`` then
+reads its reset value while the core may use another, with ``CFG_BUSY`` low,
+until software writes it again.
+
+The minimum length is 4 fabric cycles. One edge clears the register block.
+The whole reset, 10 ns, keeps the request low for far longer than the two
+core stages that sample it, so the core always sees the request fall and
+applies the abort rule.
+
+6.4 Both resets
+---------------
+
+The two resets may overlap in any way, and each side behaves as above. After
+both releases the core requests the registers' value, because its need level
+stays set until a value is applied.
+
+7. Design for test
+==================
+
+Scan is mux-D with the ASAP7 scan flop ``SDFHx1``, which has no asynchronous
+reset and only an inverted output. Every scanned register therefore takes a
+synchronous reset, and a chain may invert its data. The chain order and
+inversions are listed with the netlist.
+
+The chains are listed in the following table. No chain mixes clock domains.
+
+==========  ===============  ==========
+Chains      Domain           Placed in
+==========  ===============  ==========
+2b, 2b+1    ``core_clk``     bank b
+16, 17      ``core_clk``     top
+18          ``fabric_clk``   top
+==========  ===============  ==========
+
+The RTL declares the scan ports, with the scan outputs tied low and the scan
+inputs unread. The layout swaps the flops for scan flops after the floorplan
+and stitches each chain by location after a first global placement. A chain
+must not end on the first stage of a synchronizer, because sign-off would
+then read the chain as a crossing. ``scan_en`` gets a buffer tree.
+
+Every clock gate takes ``scan_en`` on its test enable, so it is open during
+shift. ``scan_mode`` holds ``core_rst_sync_n`` and ``bank_rst_n`` inactive,
+so a shift does not disturb the core reset. In functional operation
+``scan_en`` and ``scan_mode`` are held at 0, and equivalence is proved with
+``scan_en`` at 0.
+
+Shift runs at 200 MHz on both clocks, with all ports timed at 1.0 ns in and
+out against the 5.0 ns period.
+
+8. Floorplan
+============
+
+The figures in this section follow from the estimates and are set again from
+the first synthesis. Utilization is taken as the area of macros and cells
+over the outline area, as the derivation below uses it.
+
+8.1 Partition
+-------------
+
+A partition holds 6,180 um2 of macros (eight list SRAMs of 702.2 um2 and two
+state tables of 280.9 um2) and about 3,700 um2 of cells. At 62% utilization
+it needs 9,880 / 0.62 = 15,935 um2, so about 16,000 um2. Its height is set
+by a column of four list SRAMs, 4 x 42.0 = 168.0 um, rounded up to 168.5 um,
+and its width is then 16,000 / 168.5 = 95 um.
+
+The partition is laid out as given in the following table.
+
+================  ================================================================
+Item              Placement
+================  ================================================================
+outline           about 95 x 168.5 um, port edge south, set at the first synthesis
+list SRAMs        two columns of four, flush with the west and east edges, pin
+                  edges facing the logic (west column mirrored), table 0 west
+                  and table 1 east
+state tables      beside their list columns at mid-height
+logic             the middle strip, about 45 um wide
+pins              south edge on M5, lane pins central, clock pin at the centre
+routing           M1 to M6
+================  ================================================================
+
+The partition has 696 pins. At two M5 tracks (96 nm) per pin they take about
+67 um of the 95 um south edge.
+
+8.2 Die, spine and channels
+---------------------------
+
+The eight partitions stand in two rows of four. The top row is placed R0,
+with its port edge facing south, and the bottom row MX, facing north, so
+both port edges face the spine between the rows. The spine holds all the
+top's logic and all east-west buses.
+
+The spine height comes from the busiest cut, just west of the centre. The
+nets that cross it are listed in the following table.
+
+==========================  =====  ===========================================
+Bus                         Nets   Made of
+==========================  =====  ===========================================
+primitive stream            258    ``prim_data``, valid and ready
+western lane buses          465    400 reference, 64 hit and 1 flush bits
+chunk chain                 270    data, tile, valid, ready and last
+credits and events          16     ``credit_return`` and ``perf_append``
+total                       1,009
+==========================  =====  ===========================================
+
+The lane bus reaches the western launch registers as one bus because each
+column's copy of the launch register is placed under its column. Copies
+placed at the centre would put two full buses on this cut, about 1,410 nets.
+A 60 um spine has 1,250 M4 tracks and 937 M6 tracks, of which three
+quarters, about 1,640, are taken as usable, and the cut uses 62% of them. A
+40 um spine would give about 1,094 and be short.
+
+The die then follows from the outline, as shown in the following table.
+
+==============  ====================================  ===============
+Dimension       Made of                               Size
+==============  ====================================  ===============
+width           6 + 4 x 95 + 3 x 12 + 6 um            428 um
+height          6 + 168.5 + 60 + 168.5 + 6 um         409 um
+aspect          428 / 409                             1.05
+==============  ====================================  ===============
+
+The columns stand 12 um apart, the widest plain channel allowed, and the die
+margin is 6 um. The middle channel lies under the middle of the north edge
+and carries the 88 AHB and ``fabric_clk`` nets to the register block at the
+centre of the spine. The aspect limit of 1.5:1 applies to the die.
+
+Along the spine, the input stage sits at the west end, the walker, lanes and
+``bin_issue`` at the centre, one merge stage under each column, and the
+output stage at the east end. The top routes on M1 to M7 and crosses the
+partitions on M7. Its power straps are on M8 and M9.
+
+8.3 Top pins
+------------
+
+The pins of the top are placed by edge as given in the following table.
+
+=================  ===================================  =====  ================================
+Edge               Ports                                Pins   Position
+=================  ===================================  =====  ================================
+southwest corner   ``core_clk``, ``core_rst_n``         2      beside the GPU clock controller
+west               ``prim_*``                           258    at the height of the spine
+east               ``chunk_*``, ``perf_append``         286    at the height of the spine
+north              ``ahb_*``, ``fabric_clk``            88     middle of the edge
+south              ``scan_*``                           40     along the edge
+=================  ===================================  =====  ================================
+
+9. Clock tree
+=============
+
+The core clock root is at the southwest corner. Its trunk runs north along
+the west margin to the spine and then east along the spine to the eight
+partition clock pins and the top's registers. The farthest register is about
+790 um from the root, so the trunk runs on M6 and M7 with low-threshold
+buffers.
+
+The tree must meet the limits in the following table at every corner.
+
+==================================  ======
+Item                                Limit
+==================================  ======
+insertion delay, root to register   650 ps
+skew inside a partition             60 ps
+skew across the hierarchy           120 ps
+port registers about their mean     30 ps
+==================================  ======
+
+The top's tree balances its own registers against the internal latency of
+each partition. Port budgets count from the mean clock arrival at the port
+registers, so insertion delay does not enter them. The west and east port
+registers are about 400 um apart, and their spread about that mean is what
+the last limit holds.
+
+Hold is exposed between neighbours of different tree depth, chiefly the lane
+bus from a launch register to a bank's port registers and the chunk path
+from a bank to its merge stage. Flat timing at the fast corner checks these
+paths.
+
+The fabric clock enters with the AHB pins at the north edge and clocks only
+the register block and the fabric side of the crossings, at the centre of
+the spine.
+
+10. Power
+=========
+
+The static IR-drop limit is 3% of the supply on each rail. Because the drop
+inside a partition adds to that of the top, the limit is shared as 1.0%
+inside a partition, from its M6 supply pins to its cells and macros, and
+2.0% in the top, from its feed points to the partition pins and its own
+cells. At the typical supply of 0.70 V these are 7 mV and 14 mV.
+
+The macro power estimates are given in the following table.
+
+======================  ========  ==========  ==============
+Macro                   Each      Per bank    Eight banks
+======================  ========  ==========  ==============
+``fakeram_256x64``      1.5 mW    12.0 mW     96.0 mW
+``fakeregfile_128x64``  1.8 mW    3.6 mW      28.8 mW
+total                             15.6 mW     124.8 mW
+======================  ========  ==========  ==============
+
+The partition grid has M1 rails, M5 and M6 straps, and supply pins on M6.
+The top is fed at bump points on M9, which the sign-off configuration names,
+and steps down through M9 and M8 to the partition pins.
+
+The top's IR-drop analysis loads each partition instance with the total
+power of that partition from its own sign-off run, cells and SRAMs, on the
+top's workload, applied at its M6 supply pins. The sign-off command does
+this by default for a hardened block. The top's run must show that load on
+each of the eight instances, and a run that shows the partitions drawing
+only the macro estimates, or nothing, does not count.
+
+11. Partition port budgets
+==========================
+
+One partition serves all eight places, so its port budgets must hold for the
+worst of the eight. Each partition path is cut at the partition pin between
+a top register and a bank register, and the budgets are derived from the
+top's timing as follows.
+
+1. Both levels count from the mean clock arrival at their port registers,
+   and the skew between the two levels, at most 120 ps, is kept in the
+   margin of each side.
+2. The first split gives each side half of the period less uncertainty,
+   (909 - 27) / 2 = 441 ps.
+3. After the first placement of the top, with the partition timed by its
+   placed Liberty view, the worst arrival at each input pin and the
+   earliest required time at each output pin are read over the eight
+   instances.
+4. An input delay is that arrival plus a margin, and an output delay is the
+   period less that required time plus a margin. The partition must close
+   with what is left.
+5. Minimum delays are zero, so that hold is checked at both levels.
+6. Flat timing with extracted parasitics across both levels confirms the
+   split. A path that fails flat but passes at both levels moves the split.
+
+The budgets are given in the following table.
+
+============  ==============================  ====  ========================  ==============  ==============
+Group         Ports                           Dir   Top end                   Input (ps)      Output (ps)
+============  ==============================  ====  ========================  ==============  ==============
+lane bus      ``lane_ref``, ``lane_hit``,     in    launch register of the    set from the
+              ``lane_flush``                        column                    constraints
+chunk ready   ``chunk_ready``                 in    merge stage of the        set from the
+                                                    column                    constraints
+reset         ``core_rst_n``                  in    bank reset pipeline       set from the
+                                                                              constraints
+chunk out     ``chunk_valid``,                out   merge stage of the                        set from the
+              ``chunk_data``, ``chunk_row``,        column                                    constraints
+              ``chunk_marker``
+credits       ``credit_return``               out   input register of                         set from the
+                                                    ``bin_issue``                             constraints
+events        ``perf_append``                 out   ``bin_perf`` register                     set from the
+                                                                                              constraints
+scan          ``scan_*`` in mode ``shift``    both  chain neighbours          1000            1000
+============  ==============================  ====  ========================  ==============  ==============
+
+``core_rst_n`` is synchronous at the partition and is timed as an ordinary
+input.
+
+12. Verification
+================
+
+12.1 Testbench
+--------------
+
+The self-checking testbench drives ``neverset_bin`` at its ports only and is
+written from the interface specification. It tests ``bin_bank`` where it
+stands, in all eight copies. It runs on the RTL, on the synthesized and
+final netlists from random start states, and in the four-state simulator.
+The areas that its runs cover are listed in the following table.
+
+====================  =========================================================
+Area                  Cases
+====================  =========================================================
+sustained workload    several frames of a stated mix averaging under four tiles,
+                      with large boxes, index runs and draw changes, source
+                      always valid and writer always ready
+latency               single primitives alone in the pipe, covering all 16
+                      tables and window positions
+review cases          each covering test of the *Neverset-BIN design review*
+resets                each reset alone and in mid-traffic at its minimum
+                      length, both together and overlapping, from a random
+                      start state, the fabric reset in each cycle of a
+                      configuration transfer, an access in the first cycle
+                      after each reset
+flush                 back-to-back flushes of empty frames under output stall,
+                      a flush with every table full and ``chunk_ready`` low
+random                random traffic with random ``chunk_ready``
+                      back-pressure, at two seeds
+configuration         the registers, byte writes, unmapped addresses, smaller
+                      screens, boxes at and beyond the screen edge, empty boxes
+====================  =========================================================
+
+The workload run prints ``FIGURE prims_per_cycle``, the primitives taken per
+cycle over its steady window, and gives the activity for power. The latency
+run takes L from ``perf_append`` as the interface specification defines it
+in section 5, and prints ``FIGURE append_latency`` (the largest L) and
+``FIGURE append_latency_spread`` (largest less smallest over the 16 tables).
+Their limits are given in sections 1.3 and 2.
+
+12.2 Reference model
+--------------------
+
+The reference model works at the transaction level. From the accepted
+primitives and flushes and the screen size in force for each frame, it
+computes the runs and chunks of each tile, the marker order and the append
+count of each table. The monitor checks the exact chunk sequence of each
+tile, every chunk of a frame before its marker and after the previous one,
+one marker per flush, and the ``perf_append`` counts. After a core reset in
+mid-traffic the model drops its state, and the bench checks only that
+nothing appears from the reset and that later traffic is binned correctly.
+
+12.3 Protocol models
+--------------------
+
+Two Murphi models check the append protocol at the smallest size at which
+requests collide. The message model covers lane words, credits, flushes,
+chunks, bank markers and marker alignment, and treats any message that a
+state does not expect as an error. It shows the early pop of section 5.5
+failing without the rule and passing with it. The state pipeline model runs
+one table cycle by cycle, with its append FIFO, forwarding, list writes,
+chunk reads and both sweeps, and only the stalls and bypasses that this
+document states. Both check ownership, data, order and deadlock.
+``make model`` runs them outside CI, each within five minutes. Their sizes,
+what they leave out and what they found are recorded with the models, and
+each counterexample becomes a bench case.
+
+12.4 Sign-off and project checks
+--------------------------------
+
+The sign-off command checks the bench on RTL and netlists, coverage,
+mutants, equivalence, crossings, timing, layout, power, IR drop, DRC and LVS
+at both levels. Mutants count from the first landing whose bench passes, and
+coverage from RTL freeze.
+
+The project's own scripts cover what the command does not measure. They are
+listed in the following table.
+
+====================  =========================================================
+Check                 Pass condition
+====================  =========================================================
+four-state reset run  a short four-state simulation in which no control output
+                      is unknown after reset
+scan shift run        a pattern shifted through each of the 19 chains arrives
+                      at its output after the chain length, with the listed
+                      inversions
+flat timing           setup and hold of both levels together, with each level's
+                      final netlist and extracted parasitics, in both modes at
+                      the slow and fast corners
+clock tree            insertion delay and skew within the limits of section 9,
+                      after each clock tree build
+floorplan             utilization, channels, aspect, macro orientation,
+                      keep-outs, pin sides, chains and routing layers as
+                      section 8 gives
+====================  =========================================================
+
+A check that cannot run fails.
+
+13. Open decisions
+==================
+
+The following points were left open by the plan. Those marked as set at the
+first synthesis will be filled in then.
+
+* ``LANES``, the cell counts, the partition outline and the die are set at
+  the first synthesis.
+* The partition port budgets of section 11 are set from the top's
+  constraints.
+* The two spare pipeline edges are used only if the floorplan needs
+  repeater registers on the lane bus.
+* The depth of the chunk queue is fixed in the bank RTL, within the rule of
+  section 5.3.
+* The partition outline of 95 x 168.5 um has an aspect of 1.77:1. The
+  1.5:1 limit is read as applying to the die, which is 1.05:1.
+* Utilization is read as macros and cells over the outline, as section 8.1
+  uses it. Cells alone over the area left by the macros would be 38%.
+* The feed points of the top's grid on M9 are named in the sign-off
+  configuration and not in this document.
+* Whether synchronizer stages are scanned is left to the stitching, within
+  the rule of section 7.
+* No memory test is planned. The macros are not on the scan chains.
+* The protocol models have not been run yet. Their findings and the
+  choices made in writing them are added to section 5 when they are.
