@@ -84,7 +84,7 @@ In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 
 ``prim_ready`` is driven from a register. It is low while the core is in
 reset and until the core has finished its initialization (section 8.1), and
-low while the input FIFO of 16 words is full. A word is taken at every edge
+low while the input FIFO of 16 words is full or has one place left. A word is taken at every edge
 at which ``prim_valid`` and ``prim_ready`` are both high. ``prim_data`` need
 not be stable while ``prim_valid`` is low. A word offered while
 ``prim_ready`` is low stays offered until it is taken, as usual for the
@@ -218,10 +218,11 @@ register at edge L + 3 and low again at edge L + 4, so a testbench that
 samples at rising edges sees it high at edge L + 4. L is the append latency.
 
 Without contention, that is with the input FIFO empty, the append FIFOs of
-the tables that the primitive hits empty, and no chunk back-pressure, every
-append of the primitive's first ``LANES`` windows has L = 10, for every
-table alike. Later windows of a large primitive follow one cycle later for
-every further ``LANES`` windows.
+the tables that the primitive hits empty, and no chunk back-pressure, the
+first append of a primitive in each table has L = 10, for every table
+alike. A window holds one tile of every table, so a primitive that spans
+several windows puts several appends into one table, and these follow one
+per cycle.
 
 A table writes at most one append in each cycle, so a bit is never high for
 two appends at once.

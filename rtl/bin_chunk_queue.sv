@@ -221,7 +221,7 @@ module bin_chunk_queue
   assign chunk_marker = entry_marker[0];
 
   // Reservations cover every write
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     used <= (FILL_W+1)'(DEPTH));
 
 endmodule

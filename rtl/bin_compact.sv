@@ -120,10 +120,10 @@ module bin_compact
   assign head_ref   = slot_ref[read_slot_q];
 
   // Credits keep the FIFO from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (count_q + write_count) <= (SLOT_W+1)'(DEPTH) + (SLOT_W+1)'(pop));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule
