@@ -25,24 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ahb_hresetn", "active": "low", "sync": true}
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "neverset_bin_tb",
-    "files": ["tb/bin_ref_model.sv", "tb/neverset_bin_tb.sv"],
+    "files": [
+      "tb/bin_ref_model.sv",
+      "tb/bin_tb_traffic.sv",
+      "tb/neverset_bin_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=review",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=flush",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=count"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/bin_ref_model.sv",
-  "macros": ["bin_bank", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "bin_bank",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/neverset_bin_func.sdc"]},
-  "goal": {"figure": "bench_prims_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/neverset_bin_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_prims_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

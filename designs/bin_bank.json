@@ -14,9 +14,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "neverset_bin_tb",
     "files": [
@@ -32,17 +40,45 @@
       "rtl/bin_cfg_sync.sv",
       "rtl/neverset_bin.sv",
       "tb/bin_ref_model.sv",
+      "tb/bin_tb_traffic.sv",
       "tb/neverset_bin_tb.sv"
     ],
     "inc": [],
     "instance": "dut.g_bank[0].u_bank",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency",
+      "+test=review",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=flush",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=count"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/bin_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bin_bank_func.sdc"]},
-  "goal": {"figure": "bench_prims_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bin_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_prims_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -279,11 +279,13 @@ Field           Meaning
 6.3 When a configuration takes effect
 -------------------------------------
 
-The core uses one screen size for a whole frame. A ``SCREEN`` value that
-reaches the core while a frame is open waits until the walker has passed
-that frame's flush, and is then in force from the next primitive on. A value
-that reaches the core between frames, or before the first primitive after a
-core reset, is in force at once. ``CFG_BUSY`` is high from the write's data
+The core uses one screen size for a whole frame. A frame is open from the
+edge that takes its first word at the port until the walker has passed its
+flush. A ``SCREEN`` value that reaches the core while a frame is open waits
+until no frame is open, that is until the walker has passed the last flush
+taken and no word has been taken since. It is then in force for every word
+taken from that edge on. A value that reaches the core between frames, or
+before the first word after a core reset, is in force at once. ``CFG_BUSY`` is high from the write's data
 phase until the value is in force. To bin a frame with a new size, software
 writes ``SCREEN``, waits for ``CFG_BUSY`` low, and only then lets the setup
 unit send the frame. Writes made while ``CFG_BUSY`` is high are not lost:

@@ -24,7 +24,8 @@ module bin_prim_in
   output logic                word_valid,
   output logic                word_flush,
   output logic [FIELDS_W-1:0] word_fields,
-  input  logic                word_ready
+  input  logic                word_ready,
+  output logic                input_empty
 );
 
   // --------------------------------------------------------------------------
@@ -136,6 +137,9 @@ module bin_prim_in
     else
       {word_flush, word_fields} <= entry[read_ptr];
   end
+
+  // No word taken and not yet walked
+  assign input_empty = !in_valid & fifo_empty & !word_valid;
 
   // --------------------------------------------------------------------------
   // Ready

@@ -74,6 +74,8 @@ module neverset_bin
   logic                status_core_reset;
   logic                status_core_ready;
   logic                walker_at_boundary;
+  logic                input_empty;
+  logic                frame_boundary;
   logic                cfg_apply;
   logic [SCREEN_W-1:0] cfg_core_value;
   logic                cfg_received;
@@ -101,6 +103,10 @@ module neverset_bin
     .status_core_ready (status_core_ready)
   );
 
+  // A new screen size waits until no word of a next frame has been taken,
+  // so a frame that is already in the input FIFO keeps its size.
+  assign frame_boundary = walker_at_boundary & input_empty;
+
   bin_cfg_sync u_cfg_sync (
     .fabric_clk         (fabric_clk),
     .fabric_rst_n       (ahb_hresetn),
@@ -112,7 +118,7 @@ module neverset_bin
     .status_core_ready  (status_core_ready),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
-    .walker_at_boundary (walker_at_boundary),
+    .walker_at_boundary (frame_boundary),
     .cfg_apply          (cfg_apply),
     .cfg_core_value     (cfg_core_value),
     .cfg_received       (cfg_received),
@@ -140,7 +146,8 @@ module neverset_bin
     .word_valid  (word_valid),
     .word_flush  (word_flush),
     .word_fields (word_fields),
-    .word_ready  (word_ready)
+    .word_ready  (word_ready),
+    .input_empty (input_empty)
   );
 
   // ==========================================================================

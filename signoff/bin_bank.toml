@@ -35,3 +35,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Port budgets, derived from the top's timing in the partition's own
+# constraints: a lane word, the reset and chunk_ready arrive from top
+# registers with 455 ps used outside; chunk_valid and chunk_marker leave
+# 727 ps outside, because the merge stage answers them in the same cycle.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name      = ["chunk_valid", "chunk_marker"]
+modes     = ["func"]
+output_ns = [0.0, 0.727]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,1813 @@
+// ============================================================================
+// neverset_bin_tb.sv
+// Self-checking top-level testbench of the binning unit
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module neverset_bin_tb;
+
+  import bin_pkg::*;
+  import bin_ref_model::*;
+  import bin_tb_traffic::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic                   core_clk      = 1'b0;
+  logic                   core_rst_n    = 1'b0;
+  logic                   prim_valid    = 1'b0;
+  wire                    prim_ready;
+  logic [255:0]           prim_data     = '0;
+  wire                    chunk_valid;
+  logic                   chunk_ready   = 1'b1;
+  wire  [255:0]           chunk_data;
+  wire  [10:0]            chunk_tile;
+  wire                    chunk_last;
+  wire  [15:0]            perf_append;
+
+  logic                   fabric_clk    = 1'b0;
+  logic                   ahb_hresetn   = 1'b0;
+  logic                   ahb_hsel      = 1'b0;
+  logic [11:0]            ahb_haddr     = '0;
+  logic [1:0]             ahb_htrans    = '0;
+  logic                   ahb_hwrite    = 1'b0;
+  logic [2:0]             ahb_hsize     = 3'd2;
+  logic [31:0]            ahb_hwdata    = '0;
+  logic                   ahb_hready    = 1'b1;
+  wire                    ahb_hreadyout;
+  wire  [31:0]            ahb_hrdata;
+  wire                    ahb_hresp;
+
+  logic                   scan_en       = 1'b0;
+  logic                   scan_mode     = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in       = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  neverset_bin dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .prim_valid    (prim_valid),
+    .prim_ready    (prim_ready),
+    .prim_data     (prim_data),
+    .chunk_valid   (chunk_valid),
+    .chunk_ready   (chunk_ready),
+    .chunk_data    (chunk_data),
+    .chunk_tile    (chunk_tile),
+    .chunk_last    (chunk_last),
+    .perf_append   (perf_append),
+    .fabric_clk    (fabric_clk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Interface constants
+  // ==========================================================================
+
+  localparam bit [11:0] ADDR_ID          = 12'h000;
+  localparam bit [11:0] ADDR_SCREEN      = 12'h004;
+  localparam bit [11:0] ADDR_STATUS      = 12'h008;
+  localparam bit [31:0] ID_VALUE         = {16'h4E42, 8'h01, 8'(LANES)};
+  localparam int        APPEND_LATENCY   = 10;
+  localparam int        LATENCY_LIMIT    = 12;
+  localparam int        CORE_RESET_MIN   = 16;
+  localparam int        FABRIC_RESET_MIN = 4;
+  localparam int        READY_CORE_MAX   = 400;
+  localparam int        READY_FABRIC_MAX = 16;
+
+  // ==========================================================================
+  // Run settings and shared objects
+  // ==========================================================================
+
+  localparam int ERROR_LIMIT    = 12;
+
+  string       test_name        = "workload";
+  int          seed             = 1;
+  real         core_period_ns   = 0.909;
+  real         core_high_ns     = 0.454;
+  real         core_low_ns      = 0.455;
+  real         fabric_period_ns = 2.5;
+  real         watchdog_ns      = 30000.0;
+  int          errors           = 0;
+
+  bin_random   drive_rng;
+  bin_random   fabric_rng;
+  bin_random   test_rng;
+  bin_traffic  traffic;
+  bin_model    model;
+  bin_model    probe_model;
+
+  // ==========================================================================
+  // Core-side state
+  // ==========================================================================
+
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_BURST, READY_PULSE} ready_mode_t;
+
+  // Reset tracking
+  longint      core_edge        = 0;
+  int          reset_edges      = 0;
+  bit          core_judged      = 1'b0;
+  bit          core_running     = 1'b0;
+  bit          quiet            = 1'b0;
+  bit          ready_seen       = 1'b0;
+  bit          noise            = 1'b0;
+
+  // Source
+  word_t       send_queue[$];
+  bit          offering         = 1'b0;
+  int          source_gap       = 0;
+
+  // Memory writer
+  ready_mode_t ready_mode       = READY_ALWAYS;
+  int          ready_percent    = 50;
+  int          burst_left       = 0;
+  bit          burst_level      = 1'b1;
+  int          pulses           = 0;
+
+  // Counts over the run
+  longint      words_total      = 0;
+  longint      chunks_total     = 0;
+  longint      markers_total    = 0;
+
+  // Counts since the last core reset
+  int          out_frame        = 0;
+  real         marker_ns        = 0.0;
+  longint      words_taken      = 0;
+  longint      words_dropped    = 0;
+  longint      chunks_seen      = 0;
+  longint      events [TABLE_COUNT];
+  int          ready_low_run    = 0;
+  bit          chunk_waiting    = 1'b0;
+
+  // Append latency
+  bit          lat_armed        = 1'b0;
+  bit          lat_active       = 1'b0;
+  longint      lat_accept_edge  = 0;
+  int          lat_hits  [TABLE_COUNT];
+  int          lat_seen  [TABLE_COUNT];
+  int          lat_value [TABLE_COUNT];
+
+  // Steady window of the workload
+  bit          window_open      = 1'b0;
+  longint      window_cycles    = 0;
+  longint      window_prims     = 0;
+  real         window_first_ns  = -1.0;
+  real         window_last_ns   = 0.0;
+
+  // Resets and the register copy
+  real         core_release_ns  = 0.0;
+  word_t       restart_words[$];
+  bit          fabric_judged    = 1'b0;
+  bit          fabric_noise     = 1'b0;
+  bit [31:0]   reg_screen       = SCREEN_RESET;
+
+  // Latency per table over the run
+  int          lat_max [TABLE_COUNT];
+  int          lat_min [TABLE_COUNT];
+
+  // Frame whose size may be either of two values
+  int          probe_frame      = -1;
+  chunk_t      probe_got [int][$];
+
+  // ==========================================================================
+  // Failures and the end of a run
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors > ERROR_LIMIT)
+      return;
+    $display("BENCH FAIL at %0.3f ns in %s: %s", $realtime, test_name, message);
+    if (errors == ERROR_LIMIT) begin
+      $display("BENCH FAIL %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    $display("%s: %0d words taken, %0d dropped in resets, %0d chunks and %0d markers checked",
+             test_name, words_total, words_dropped, chunks_total, markers_total);
+    $display("FIGURE cycles %0d", core_edge);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  task automatic run_core_clock();
+    forever begin
+      #(core_low_ns)  core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_fabric_clock(real offset_ns);
+    #(offset_ns);
+    forever begin
+      #(fabric_period_ns / 2.0) fabric_clk = 1'b1;
+      #(fabric_period_ns / 2.0) fabric_clk = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Core-side monitor and drivers
+  // ==========================================================================
+
+  function automatic void track_core_reset();
+    if (!core_rst_n) begin
+      reset_edges++;
+      core_running = 1'b0;
+      ready_seen   = 1'b0;
+      if (reset_edges >= 5) begin
+        core_judged = 1'b1;
+        if (prim_ready !== 1'b0)
+          fail("prim_ready is not low from the fourth edge of the core reset");
+        if (chunk_valid !== 1'b0)
+          fail("chunk_valid is not low from the fourth edge of the core reset");
+      end
+      if (reset_edges > CORE_RESET_MIN && perf_append !== '0)
+        fail($sformatf("append event %04h during the core reset", perf_append));
+    end else if (reset_edges != 0) begin
+      if (reset_edges >= 5) begin
+        model.reset(int'(reg_screen[5:0]) + 1, int'(reg_screen[12:8]) + 1);
+        out_frame     = 0;
+        words_taken   = 0;
+        chunks_seen   = 0;
+        for (int t = 0; t < TABLE_COUNT; t++)
+          events[t] = 0;
+        probe_frame   = -1;
+        probe_got.delete();
+        lat_active    = 1'b0;
+        quiet         = 1'b1;
+        ready_seen    = 1'b0;
+        core_running  = 1'b1;
+      end
+      reset_edges = 0;
+    end
+  endfunction
+
+  function automatic void check_core_outputs();
+    if ($isunknown(prim_ready) || $isunknown(chunk_valid) || $isunknown(perf_append))
+      fail($sformatf("unknown control output: prim_ready %b chunk_valid %b perf_append %b",
+                     prim_ready, chunk_valid, perf_append));
+    if (chunk_valid === 1'b1 && ($isunknown(chunk_data) || $isunknown(chunk_tile) || $isunknown(chunk_last)))
+      fail("unknown chunk_data, chunk_tile or chunk_last with chunk_valid high");
+    if (core_running && prim_ready === 1'b1)
+      ready_seen = 1'b1;
+    if (prim_valid && prim_ready !== 1'b1)
+      ready_low_run++;
+    else
+      ready_low_run = 0;
+    chunk_waiting = chunk_valid === 1'b1;
+  endfunction
+
+  function automatic void take_input();
+    word_t word;
+    bit    taken;
+    taken = prim_valid && prim_ready === 1'b1;
+
+    if (window_open) begin
+      if (taken && prim_data[255])
+        window_open = 1'b0;
+      else begin
+        if (!prim_valid)
+          fail("the source was idle inside the steady window");
+        window_cycles++;
+        if (taken)
+          window_prims++;
+        window_last_ns = $realtime;
+      end
+    end
+
+    if (!taken)
+      return;
+    word = prim_data;
+    if (send_queue.size() != 0)
+      void'(send_queue.pop_front());
+    offering = 1'b0;
+    if (!core_rst_n || !core_running) begin
+      words_dropped++;
+      return;
+    end
+
+    quiet = 1'b0;
+    if (probe_frame >= 0 && model.frames_flushed == probe_frame)
+      probe_model.take_word(word);
+    model.take_word(word);
+    words_taken++;
+    words_total++;
+    if (lat_armed) begin
+      lat_armed       = 1'b0;
+      lat_active      = 1'b1;
+      lat_accept_edge = core_edge;
+      for (int t = 0; t < TABLE_COUNT; t++) begin
+        lat_hits[t] = model.last_hits[t];
+        lat_seen[t] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void check_probe();
+    bit first_size, second_size;
+    first_size  = model.frame_equals(out_frame, probe_got);
+    second_size = probe_model.frame_equals(0, probe_got);
+    if (!first_size && !second_size)
+      fail($sformatf("frame %0d matches neither %0d x %0d nor %0d x %0d tiles", out_frame,
+                     model.frame_width, model.frame_height, probe_model.frame_width, probe_model.frame_height));
+    model.drop_frame(out_frame);
+    probe_got.delete();
+    probe_frame = -1;
+  endfunction
+
+  function automatic void take_output();
+    string why;
+    int    tile;
+    if (chunk_valid !== 1'b1)
+      return;
+    if (quiet)
+      fail("chunk_valid is high after the core reset before any word was taken");
+    if (!chunk_ready)
+      return;
+
+    if (chunk_last) begin
+      if (chunk_data !== '0 || chunk_tile !== '0)
+        fail($sformatf("marker with data or tile not zero (tile %0d)", chunk_tile));
+      if (probe_frame >= 0 && out_frame == probe_frame)
+        check_probe();
+      else if (!model.check_marker(out_frame, why))
+        fail(why);
+      out_frame++;
+      markers_total++;
+      marker_ns = $realtime;
+      return;
+    end
+
+    tile = int'(chunk_tile);
+    if (probe_frame >= 0 && out_frame == probe_frame)
+      probe_got[tile].push_back(chunk_data);
+    else if (!model.check_chunk(out_frame, tile, chunk_data, why))
+      fail(why);
+    chunks_seen++;
+    chunks_total++;
+  endfunction
+
+  function automatic void count_events();
+    for (int t = 0; t < TABLE_COUNT; t++)
+      if (perf_append[t] === 1'b1) begin
+        events[t]++;
+        if (quiet)
+          fail($sformatf("append event on table %0d after the core reset before any word was taken", t));
+        if (lat_active) begin
+          lat_seen[t]++;
+          lat_value[t] = int'(core_edge - lat_accept_edge) - 4;
+        end
+      end
+  endfunction
+
+  function automatic bit next_ready();
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_NEVER:  return 1'b0;
+      READY_RANDOM: return drive_rng.chance(ready_percent);
+      READY_BURST: begin
+        if (burst_left == 0) begin
+          burst_level = !burst_level;
+          burst_left  = burst_level ? drive_rng.range(1, 40) : drive_rng.range(1, 60);
+        end
+        burst_left--;
+        return burst_level;
+      end
+      default: begin
+        if (pulses == 0)
+          return 1'b0;
+        pulses--;
+        return 1'b1;
+      end
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin : core_side
+    core_edge++;
+    track_core_reset();
+
+    if (core_judged && !noise) begin
+      check_core_outputs();
+      take_input();
+      take_output();
+      count_events();
+    end
+
+    if (noise) begin
+      prim_valid  <= drive_rng.chance(50);
+      prim_data   <= drive_rng.word();
+      chunk_ready <= drive_rng.chance(50);
+    end else begin
+      if (!offering && send_queue.size() != 0 && !drive_rng.chance(source_gap)) begin
+        offering    = 1'b1;
+        prim_valid <= 1'b1;
+        prim_data  <= send_queue[0];
+      end else if (!offering) begin
+        prim_valid <= 1'b0;
+        prim_data  <= drive_rng.word();
+      end
+      chunk_ready <= next_ready();
+    end
+  end
+
+  // ==========================================================================
+  // Port timing and handshake assertions
+  // ==========================================================================
+
+  // prim_ready and chunk_valid are compared just after each edge, at
+  // mid-cycle and just before the next edge, so a change between edges is
+  // caught wherever the core reset falls.
+  logic ready_after_edge = 1'b0;
+  logic valid_after_edge = 1'b0;
+  logic ready_at_middle  = 1'b0;
+  logic valid_at_middle  = 1'b0;
+  bit   middle_valid     = 1'b0;
+
+  always @(posedge core_clk) begin : after_edge
+    #0.001;
+    ready_after_edge = prim_ready;
+    valid_after_edge = chunk_valid;
+  end
+
+  always @(negedge core_clk) begin : middle
+    if (core_judged && !noise
+        && (prim_ready !== ready_after_edge || chunk_valid !== valid_after_edge))
+      fail("prim_ready or chunk_valid changed between a rising edge and mid-cycle");
+    ready_at_middle = prim_ready;
+    valid_at_middle = chunk_valid;
+    middle_valid    = core_judged && !noise;
+  end
+
+  assert property (@(posedge core_clk) disable iff (!middle_valid)
+                   prim_ready === ready_at_middle && chunk_valid === valid_at_middle)
+    else fail("prim_ready or chunk_valid changed between mid-cycle and the rising edge");
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_judged || noise)
+                   chunk_valid && !chunk_ready |=> chunk_valid && $stable(chunk_data)
+                                                  && $stable(chunk_tile) && $stable(chunk_last))
+    else fail("chunk output dropped or changed before its transfer");
+
+  // ==========================================================================
+  // Fabric side
+  // ==========================================================================
+
+  // Requests are driven from this block, not from the test thread, because
+  // a task resumed at an edge can have its nonblocking writes applied by
+  // the Verilator scheduler before the design's registers sample that edge.
+  typedef struct packed {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [2:0]  size;
+    bit [1:0]  trans;
+    bit        select;
+    bit        bus_ready;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  bit [31:0]    ahb_results[longint];
+  longint       ahb_posted         = 0;
+  longint       ahb_completed      = 0;
+  ahb_request_t address_request    = '0;
+  ahb_request_t data_request       = '0;
+  bit           address_busy       = 1'b0;
+  bit           data_busy          = 1'b0;
+  bit           data_taken         = 1'b0;
+  bit           reset_requested    = 1'b0;
+  int           reset_length       = 0;
+  int           reset_left         = 0;
+  longint       fabric_resets      = 0;
+
+  function automatic void update_register(bit [11:0] address, bit [2:0] size, bit [31:0] data);
+    bit [3:0] lanes;
+    if (address[11:2] != ADDR_SCREEN[11:2])
+      return;
+    case (size)
+      3'd0:    lanes = 4'b0001 << address[1:0];
+      3'd1:    lanes = address[1] ? 4'b1100 : 4'b0011;
+      default: lanes = 4'b1111;
+    endcase
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        reg_screen[8*lane +: 8] = data[8*lane +: 8];
+    reg_screen &= 32'h0000_1F3F;
+  endfunction
+
+  always @(posedge fabric_clk) begin : fabric_side
+    if (fabric_judged && !fabric_noise) begin
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout is %b", ahb_hreadyout));
+      if (ahb_hresp !== 1'b0)
+        fail($sformatf("ahb_hresp is %b", ahb_hresp));
+    end
+    if (!ahb_hresetn) begin
+      fabric_judged = 1'b1;
+      reg_screen    = SCREEN_RESET;
+    end
+
+    // Data phase ending at this edge
+    if (data_busy) begin
+      if (!data_request.write && data_taken && $isunknown(ahb_hrdata))
+        fail($sformatf("unknown read data from %03h", data_request.address));
+      if (data_request.write && data_taken && ahb_hresetn)
+        update_register(data_request.address, data_request.size, data_request.data);
+      ahb_completed++;
+      ahb_results[ahb_completed] = ahb_hrdata;
+      data_busy = 1'b0;
+    end
+
+    // Address phase sampled at this edge
+    if (address_busy) begin
+      data_request = address_request;
+      data_taken   = address_request.select && address_request.bus_ready
+                     && address_request.trans[1] && ahb_hresetn;
+      data_busy    = 1'b1;
+      address_busy = 1'b0;
+      ahb_hwdata  <= address_request.write ? address_request.data : 32'(fabric_rng.next());
+    end else if (!fabric_noise)
+      ahb_hwdata  <= 32'(fabric_rng.next());
+
+    // Synchronous reset, low for reset_length edges
+    if (reset_requested) begin
+      reset_requested = 1'b0;
+      reset_left      = reset_length;
+      ahb_hresetn    <= 1'b0;
+    end else if (reset_left > 0) begin
+      reset_left--;
+      if (reset_left == 0) begin
+        ahb_hresetn <= 1'b1;
+        fabric_resets++;
+      end
+    end
+
+    // Next address phase, possibly in the first cycle after a reset
+    if (fabric_noise) begin
+      ahb_hsel   <= fabric_rng.chance(50);
+      ahb_haddr  <= 12'(fabric_rng.below(16) * 4);
+      ahb_htrans <= 2'(fabric_rng.below(4));
+      ahb_hwrite <= fabric_rng.chance(50);
+      ahb_hsize  <= 3'(fabric_rng.below(3));
+      ahb_hwdata <= 32'(fabric_rng.next());
+      ahb_hready <= fabric_rng.chance(80);
+    end else if (reset_left == 0 && ahb_requests.size() != 0) begin
+      address_request = ahb_requests.pop_front();
+      address_busy    = 1'b1;
+      ahb_hsel       <= address_request.select;
+      ahb_haddr      <= address_request.address;
+      ahb_htrans     <= address_request.trans;
+      ahb_hwrite     <= address_request.write;
+      ahb_hsize      <= address_request.size;
+      ahb_hready     <= address_request.bus_ready;
+    end else begin
+      ahb_hsel       <= 1'b0;
+      ahb_htrans     <= 2'b00;
+      ahb_haddr      <= 12'(fabric_rng.below(4096));
+      ahb_hwrite     <= fabric_rng.chance(50);
+      ahb_hsize      <= 3'd2;
+      ahb_hready     <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  function automatic ahb_request_t ahb_request(bit write, bit [11:0] address, bit [31:0] data = '0,
+                                               bit [2:0] size = 3'd2, bit [1:0] trans = 2'b10,
+                                               bit select = 1'b1, bit bus_ready = 1'b1);
+    ahb_request_t request;
+    request.write     = write;
+    request.address   = address;
+    request.data      = data;
+    request.size      = size;
+    request.trans     = trans;
+    request.select    = select;
+    request.bus_ready = bus_ready;
+    return request;
+  endfunction
+
+  function automatic longint ahb_post(ahb_request_t request);
+    ahb_requests.push_back(request);
+    ahb_posted++;
+    return ahb_posted;
+  endfunction
+
+  task automatic ahb_wait(longint ticket, output bit [31:0] read_data);
+    while (ahb_completed < ticket)
+      fabric_tick();
+    read_data = ahb_results[ticket];
+    ahb_results.delete(ticket);
+  endtask
+
+  task automatic ahb_transfer(ahb_request_t request, output bit [31:0] read_data);
+    ahb_wait(ahb_post(request), read_data);
+  endtask
+
+  // Write whose data phase overlaps the address phase of a read
+  task automatic ahb_write_read(bit [11:0] write_address, bit [31:0] write_data,
+                                bit [11:0] read_address, output bit [31:0] read_data);
+    longint write_ticket, read_ticket;
+    bit [31:0] unused;
+    write_ticket = ahb_post(ahb_request(1'b1, write_address, write_data));
+    read_ticket  = ahb_post(ahb_request(1'b0, read_address));
+    ahb_wait(write_ticket, unused);
+    ahb_wait(read_ticket, read_data);
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, bit [2:0] size = 3'd2);
+    bit [31:0] unused;
+    ahb_transfer(ahb_request(1'b1, address, data, size), unused);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    ahb_transfer(ahb_request(1'b0, address), data);
+  endtask
+
+  // Requests posted while it runs start in the first cycle after it
+  task automatic fabric_reset(int cycles, bit wait_release = 1'b1);
+    longint resets_before;
+    resets_before   = fabric_resets;
+    reset_length    = cycles;
+    reset_requested = 1'b1;
+    if (wait_release)
+      while (fabric_resets == resets_before)
+        fabric_tick();
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] want, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data !== want)
+      fail($sformatf("%s: read %08h from %03h, expected %08h", what, data, address, want));
+  endtask
+
+  task automatic expect_screen(string what);
+    expect_register(ADDR_SCREEN, reg_screen, what);
+  endtask
+
+  typedef struct packed {
+    bit [15:0] frames;
+    bit [12:0] reserved;
+    bit        core_ready;
+    bit        busy;
+    bit        core_reset;
+  } status_t;
+
+  task automatic read_status(output status_t status);
+    bit [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    status = data;
+    if (status.reserved != 0)
+      fail($sformatf("STATUS reserved bits read %08h", data));
+  endtask
+
+  // Waits the longest lag of STATUS behind the core
+  task automatic status_settle();
+    core_cycles(8);
+    fabric_cycles(7);
+  endtask
+
+  task automatic wait_config_done(int limit = 3000);
+    status_t status;
+    for (int tries = 0; tries < limit; tries += 3) begin
+      read_status(status);
+      if (!status.busy)
+        return;
+    end
+    fail("CFG_BUSY stays high");
+  endtask
+
+  task automatic expect_status(bit core_reset, bit core_ready, int frames, string what);
+    status_t status;
+    read_status(status);
+    if (status.core_reset !== core_reset || status.core_ready !== core_ready
+        || (frames >= 0 && status.frames !== 16'(frames)))
+      fail($sformatf("%s: STATUS reads CORE_RESET %b CFG_BUSY %b CORE_READY %b FRAMES %0d, expected %b x %b %0d",
+                     what, status.core_reset, status.busy, status.core_ready, status.frames,
+                     core_reset, core_ready, frames));
+  endtask
+
+  function automatic bit [31:0] screen_word(int width, int height);
+    return {19'b0, 5'(height - 1), 2'b0, 6'(width - 1)};
+  endfunction
+
+  // New size for the frames that follow, set between frames
+  task automatic set_screen(int width, int height);
+    if (send_queue.size() != 0 || model.frame_open)
+      fail("bench: screen change requested inside a frame");
+    reg_write(ADDR_SCREEN, screen_word(width, height));
+    wait_config_done();
+    model.set_screen(width, height);
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  // The test thread acts a little after each edge, so that its changes
+  // never race the monitors and drivers, which run at the edge.
+  task automatic core_tick();
+    @(posedge core_clk);
+    #0.05;
+  endtask
+
+  task automatic fabric_tick();
+    @(posedge fabric_clk);
+    #0.05;
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) core_tick();
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) fabric_tick();
+  endtask
+
+  function automatic void send(word_t word);
+    send_queue.push_back(word);
+  endfunction
+
+  function automatic void send_flush();
+    send(traffic.flush());
+  endfunction
+
+  // Drops the words not yet offered, since an offered word must stay
+  function automatic void drop_unoffered();
+    while (send_queue.size() > (offering ? 1 : 0))
+      void'(send_queue.pop_back());
+  endfunction
+
+  task automatic wait_sent(int limit = 30000);
+    for (int cycle = 0; send_queue.size() != 0; cycle++) begin
+      if (cycle >= limit) begin
+        fail($sformatf("%0d words still not taken", send_queue.size()));
+        return;
+      end
+      core_tick();
+    end
+  endtask
+
+  task automatic check_events();
+    for (int t = 0; t < TABLE_COUNT; t++)
+      if (events[t] != model.appends[t])
+        fail($sformatf("table %0d (bank %0d table %0d): %0d append events, %0d appends expected",
+                       t, t / 2, t % 2, events[t], model.appends[t]));
+  endtask
+
+  // Everything sent, every chunk and marker out, event counts equal
+  task automatic wait_idle(int limit = 30000);
+    int cycle;
+    wait_sent(limit);
+    for (cycle = 0; cycle < limit; cycle++) begin
+      if (out_frame >= model.frames_flushed && model.pending_total() == 0)
+        break;
+      core_tick();
+    end
+    if (cycle >= limit)
+      fail($sformatf("not idle: %0d of %0d markers, %0d chunks missing, first %s", out_frame,
+                     model.frames_flushed, model.pending_total(), model.first_missing(out_frame)));
+    core_cycles(40);
+    if (chunk_waiting)
+      fail("chunk_valid is high with nothing left to send");
+    check_events();
+  endtask
+
+  // Rises within the limit of the specification after the later release
+  task automatic wait_core_ready(real released_ns);
+    real deadline;
+    deadline = released_ns + READY_CORE_MAX * core_period_ns + READY_FABRIC_MAX * fabric_period_ns;
+    while (!ready_seen) begin
+      core_tick();
+      if ($realtime > deadline) begin
+        fail($sformatf("prim_ready did not rise within %0d core and %0d fabric cycles of the release",
+                       READY_CORE_MAX, READY_FABRIC_MAX));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Core reset of the given length, asserted at phase_ns after an edge.
+  // Words in restart_words are offered from the middle of the reset on.
+  task automatic core_reset(real phase_ns, int cycles, real release_phase_ns = -1.0);
+    real hold_ns;
+    @(posedge core_clk);
+    #(phase_ns);
+    core_rst_n = 1'b0;
+    ready_seen = 1'b0;
+    hold_ns = cycles * core_period_ns;
+    if (release_phase_ns >= 0.0)
+      hold_ns += release_phase_ns - phase_ns;
+    #(hold_ns / 2.0);
+    send_queue.delete();
+    offering = 1'b0;
+    foreach (restart_words[i])
+      send(restart_words[i]);
+    restart_words.delete();
+    #(hold_ns / 2.0);
+    core_rst_n      = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  // Between 1 ps after an edge and 1 ps before the next
+  function automatic real random_phase();
+    return (1 + test_rng.below(int'(core_period_ns * 1000.0) - 2)) / 1000.0;
+  endfunction
+
+  task automatic at_random_phase();
+    @(posedge core_clk);
+    #(random_phase());
+  endtask
+
+  // ==========================================================================
+  // Start of every run
+  // ==========================================================================
+
+  task automatic start_up(bit random_start);
+    status_t status;
+
+    if (random_start) begin
+      // Unreset design, random inputs
+      core_rst_n   = 1'b1;
+      ahb_hresetn <= 1'b1;
+      noise        = 1'b1;
+      fabric_noise = 1'b1;
+      core_cycles(test_rng.range(10, 200));
+      at_random_phase();
+
+      // Both resets together at their minimum length
+      noise        = 1'b0;
+      fabric_noise = 1'b0;
+      core_rst_n   = 1'b0;
+      send_queue.delete();
+      offering     = 1'b0;
+      fabric_reset(FABRIC_RESET_MIN);
+      while (reset_edges < CORE_RESET_MIN - 1)
+        core_tick();
+      at_random_phase();
+    end else begin
+      core_rst_n = 1'b0;
+      reset_left = FABRIC_RESET_MIN + 2;
+      core_cycles(CORE_RESET_MIN + 4);
+      at_random_phase();
+    end
+    core_rst_n      = 1'b1;
+    core_release_ns = $realtime;
+    wait_core_ready(core_release_ns);
+
+    expect_register(ADDR_ID, ID_VALUE, "ID after reset");
+    expect_register(ADDR_SCREEN, SCREEN_RESET, "SCREEN after reset");
+    status_settle();
+    read_status(status);
+    if (status !== 32'h0000_0004)
+      fail($sformatf("STATUS after both resets reads %08h, expected 00000004", status));
+  endtask
+
+  // ==========================================================================
+  // Tile helpers
+  // ==========================================================================
+
+  function automatic void table_tiles(int table_number, int width, int height, ref int tiles[$]);
+    tiles.delete();
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++)
+        if (table_of(x, y) == table_number)
+          tiles.push_back(tile_of(x, y));
+  endfunction
+
+  function automatic void send_tile(int tile);
+    send(traffic.tile(tile % SCREEN_COLS, tile / SCREEN_COLS));
+  endfunction
+
+  // Single-tile primitive that always closes the run before it
+  function automatic void send_new_run(int x, int y);
+    traffic.new_draw();
+    send(traffic.tile(x, y));
+  endfunction
+
+  // Sends single-tile primitives with new runs until the input backs up
+  task automatic back_up_with(int x, int y, int x1 = -1, int y1 = -1);
+    for (int cycle = 0; ready_low_run < 20; cycle++) begin
+      if (cycle > 6000) begin
+        fail("chunk_ready held low never backed up to prim_ready");
+        return;
+      end
+      if (send_queue.size() < 4) begin
+        traffic.new_draw();
+        send(traffic.box(x, (x1 < 0) ? x : x1, y, (y1 < 0) ? y : y1));
+      end
+      core_tick();
+    end
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    word_t words[$];
+    int    frames;
+    real   rate, tiles;
+
+    start_up(1'b0);
+    frames = 4;
+    for (int frame = 0; frame < frames; frame++) begin
+      traffic.scene(test_rng.range(900, 1100), words);
+      words.push_back(traffic.flush());
+    end
+    foreach (words[i])
+      send(words[i]);
+
+    // Each steady window runs from 32 cycles after the previous marker to
+    // the frame's flush, so that the sweeps are left out.
+    for (int frame = 0; frame < frames; frame++) begin
+      int limit;
+      limit = 0;
+      while ((frame == 0) ? words_taken == 0 : out_frame < frame) begin
+        core_tick();
+        if (++limit > 20000) begin
+          fail($sformatf("marker %0d missing before the steady window", frame - 1));
+          break;
+        end
+      end
+      core_cycles(32);
+      if (model.frames_flushed != frame) begin
+        fail($sformatf("frame %0d ended before its steady window opened", frame));
+        continue;
+      end
+      if (window_first_ns < 0.0)
+        window_first_ns = $realtime;
+      window_open = 1'b1;
+      while (window_open)
+        core_tick();
+    end
+    wait_idle();
+
+    rate  = (window_cycles == 0) ? 0.0 : real'(window_prims) / real'(window_cycles);
+    tiles = real'(model.hit_tiles) / real'(model.primitives);
+    $display("workload: %0d primitives, %0d chunks, %0d frames, %0d of %0d window cycles took a primitive",
+             model.primitives, chunks_seen, out_frame, window_prims, window_cycles);
+    $display("FIGURE prims_per_cycle %0.4f", rate);
+    $display("FIGURE tiles_per_prim %0.3f", tiles);
+    $display("FIGURE steady_start_ns %0.1f", window_first_ns);
+    $display("FIGURE steady_end_ns %0.1f", window_last_ns);
+    if (tiles >= 4.0)
+      fail($sformatf("bench: the workload averages %0.2f tiles per primitive", tiles));
+    if (rate < 1.0)
+      fail($sformatf("%0.4f primitives per cycle in the steady window, one expected", rate));
+
+    status_settle();
+    expect_status(1'b0, 1'b1, out_frame, "STATUS after the workload");
+  endtask
+
+  // ==========================================================================
+  // Append latency
+  // ==========================================================================
+
+  task automatic measure_one(word_t word);
+    core_cycles(8);
+    lat_armed = 1'b1;
+    send(word);
+    wait_sent();
+    core_cycles(30);
+    lat_active = 1'b0;
+    for (int t = 0; t < TABLE_COUNT; t++) begin
+      if (lat_seen[t] != lat_hits[t]) begin
+        fail($sformatf("table %0d: %0d append events for %0d appends", t, lat_seen[t], lat_hits[t]));
+        continue;
+      end
+      if (lat_seen[t] == 0)
+        continue;
+      if (lat_value[t] > lat_max[t]) lat_max[t] = lat_value[t];
+      if (lat_value[t] < lat_min[t]) lat_min[t] = lat_value[t];
+      if (lat_value[t] != APPEND_LATENCY)
+        fail($sformatf("table %0d (bank %0d table %0d): append latency %0d, expected %0d",
+                       t, t / 2, t % 2, lat_value[t], APPEND_LATENCY));
+    end
+  endtask
+
+  task automatic test_latency();
+    int largest, smallest;
+    int wx, wy, x0, y0;
+
+    start_up(1'b0);
+    for (int t = 0; t < TABLE_COUNT; t++) begin
+      lat_max[t] = -1;
+      lat_min[t] = 1 << 30;
+    end
+
+    // Aligned 4 x 4 boxes at every window column and row
+    for (int i = 0; i < 32; i++) begin
+      wx = i % 16;
+      wy = (i * 3 + i / 16) % 8;
+      traffic.new_draw();
+      measure_one(traffic.box(4 * wx, 4 * wx + 3, 4 * wy, 4 * wy + 3));
+    end
+
+    // Unaligned 4 x 4 boxes across four windows
+    for (int i = 0; i < 24; i++) begin
+      x0 = test_rng.range(1, 59);
+      y0 = test_rng.range(1, 27);
+      if (x0 % 4 == 0) x0++;
+      measure_one(traffic.box(x0, x0 + 3, y0, y0 + 3));
+    end
+
+    // Single tiles, two per table, and small boxes
+    for (int i = 0; i < 32; i++) begin
+      int tiles[$];
+      int tile;
+      table_tiles(i % TABLE_COUNT, SCREEN_COLS, SCREEN_ROWS, tiles);
+      tile = tiles[test_rng.below(tiles.size())];
+      measure_one(traffic.tile(tile % SCREEN_COLS, tile / SCREEN_COLS));
+    end
+    for (int i = 0; i < 12; i++) begin
+      x0 = test_rng.range(0, 61);
+      y0 = test_rng.range(0, 29);
+      wx = x0 + test_rng.range(0, 2);
+      wy = y0 + test_rng.range(0, 2);
+      measure_one(traffic.box(x0, wx, y0, wy));
+    end
+
+    // Triangles inside a 4 x 4 box hit part of it
+    for (int i = 0; i < 12; i++) begin
+      word_t word;
+      x0 = test_rng.range(40, 980);
+      y0 = test_rng.range(40, 470);
+      if (traffic.triangle_near(x0, y0, 28, word)) begin
+        bin_primitive prim;
+        prim = new();
+        prim.unpack(word);
+        if (prim.x1 - prim.x0 < 4 && prim.y1 - prim.y0 < 4)
+          measure_one(word);
+      end
+    end
+
+    send_flush();
+    wait_idle();
+
+    largest  = -1;
+    smallest = 1 << 30;
+    for (int t = 0; t < TABLE_COUNT; t++) begin
+      if (lat_max[t] < 0) begin
+        fail($sformatf("table %0d was never measured", t));
+        continue;
+      end
+      if (lat_max[t] > largest)  largest  = lat_max[t];
+      if (lat_min[t] < smallest) smallest = lat_min[t];
+    end
+    $display("FIGURE append_latency %0d", largest);
+    $display("FIGURE append_latency_spread %0d", largest - smallest);
+    if (largest > LATENCY_LIMIT)
+      fail($sformatf("append latency %0d above %0d", largest, LATENCY_LIMIT));
+    if (largest != smallest)
+      fail($sformatf("append latency differs between tables: %0d to %0d", smallest, largest));
+  endtask
+
+  // ==========================================================================
+  // Review cases
+  // ==========================================================================
+
+  // A row rewritten with fewer ones than before, read back through chunks
+  task automatic review_fewer_ones();
+    int wx, wy;
+    wx = test_rng.below(16);
+    wy = test_rng.below(8);
+    traffic.skip_percent = 0;
+
+    // Six runs with many ones, counts up to 7
+    traffic.draw = 16'hFFFF;
+    for (int run = 0; run < 6; run++) begin
+      traffic.index = 27'h7FF_FF00 | 27'(run * 16 + 1);
+      for (int i = 0; i < 7 - run; i++)
+        send(traffic.box(4 * wx, 4 * wx + 3, 4 * wy, 4 * wy + 3));
+      traffic.draw = traffic.draw ^ (16'(run + 1) << 8);
+    end
+    send_flush();
+
+    // One run with few ones in the same rows
+    traffic.draw  = 16'h0000;
+    traffic.index = 27'h0;
+    send(traffic.box(4 * wx, 4 * wx + 3, 4 * wy, 4 * wy + 3));
+    send_flush();
+
+    // Five short runs, filling the first half and one place of the second
+    for (int run = 0; run < 5; run++) begin
+      traffic.draw  = 16'(1 << run);
+      traffic.index = 27'(1 << (2 * run));
+      send(traffic.box(4 * wx, 4 * wx + 3, 4 * wy, 4 * wy + 3));
+    end
+    send_flush();
+    traffic.skip_percent = 8;
+    wait_idle();
+  endtask
+
+  // Consecutive and interleaved appends to rows of one table
+  task automatic review_same_row();
+    int tiles[$];
+    int picks[3];
+    bit [26:0] next_index[3];
+    int table_number, first;
+
+    table_number = test_rng.below(TABLE_COUNT);
+    table_tiles(table_number, SCREEN_COLS, SCREEN_ROWS, tiles);
+    first = test_rng.below(tiles.size());
+    for (int k = 0; k < 3; k++) begin
+      picks[k]      = tiles[(first + 37 * k) % tiles.size()];
+      next_index[k] = 27'(test_rng.below(1 << 26));
+    end
+
+    for (int gap = 0; gap < 4; gap++) begin
+      source_gap = gap * 25;
+      for (int pattern = 0; pattern < 4; pattern++) begin
+        for (int i = 0; i < 24; i++) begin
+          int which;
+          case (pattern)
+            0:       which = 0;
+            1:       which = i % 2;
+            2:       which = i % 3;
+            default: which = (i % 3 == 2) ? 1 : 0;
+          endcase
+          traffic.draw  = 16'h0100 + 16'(gap);
+          traffic.index = next_index[which];
+          if (test_rng.chance(15))
+            traffic.index += 27'd2;
+          if (test_rng.chance(10))
+            traffic.draw += 16'd1;
+          send_tile(picks[which]);
+          next_index[which] = traffic.index;
+        end
+      end
+      send_flush();
+    end
+    source_gap = 0;
+    wait_idle();
+  endtask
+
+  // Bank 7 sends 256 chunks at the flush, bank 0 one, and bank 0 then
+  // closes runs of the next frame in tile (0, 0).
+  task automatic review_marker_order_banks();
+    for (int y = 1; y < SCREEN_ROWS; y += 2)
+      for (int x = 3; x < SCREEN_COLS; x += 4)
+        send_new_run(x, y);
+    send_new_run(8, 4);
+    send_flush();
+    for (int i = 0; i < 9; i++)
+      send_new_run(0, 0);
+    wait_sent();
+    core_cycles(400);
+    send_flush();
+    wait_idle();
+  endtask
+
+  // Bank 0 with table 0 empty and table 1 full of rows, then runs closed
+  // in a table 0 tile right after the flush.
+  task automatic review_marker_order_tables(ready_mode_t mode);
+    ready_mode    = mode;
+    ready_percent = 50;
+    for (int y = 2; y < SCREEN_ROWS; y += 4)
+      for (int x = 0; x < SCREEN_COLS; x += 4) begin
+        send_new_run(x, y);
+        send_new_run(x, y);
+      end
+    send_flush();
+    for (int i = 0; i < 9; i++)
+      send_new_run(0, 0);
+    send_new_run(4, 0);
+    wait_sent();
+    core_cycles(300);
+    send_flush();
+    wait_idle();
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // SCREEN written while frame N waits in the input FIFO under a stall
+  task automatic review_screen_in_fifo();
+    status_t status;
+    word_t   frame_words[$];
+    int      pulses_sent;
+
+    // Frame N-1 backs up behind its own chunks
+    ready_mode = READY_NEVER;
+    back_up_with(5, 5);
+
+    // Flush N-1 and frame N enter the input FIFO one chunk at a time
+    drop_unoffered();
+    send_flush();
+    for (int i = 0; i < 6; i++)
+      frame_words.push_back(traffic.box(12 + i % 3, 20, 6, 10));
+    foreach (frame_words[i])
+      send(frame_words[i]);
+    ready_mode = READY_PULSE;
+    pulses_sent = 0;
+    while (send_queue.size() != 0 && pulses_sent < 400) begin
+      pulses = 1;
+      pulses_sent++;
+      core_cycles(12);
+    end
+    if (send_queue.size() != 0)
+      fail("frame N never entered the input FIFO");
+
+    // New size while frame N is held
+    reg_write(ADDR_SCREEN, screen_word(16, 8));
+    read_status(status);
+    if (!status.busy)
+      fail("CFG_BUSY low right after a SCREEN write");
+    fabric_cycles(40);
+    read_status(status);
+    if (!status.busy)
+      fail("CFG_BUSY low while frame N is still open");
+    send(traffic.box(10, 30, 4, 12));
+    send(traffic.box(15, 16, 7, 8));
+    send_flush();
+    ready_mode = READY_ALWAYS;
+    wait_sent();
+    wait_config_done();
+    model.set_screen(16, 8);
+
+    // Frame N+1 uses the new size
+    foreach (frame_words[i])
+      send(frame_words[i]);
+    send(traffic.box(10, 30, 4, 12));
+    send_flush();
+    wait_idle();
+    set_screen(SCREEN_COLS, SCREEN_ROWS);
+  endtask
+
+  task automatic test_review();
+    start_up(1'b0);
+    review_fewer_ones();
+    review_same_row();
+    review_marker_order_banks();
+    review_marker_order_tables(READY_ALWAYS);
+    review_marker_order_tables(READY_RANDOM);
+    review_screen_in_fifo();
+    status_settle();
+    expect_status(1'b0, 1'b1, out_frame, "STATUS after the review cases");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void random_frame(int count, int width, int height, ref word_t words[$]);
+    for (int i = 0; i < count; i++)
+      words.push_back(traffic.any(width, height));
+  endfunction
+
+  task automatic send_random(int count);
+    word_t words[$];
+    random_frame(count, model.screen_width, model.screen_height, words);
+    foreach (words[i])
+      send(words[i]);
+  endtask
+
+  // Core reset alone with the writer stalled. The clearing must send
+  // nothing, prim_ready must rise regardless, and the programmed size must
+  // stay in force.
+  task automatic resets_core_alone();
+    status_t status;
+
+    set_screen(40, 20);
+    ready_mode = READY_NEVER;
+    for (int i = 0; i < 60; i++) begin
+      traffic.new_draw();
+      send(traffic.box(0, 7, 0, 3));
+    end
+    core_cycles(test_rng.range(150, 300));
+    if (!chunk_waiting)
+      fail("bench: no chunk was waiting when the core reset came");
+
+    traffic.new_draw();
+    restart_words.push_back(traffic.box(36, 63, 16, 31));
+    core_reset(random_phase(), CORE_RESET_MIN);
+    wait_core_ready(core_release_ns);
+    core_cycles(50);
+    send(traffic.box(0, 63, 18, 18));
+    send_random(60);
+    send_flush();
+    core_cycles(100);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 60;
+    wait_idle();
+    ready_mode = READY_ALWAYS;
+    status_settle();
+    read_status(status);
+    if (status.busy || !status.core_ready || status.core_reset || status.frames != 1)
+      fail($sformatf("STATUS after a core reset reads %08h", status));
+    expect_register(ADDR_SCREEN, screen_word(40, 20), "SCREEN kept over a core reset");
+  endtask
+
+  // Core reset at the given phase of a primitive transfer
+  task automatic resets_core_phase(real phase_ns);
+    source_gap    = test_rng.chance(50) ? 0 : 20;
+    ready_mode    = READY_RANDOM;
+    ready_percent = test_rng.range(30, 90);
+    send_random(400);
+    core_cycles(test_rng.range(40, 120));
+    random_frame(20, model.screen_width, model.screen_height, restart_words);
+    restart_words.push_back(traffic.flush());
+    core_reset(phase_ns, CORE_RESET_MIN, random_phase());
+    wait_core_ready(core_release_ns);
+    send_random(30);
+    send_flush();
+    wait_idle();
+    source_gap = 0;
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Fabric reset alone in mid-traffic, with accesses right after it
+  task automatic resets_fabric_alone();
+    bit [31:0] data;
+    status_t   status;
+    int        frames_before;
+
+    set_screen(24, 12);
+    source_gap = 30;
+    send_random(200);
+    core_cycles(60);
+    fabric_reset(FABRIC_RESET_MIN, 1'b0);
+    ahb_write_read(ADDR_SCREEN, screen_word(48, 28), ADDR_SCREEN, data);
+    if (data !== screen_word(48, 28))
+      fail($sformatf("SCREEN written in the first cycle after the fabric reset reads %08h", data));
+    wait_sent();
+    send_flush();
+    wait_sent();
+    wait_config_done();
+    model.set_screen(48, 28);
+    send_random(120);
+    send_flush();
+    wait_idle();
+
+    // Binning keeps the size the core last received
+    fabric_reset(FABRIC_RESET_MIN, 1'b0);
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after the fabric reset gives %08h", data));
+    expect_register(ADDR_SCREEN, SCREEN_RESET, "SCREEN after a fabric reset");
+    frames_before = out_frame;
+    send_random(120);
+    send_flush();
+    wait_idle();
+    source_gap = 0;
+    status_settle();
+    read_status(status);
+    if (status.busy || !status.core_ready || status.core_reset || status.frames != 16'(out_frame))
+      fail($sformatf("STATUS after a fabric reset and %0d more frames reads %08h, %0d frames expected",
+                     out_frame - frames_before, status, out_frame));
+  endtask
+
+  // Fabric reset some cycles after a SCREEN write, after which the core may
+  // use either size
+  task automatic resets_fabric_in_transfer(int delay);
+    status_t status;
+    set_screen(32, 8);
+    reg_write(ADDR_SCREEN, screen_word(8, 16));
+    fabric_cycles(delay);
+    fabric_reset(FABRIC_RESET_MIN);
+    expect_register(ADDR_SCREEN, SCREEN_RESET, $sformatf("SCREEN after a fabric reset %0d cycles into a write", delay));
+    fabric_cycles(12);
+    read_status(status);
+    if (status.busy)
+      fail("CFG_BUSY high after a fabric reset");
+
+    probe_model = new();
+    probe_model.reset(8, 16);
+    probe_frame = model.frames_flushed;
+    send(traffic.tile(1, 1));
+    send(traffic.tile(20, 2));
+    send(traffic.tile(4, 10));
+    send_flush();
+    wait_idle();
+  endtask
+
+  // Fabric reset some cycles after a marker, while FRAMES crosses
+  task automatic resets_fabric_in_status(int delay);
+    status_t status;
+    int      markers;
+    markers = out_frame;
+    send_flush();
+    while (out_frame == markers)
+      core_tick();
+    fabric_cycles(delay);
+    fabric_reset(FABRIC_RESET_MIN);
+    send_flush();
+    wait_idle();
+    status_settle();
+    read_status(status);
+    if (status.busy || !status.core_ready || status.core_reset || status.frames != 16'(out_frame))
+      fail($sformatf("STATUS after a fabric reset %0d cycles after a marker reads %08h, %0d frames expected",
+                     delay, status, out_frame));
+  endtask
+
+  // Core reset some cycles after a SCREEN write, after which the core takes
+  // the register value
+  task automatic resets_core_in_transfer(int delay);
+    set_screen(32, 8);
+    reg_write(ADDR_SCREEN, screen_word(8, 16));
+    core_cycles(delay);
+    core_reset(random_phase(), CORE_RESET_MIN);
+    wait_core_ready(core_release_ns);
+    send(traffic.tile(1, 1));
+    send(traffic.tile(20, 2));
+    send(traffic.tile(4, 10));
+    send(traffic.box(0, 63, 7, 9));
+    send_flush();
+    wait_idle();
+    wait_config_done(30);
+  endtask
+
+  // Long core reset with register accesses inside it
+  task automatic resets_core_long();
+    status_t status;
+    send_random(100);
+    fork
+      core_reset(random_phase(), 120);
+      begin
+        core_cycles(60);
+        read_status(status);
+        if (!status.core_reset || status.core_ready)
+          fail($sformatf("STATUS inside a core reset reads %08h", status));
+        reg_write(ADDR_SCREEN, screen_word(20, 30));
+        expect_register(ADDR_SCREEN, screen_word(20, 30), "SCREEN written during a core reset");
+      end
+    join
+    wait_core_ready(core_release_ns);
+    status_settle();
+    expect_status(1'b0, 1'b1, 0, "STATUS after a long core reset");
+    send(traffic.box(0, 63, 0, 31));
+    send_random(60);
+    send_flush();
+    wait_idle();
+  endtask
+
+  // Both resets, overlapping in the given way, after which the reset value
+  // of SCREEN is in force
+  task automatic resets_both(int arrangement);
+    real later_ns;
+    set_screen(24, 12);
+    send_random(150);
+    core_cycles(test_rng.range(20, 80));
+    case (arrangement)
+      0: fork
+           core_reset(random_phase(), CORE_RESET_MIN);
+           fabric_reset(FABRIC_RESET_MIN);
+         join
+      1: fork
+           core_reset(random_phase(), CORE_RESET_MIN);
+           begin core_cycles(5); fabric_reset(FABRIC_RESET_MIN); end
+         join
+      2: fork
+           core_reset(random_phase(), CORE_RESET_MIN);
+           begin core_cycles(10); fabric_reset(FABRIC_RESET_MIN); end
+         join
+      default: fork
+           fabric_reset(FABRIC_RESET_MIN + 2);
+           begin fabric_cycles(1); core_reset(random_phase(), CORE_RESET_MIN); end
+         join
+    endcase
+    later_ns = $realtime;
+    model.set_screen_word(reg_screen);
+    wait_core_ready(later_ns > core_release_ns ? later_ns : core_release_ns);
+    expect_screen("SCREEN after both resets");
+    send(traffic.box(0, 63, 0, 31));
+    send_random(40);
+    send_flush();
+    wait_idle();
+  endtask
+
+  task automatic test_resets();
+    real phases[$];
+
+    start_up(1'b1);
+    send_random(150);
+    send_flush();
+    wait_idle();
+
+    resets_core_alone();
+
+    phases.push_back(0.001);
+    phases.push_back(0.1 * core_period_ns);
+    phases.push_back(0.25 * core_period_ns);
+    phases.push_back(0.5 * core_period_ns);
+    phases.push_back(0.75 * core_period_ns);
+    phases.push_back(core_period_ns - 0.3);
+    phases.push_back(core_period_ns - 0.001);
+    foreach (phases[i])
+      resets_core_phase(phases[i]);
+    resets_core_phase(random_phase());
+
+    resets_fabric_alone();
+    for (int delay = 0; delay < 12; delay++)
+      resets_fabric_in_transfer(delay);
+    for (int delay = 0; delay < 10; delay++)
+      resets_fabric_in_status(delay);
+    for (int delay = 0; delay < 24; delay += 2)
+      resets_core_in_transfer(delay + seed % 2);
+    resets_core_long();
+    for (int arrangement = 0; arrangement < 4; arrangement++)
+      resets_both(arrangement);
+  endtask
+
+  // ==========================================================================
+  // Flushes
+  // ==========================================================================
+
+  task automatic test_flush();
+    start_up(1'b0);
+
+    // Frame without primitives right after the reset
+    send_flush();
+    wait_idle();
+
+    // Back-to-back empty frames under output stall
+    ready_mode = READY_NEVER;
+    for (int i = 0; i < 40; i++)
+      send_flush();
+    for (int cycle = 0; cycle < 600 && ready_low_run < 20; cycle++)
+      core_tick();
+    if (ready_low_run < 20)
+      fail("prim_ready did not fall under a run of flushes with chunk_ready low");
+    core_cycles(200);
+    ready_mode = READY_ALWAYS;
+    wait_idle(20000);
+    status_settle();
+    expect_status(1'b0, 1'b1, out_frame, "STATUS after 41 empty frames");
+
+    // Flush with every table full and chunk_ready low
+    ready_mode = READY_NEVER;
+    back_up_with(16, 8, 19, 11);
+    drop_unoffered();
+    send_flush();
+    for (int i = 0; i < 4; i++)
+      send_new_run(17, 9);
+    core_cycles(200);
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+
+    // Same under random back-pressure, over the whole screen
+    ready_mode    = READY_RANDOM;
+    ready_percent = 30;
+    for (int i = 0; i < 40; i++) begin
+      traffic.new_draw();
+      send(traffic.box(4 * (i % 16), 4 * (i % 16) + 3, 4 * (i % 8), 4 * (i % 8) + 3));
+    end
+    send_flush();
+    send_flush();
+    send_random(150);
+    send_flush();
+    wait_idle();
+
+    // Runs across the index wrap and across chunk boundaries
+    traffic.skip_percent = 0;
+    traffic.draw  = 16'h5A5A;
+    traffic.index = 27'h7FF_FFFE;
+    for (int i = 0; i < 4; i++)
+      send(traffic.tile(9, 9));
+    for (int run = 0; run < 9; run++)
+      send_new_run(9, 9);
+    traffic.skip_percent = 8;
+
+    // Tiles with both halves used at the flush
+    ready_mode = READY_BURST;
+    for (int run = 0; run < 7; run++) begin
+      traffic.new_draw();
+      send(traffic.box(30, 33, 14, 17));
+    end
+    send_flush();
+    for (int run = 0; run < 13; run++)
+      send_new_run(2, 3);
+    send_flush();
+    wait_idle();
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // ==========================================================================
+  // Configuration and status
+  // ==========================================================================
+
+  task automatic test_config();
+    bit [31:0] data;
+    int        sizes[20]   = '{10, 20, 1, 1, 64, 1, 1, 32, 3, 5, 16, 8, 33, 17, 63, 31, 64, 32, 5, 29};
+    bit [11:0] unmapped[8] = '{12'h00C, 12'h010, 12'h0FC, 12'h100, 12'h104, 12'h404, 12'h804, 12'hFFC};
+
+    start_up(1'b0);
+
+    // Byte, halfword and word writes, other lanes holding junk
+    reg_write(ADDR_SCREEN, 32'hA5A5_A52A, 3'd0);
+    expect_screen("byte write to WIDTH_M1");
+    reg_write(12'h005, 32'h5A5A_075A, 3'd0);
+    expect_screen("byte write to HEIGHT_M1");
+    reg_write(12'h006, 32'h0000_C3C3, 3'd0);
+    reg_write(12'h007, 32'h00FF_FFFF, 3'd0);
+    expect_screen("byte writes to reserved bytes");
+    reg_write(ADDR_SCREEN, 32'hFFFF_0A11, 3'd1);
+    expect_screen("halfword write");
+    reg_write(12'h006, 32'h0000_FFFF, 3'd1);
+    expect_screen("halfword write to the upper half");
+    reg_write(ADDR_SCREEN, screen_word(33, 17), 3'd2);
+    expect_screen("word write");
+    reg_write(ADDR_SCREEN, screen_word(12, 31), 3'd3);
+    expect_screen("doubleword size acting as a word");
+    if (reg_screen !== screen_word(12, 31))
+      fail("bench: register tracking");
+
+    // Transfers that must do nothing
+    ahb_transfer(ahb_request(1'b1, ADDR_SCREEN, screen_word(5, 5), 3'd2, 2'b00), data);
+    ahb_transfer(ahb_request(1'b1, ADDR_SCREEN, screen_word(6, 6), 3'd2, 2'b01), data);
+    ahb_transfer(ahb_request(1'b1, ADDR_SCREEN, screen_word(7, 7), 3'd2, 2'b10, 1'b0), data);
+    ahb_transfer(ahb_request(1'b1, ADDR_SCREEN, screen_word(8, 8), 3'd2, 2'b10, 1'b1, 1'b0), data);
+    expect_screen("IDLE, BUSY, unselected and not ready transfers");
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_0007);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], screen_word(3, 3));
+      expect_register(unmapped[i], 32'h0, "unmapped address");
+    end
+    expect_screen("SCREEN after writes to unmapped addresses");
+
+    // Whole-word reads, SEQ, and a read right behind a write
+    ahb_transfer(ahb_request(1'b0, 12'h005, '0, 3'd0), data);
+    if (data !== reg_screen)
+      fail($sformatf("byte read of SCREEN gives %08h", data));
+    ahb_transfer(ahb_request(1'b0, 12'h002, '0, 3'd1), data);
+    if (data !== ID_VALUE)
+      fail($sformatf("halfword read of ID gives %08h", data));
+    ahb_transfer(ahb_request(1'b1, ADDR_SCREEN, screen_word(64, 32), 3'd2, 2'b11), data);
+    expect_screen("SEQ write");
+    ahb_write_read(ADDR_SCREEN, screen_word(10, 20), ADDR_SCREEN, data);
+    if (data !== screen_word(10, 20))
+      fail($sformatf("read right after a write gives %08h", data));
+    wait_config_done();
+    model.set_screen(10, 20);
+
+    // Smaller screens with boxes at and beyond their edges
+    for (int i = 0; i < $size(sizes); i += 2) begin
+      if (i > 0)
+        set_screen(sizes[i], sizes[i + 1]);
+      send(traffic.box(0, 63, 0, 31));
+      send(traffic.box(sizes[i] - 1, sizes[i] - 1, sizes[i + 1] - 1, sizes[i + 1] - 1));
+      send_random(60);
+      send_flush();
+      wait_sent();
+    end
+    wait_idle();
+    status_settle();
+    expect_status(1'b0, 1'b1, out_frame, "STATUS after the screen sizes");
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    int frames, width, height;
+
+    start_up(1'b0);
+    frames = 5;
+    for (int frame = 0; frame < frames; frame++) begin
+      if (test_rng.chance(50)) begin
+        width  = test_rng.chance(30) ? SCREEN_COLS : test_rng.range(1, 64);
+        height = test_rng.chance(30) ? SCREEN_ROWS : test_rng.range(1, 32);
+        set_screen(width, height);
+      end
+      case (test_rng.below(4))
+        0: source_gap = 0;
+        1: source_gap = 10;
+        2: source_gap = 40;
+        default: source_gap = 70;
+      endcase
+      case (test_rng.below(4))
+        0: ready_mode = READY_ALWAYS;
+        1: ready_mode = READY_BURST;
+        default: begin
+          ready_mode    = READY_RANDOM;
+          ready_percent = test_rng.range(15, 95);
+        end
+      endcase
+      send_random(test_rng.range(150, 300));
+      send_flush();
+      if (test_rng.chance(25))
+        send_flush();
+      wait_sent();
+    end
+    source_gap = 0;
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    status_settle();
+    expect_status(1'b0, 1'b1, out_frame, "STATUS after random traffic");
+  endtask
+
+  // ==========================================================================
+  // Longest run
+  // ==========================================================================
+
+  // Every table counts one run up to MAX_COUNT, across the index wrap, and
+  // the next append opens a new run.
+  task automatic test_count();
+    start_up(1'b0);
+    traffic.skip_percent = 0;
+    traffic.draw  = 16'hC3A5;
+    traffic.index = 27'h7FF_F000;
+    for (int i = 0; i < MAX_COUNT + 3; i++)
+      send(traffic.box(20, 23, 8, 11));
+    traffic.index = 27'h0;
+    send(traffic.box(20, 23, 8, 11));
+    send_flush();
+    wait_idle(MAX_COUNT + 20000);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    int period_ps;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+
+    // About three times the run's length, so that a hung run ends early
+    case (test_name)
+      "resets": watchdog_ns = 150000.0;
+      "count":  watchdog_ns = 400000.0;
+      "random": watchdog_ns = 100000.0;
+      "flush":  watchdog_ns = 60000.0;
+      default:  watchdog_ns = 30000.0;
+    endcase
+    period_ps    = int'(core_period_ns * 1000.0 + 0.5);
+    core_high_ns = (period_ps / 2) / 1000.0;
+    core_low_ns  = (period_ps - period_ps / 2) / 1000.0;
+
+    drive_rng   = new(longint'(seed) * 7919 + 17);
+    fabric_rng  = new(longint'(seed) * 104729 + 5);
+    test_rng    = new(longint'(seed));
+    traffic     = new(test_rng);
+    model       = new();
+    probe_model = new();
+    for (int t = 0; t < TABLE_COUNT; t++) begin
+      events[t]    = 0;
+      lat_hits[t]  = 0;
+      lat_seen[t]  = 0;
+      lat_value[t] = 0;
+      lat_max[t]   = -1;
+      lat_min[t]   = 0;
+    end
+
+    fork
+      run_core_clock();
+      run_fabric_clock(0.1 + test_rng.below(2300) / 1000.0);
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    $display("neverset_bin_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "review":   test_review();
+      "resets":   test_resets();
+      "flush":    test_flush();
+      "config":   test_config();
+      "random":   test_random();
+      "count":    test_count();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
