@@ -1,0 +1,158 @@
+# ============================================================================
+# floorplan.tcl
+# Bank outline, macros, taps and scan swap
+# ============================================================================
+
+source [file dirname [info script]]/../common/stage.tcl
+source $flow_dir/common/scan.tcl
+
+read_views $corner
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set macro_area 0.0
+set cell_area  0.0
+set scan_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[info exists scan_twin([$master getName])]} {
+    set twin [$db findMaster $scan_twin([$master getName])]
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+
+# Taps stand at both ends of each row and about every tap distance, which
+# depends on the width, so the width is settled in a few rounds.
+set column_height 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $list_master} {
+    set column_height [expr {$column_height + [[$inst getMaster] getHeight] / 2.0 / $dbu}]
+  }
+}
+set column_base [expr {ceil($core_inset / $macro_pitch - 1e-6) * $macro_pitch}]
+set die_rows    [expr {int(ceil(($column_base + $column_height - $core_inset) / $row_height - 1e-6))}]
+set die_height  [expr {$die_rows * $row_height + 2 * $core_inset}]
+set tap_area   [master_area [$db findMaster $tap_cell]]
+set logic_area [expr {($cell_area + $scan_area) * (1.0 + $repair_room)}]
+set die_width  [expr {($macro_area + $logic_area) / $utilization / $die_height}]
+for {set round 0} {$round < 4} {incr round} {
+  set taps [expr {$die_rows * (2.0 + $die_width / $tap_distance)}]
+  set die_width [expr {($macro_area + $logic_area + $taps * $tap_area) / $utilization / $die_height}]
+}
+set die_width [expr {round($die_width / $width_grid) * $width_grid}]
+puts [format "floorplan: macros %.0f, cells %.0f, scan %.0f, with repair %.0f um2" \
+  $macro_area $cell_area $scan_area $logic_area]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_inset $die_width [expr {$die_height - $core_inset}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+proc table_of {name pattern} {
+  if {![regexp -- $pattern [string map {\\ {}} $name] -> table]} {
+    error "floorplan: no table in the name $name"
+  }
+  return $table
+}
+
+array set lists  {0 {} 1 {}}
+array set states {0 {} 1 {}}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $list_master} {
+    lappend lists([table_of [$inst getName] $list_pattern]) [$inst getName]
+  } elseif {$master eq $state_master} {
+    lappend states([table_of [$inst getName] $state_pattern]) [$inst getName]
+  }
+}
+foreach table {0 1} {
+  if {[llength $lists($table)] == 0 || [llength $lists($table)] != [llength $lists(0)] ||
+      [llength $states($table)] != 1} {
+    error "floorplan: table $table has [llength $lists($table)] list and [llength $states($table)] state macros"
+  }
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# List SRAMs stack from the bottom row in two columns flush with the sides.
+foreach table {0 1} {
+  set y $column_base
+  foreach name [lsort -dictionary $lists($table)] {
+    lassign [macro_size $name] width height
+    set x [expr {$table == 0 ? 0.0 : $die_width - $width}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $table_orient($table) -exact
+    set y [expr {$y + $height}]
+  }
+  set column_width $width
+}
+
+# The state table stands beside its column at mid-height, with a gap that
+# lets the SRAM pins behind it climb to M5 and M6.
+foreach table {0 1} {
+  set name [lindex $states($table) 0]
+  lassign [macro_size $name] width height
+  set y [expr {$column_base + round(($column_height - $height) / 2.0 / $macro_pitch) * $macro_pitch}]
+  if {$table == 0} {
+    set x [expr {$column_width + $state_gap}]
+  } else {
+    set x [expr {$die_width - $column_width - $state_gap - $width}]
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $table_orient($table) -exact
+}
+
+# Keep-outs
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master  $tap_cell \
+  -halo_width_x   $halo \
+  -halo_width_y   $halo
+
+# ----------------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------------
+
+swap_scan_flops $scan_enable $scan_exclude
+
+run_hook floorplan
+save_stage 1_floorplan

@@ -1,0 +1,109 @@
+# ============================================================================
+# flow.mk
+# Layout stages of both levels
+# ============================================================================
+
+PNR_DIR        := build/pnr
+VIEWS_DIR      := build/views
+FLOW_THREADS   ?= 4
+ABSTRACT_STAGE ?= 3_place
+
+FLOW_COMMON := flow/common/stage.tcl flow/common/scan.tcl flow/common/grid.tcl \
+               flow/settings/kit.tcl
+BANK_VIEWS  := $(VIEWS_DIR)/bin_bank.lef \
+               $(VIEWS_DIR)/bin_bank_SS.lib \
+               $(VIEWS_DIR)/bin_bank_TT.lib \
+               $(VIEWS_DIR)/bin_bank_FF.lib
+
+ifndef PNR
+$(error PNR names no layout tool; include tools/tools.mk first)
+endif
+
+STAGES := 1_floorplan 2_pdn 3_place
+.PRECIOUS: $(foreach stage,$(STAGES),$(PNR_DIR)/%/$(stage).odb $(PNR_DIR)/%/$(stage).def)
+
+# Environment of one layout session: level, then corner
+flow_env = LEVEL=$(1) CORNER=$(2) \
+           PNR_OUT=$(PNR_DIR)/$(1) \
+           SYNTH_NETLIST=build/synth/$(1)/synth.v \
+           FLOW_SDC=constraints/$(1)_func.sdc \
+           VIEWS_DIR=$(VIEWS_DIR) \
+           ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+           FLOW_THREADS=$(FLOW_THREADS) \
+           FLOW_HOOKS=$(PNR_HOOKS)
+
+# Session with its log, which shows its tail when the stage fails
+run_stage = mkdir -p $(PNR_DIR)/$(1)/logs && \
+            $(call flow_env,$(1),$(3)) $(PNR) $(2) > $(PNR_DIR)/$(1)/logs/$(4).log 2>&1 || \
+            (tail -40 $(PNR_DIR)/$(1)/logs/$(4).log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan pdn place views pictures
+floorplan: $(PNR_DIR)/bin_bank/1_floorplan.odb $(PNR_DIR)/neverset_bin/1_floorplan.odb
+pdn:       $(PNR_DIR)/bin_bank/2_pdn.odb $(PNR_DIR)/neverset_bin/2_pdn.odb
+place:     $(PNR_DIR)/bin_bank/3_place.odb $(PNR_DIR)/neverset_bin/3_place.odb
+views:     $(BANK_VIEWS)
+
+$(PNR_DIR)/%/1_floorplan.odb $(PNR_DIR)/%/1_floorplan.def: \
+    build/synth/%/synth.v constraints/%_func.sdc flow/%/floorplan.tcl flow/settings/%.tcl $(FLOW_COMMON)
+	$(call run_stage,$*,flow/$*/floorplan.tcl,SS,1_floorplan)
+
+$(PNR_DIR)/%/2_pdn.odb $(PNR_DIR)/%/2_pdn.def: $(PNR_DIR)/%/1_floorplan.odb flow/%/pdn.tcl
+	$(call run_stage,$*,flow/$*/pdn.tcl,SS,2_pdn)
+
+$(PNR_DIR)/%/3_place.odb $(PNR_DIR)/%/3_place.def: $(PNR_DIR)/%/2_pdn.odb flow/%/place.tcl
+	$(call run_stage,$*,flow/$*/place.tcl,SS,3_place)
+
+# The top places the banks by their abstract and times them by their views.
+$(PNR_DIR)/neverset_bin/1_floorplan.odb: $(BANK_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Bank views
+# ----------------------------------------------------------------------------
+
+# Each corner's view comes from a session that has only that corner loaded.
+$(VIEWS_DIR)/bin_bank.lef $(VIEWS_DIR)/bin_bank_SS.lib &: \
+    $(PNR_DIR)/bin_bank/$(ABSTRACT_STAGE).odb flow/bin_bank/abstract.tcl constraints/bin_bank_func.sdc
+	$(call run_stage,bin_bank,flow/bin_bank/abstract.tcl,SS,abstract_SS)
+
+$(VIEWS_DIR)/bin_bank_TT.lib $(VIEWS_DIR)/bin_bank_FF.lib: $(VIEWS_DIR)/bin_bank_%.lib: \
+    $(PNR_DIR)/bin_bank/$(ABSTRACT_STAGE).odb flow/bin_bank/abstract.tcl constraints/bin_bank_func.sdc
+	$(call run_stage,bin_bank,flow/bin_bank/abstract.tcl,$*,abstract_$*)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+pictures: $(PNR_DIR)/bin_bank/3_place.png $(PNR_DIR)/neverset_bin/3_place.png
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/common/picture.tcl
+	LEVEL=$(firstword $(subst /, ,$*)) VIEWS_DIR=$(VIEWS_DIR) \
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(@:.png=.picture.log) 2>&1 || \
+	(tail -20 $(@:.png=.picture.log); exit 1)
+
+# ----------------------------------------------------------------------------
+# Floorplan targets
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-bin_bank check-floorplan-neverset_bin check-floorplan-bad
+check-floorplan: check-floorplan-bin_bank check-floorplan-neverset_bin check-floorplan-bad
+
+check-floorplan-bin_bank check-floorplan-neverset_bin: check-floorplan-%: $(PNR_DIR)/%/3_place.odb
+	LEVEL=$* CHECK_DEF=$(PNR_DIR)/$*/3_place.def VIEWS_DIR=$(VIEWS_DIR) \
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a floorplan that misses every target. Its report
+# goes to a log, so that its failures are not read as the project's.
+check-floorplan-bad:
+	mkdir -p $(PNR_DIR)
+	if LEVEL=bin_bank CHECK_DEF=tests/cases/floorplan_bad/bin_bank.def \
+	   $(OPENROAD) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed the bad floorplan"; exit 1; \
+	fi
+	grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(PNR_DIR)/check_floorplan_bad.log || \
+	  (tail -20 $(PNR_DIR)/check_floorplan_bad.log; echo "check_floorplan did not run"; exit 1)
+	echo "check_floorplan rejects the bad floorplan: $$(grep -c '^FAIL' $(PNR_DIR)/check_floorplan_bad.log) items"
