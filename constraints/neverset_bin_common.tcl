@@ -1,0 +1,28 @@
+# ============================================================================
+# neverset_bin_common.tcl
+# Top-level uncertainty, derates, drivers and loads
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Uncertainty
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
