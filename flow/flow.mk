@@ -47,14 +47,22 @@ pdn:       $(PNR_DIR)/bin_bank/2_pdn.odb $(PNR_DIR)/neverset_bin/2_pdn.odb
 place:     $(PNR_DIR)/bin_bank/3_place.odb $(PNR_DIR)/neverset_bin/3_place.odb
 views:     $(BANK_VIEWS)
 
-$(PNR_DIR)/%/1_floorplan.odb $(PNR_DIR)/%/1_floorplan.def: \
-    build/synth/%/synth.v constraints/%_func.sdc flow/%/floorplan.tcl flow/settings/%.tcl $(FLOW_COMMON)
+# Each stage depends on the content of its own sources, not their dates
+$(foreach level,bin_bank neverset_bin,$(eval $(call stamp_rule,floorplan-$(level),\
+  constraints/$(level)_func.sdc constraints/$(level)_common.tcl flow/$(level)/floorplan.tcl \
+  flow/settings/$(level).tcl $(FLOW_COMMON) $(PNR_HOOKS))))
+$(foreach level,bin_bank neverset_bin,$(eval $(call stamp_rule,pdn-$(level),flow/$(level)/pdn.tcl)))
+$(foreach level,bin_bank neverset_bin,$(eval $(call stamp_rule,place-$(level),flow/$(level)/place.tcl)))
+$(eval $(call stamp_rule,abstract,flow/bin_bank/abstract.tcl constraints/bin_bank_func.sdc constraints/bin_bank_common.tcl))
+$(eval $(call stamp_rule,picture,flow/common/picture.tcl))
+
+$(PNR_DIR)/%/1_floorplan.odb $(PNR_DIR)/%/1_floorplan.def: build/synth/%/synth.v $(STAMP_DIR)/floorplan-%.sha
 	$(call run_stage,$*,flow/$*/floorplan.tcl,SS,1_floorplan)
 
-$(PNR_DIR)/%/2_pdn.odb $(PNR_DIR)/%/2_pdn.def: $(PNR_DIR)/%/1_floorplan.odb flow/%/pdn.tcl
+$(PNR_DIR)/%/2_pdn.odb $(PNR_DIR)/%/2_pdn.def: $(PNR_DIR)/%/1_floorplan.odb $(STAMP_DIR)/pdn-%.sha
 	$(call run_stage,$*,flow/$*/pdn.tcl,SS,2_pdn)
 
-$(PNR_DIR)/%/3_place.odb $(PNR_DIR)/%/3_place.def: $(PNR_DIR)/%/2_pdn.odb flow/%/place.tcl
+$(PNR_DIR)/%/3_place.odb $(PNR_DIR)/%/3_place.def: $(PNR_DIR)/%/2_pdn.odb $(STAMP_DIR)/place-%.sha
 	$(call run_stage,$*,flow/$*/place.tcl,SS,3_place)
 
 # The top places the banks by their abstract and times them by their views.
@@ -66,11 +74,11 @@ $(PNR_DIR)/neverset_bin/1_floorplan.odb: $(BANK_VIEWS)
 
 # Each corner's view comes from a session that has only that corner loaded.
 $(VIEWS_DIR)/bin_bank.lef $(VIEWS_DIR)/bin_bank_SS.lib &: \
-    $(PNR_DIR)/bin_bank/$(ABSTRACT_STAGE).odb flow/bin_bank/abstract.tcl constraints/bin_bank_func.sdc
+    $(PNR_DIR)/bin_bank/$(ABSTRACT_STAGE).odb $(STAMP_DIR)/abstract.sha
 	$(call run_stage,bin_bank,flow/bin_bank/abstract.tcl,SS,abstract_SS)
 
 $(VIEWS_DIR)/bin_bank_TT.lib $(VIEWS_DIR)/bin_bank_FF.lib: $(VIEWS_DIR)/bin_bank_%.lib: \
-    $(PNR_DIR)/bin_bank/$(ABSTRACT_STAGE).odb flow/bin_bank/abstract.tcl constraints/bin_bank_func.sdc
+    $(PNR_DIR)/bin_bank/$(ABSTRACT_STAGE).odb $(STAMP_DIR)/abstract.sha
 	$(call run_stage,bin_bank,flow/bin_bank/abstract.tcl,$*,abstract_$*)
 
 # ----------------------------------------------------------------------------
@@ -79,7 +87,7 @@ $(VIEWS_DIR)/bin_bank_TT.lib $(VIEWS_DIR)/bin_bank_FF.lib: $(VIEWS_DIR)/bin_bank
 
 pictures: $(PNR_DIR)/bin_bank/3_place.png $(PNR_DIR)/neverset_bin/3_place.png
 
-$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/common/picture.tcl
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def $(STAMP_DIR)/picture.sha
 	LEVEL=$(firstword $(subst /, ,$*)) VIEWS_DIR=$(VIEWS_DIR) \
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(@:.png=.picture.log) 2>&1 || \

@@ -1,0 +1,111 @@
+# ============================================================================
+# Makefile
+# Build, checks and hand-off of Neverset-BIN
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := all
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its files changes, so a new
+# checkout over an old build/ redoes just the stages whose inputs changed.
+STAMP_DIR := build/stamps
+stamp      = $(STAMP_DIR)/$(1).sha
+
+define stamp_rule
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+LEVELS       := bin_bank neverset_bin
+SIGNOFF      := signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all ci lock bench mutants early slack-gate signoff model handoff picture clean
+
+all: place views pictures
+
+# ----------------------------------------------------------------------------
+# Function: bench and mutants at both levels
+# ----------------------------------------------------------------------------
+
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run signoff/neverset_bin.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_bench/neverset_bin
+	$(SIGNOFF) run signoff/bin_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_bench/bin_bank
+
+mutants:
+	$(SIGNOFF) run signoff/neverset_bin.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants/neverset_bin
+	$(SIGNOFF) run signoff/bin_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants/bin_bank
+
+# ----------------------------------------------------------------------------
+# Constraints and taps on the placed databases
+# ----------------------------------------------------------------------------
+
+early: place
+	$(SIGNOFF) run signoff/bin_bank.toml --early $(PNR_DIR)/bin_bank/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff_early/bin_bank
+	$(SIGNOFF) run signoff/neverset_bin.toml --early $(PNR_DIR)/neverset_bin/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff_early/neverset_bin
+
+# Negative placed slack fails unless signoff/pending lists it
+slack-gate: place
+	tclsh scripts/slack_gate.tcl signoff/pending \
+	  bin_bank $(PNR_DIR)/bin_bank/logs/3_place.log \
+	  neverset_bin $(PNR_DIR)/neverset_bin/logs/3_place.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: lock mutants synth place check-floorplan slack-gate early equivalence
+	@echo "$(words $^) passed, 0 failed"
+
+# ----------------------------------------------------------------------------
+# Whole sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+signoff: all
+	$(SIGNOFF) run signoff/bin_bank.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/neverset_bin.toml -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Hand-off views and the committed picture
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR := build/handoff
+
+handoff: all
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEWS_DIR)/bin_bank.lef $(VIEWS_DIR)/bin_bank_*.lib $(HANDOFF_DIR)/
+	cp build/synth/bin_bank/synth.v $(HANDOFF_DIR)/bin_bank.synth.v
+	cp build/synth/neverset_bin/synth.v $(HANDOFF_DIR)/neverset_bin.synth.v
+	cp $(PNR_DIR)/bin_bank/3_place.def $(PNR_DIR)/neverset_bin/3_place.def $(HANDOFF_DIR)/
+	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/
+
+picture: pictures
+	cp $(PNR_DIR)/neverset_bin/3_place.png doc/images/neverset_bin_place.png
+
+clean:
+	rm -rf build/*
