@@ -72,8 +72,28 @@ slack-gate: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: lock mutants synth place check-floorplan slack-gate early equivalence
-	@echo "$(words $^) passed, 0 failed"
+# Steps run in this order, each in its own make, so that a step sees the
+# files that the steps before it wrote.
+CI_STEPS := lock mutants synth place views check-floorplan slack-gate early \
+            layout-netlists layout-equivalence xcheck scan-shift checks-bad
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "0 passed, 1 failed: $$step"; exit 1; }; \
+	done
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+# Equivalence of the last layout netlists with the RTL
+LAYOUT_NETLISTS := $(CHECK_DIR)/bin_bank/layout.v $(CHECK_DIR)/neverset_bin/layout.v
+
+.PHONY: layout-netlists layout-equivalence
+layout-netlists: $(LAYOUT_NETLISTS)
+
+layout-equivalence:
+	$(MAKE) --no-print-directory equivalence \
+	  EQCHECK_NETLIST_bin_bank=$(CHECK_DIR)/bin_bank/layout.v \
+	  EQCHECK_NETLIST_neverset_bin=$(CHECK_DIR)/neverset_bin/layout.v
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI

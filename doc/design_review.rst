@@ -150,9 +150,36 @@ changed after the plan review. Its cases are listed in the following table.
                                                      block.
 ===  ====================================  ========  ====================================  ====================================
 
-3. Status
+3. Findings from the first implementation
+==========================================
+
+Building and testing the trial netlist raised the cases below, which were
+reviewed in the same way. They are listed in the following table.
+
+===  ====================================  ========  ====================================  ====================================
+#    Failing case                          Severity  Fix or reason for none                Test or run that covers it
+===  ====================================  ========  ====================================  ====================================
+15   The fourth list SRAM of each table    medium    None yet. The specification fixes     Synthesis keeps every macro, and
+     is written and never read. A chunk              eight list SRAMs per bank, so the     the layout places 80. Open: reading
+     takes the fourth entry of a half                macro stays and synthesis keeps it.   whole halves from the SRAMs would
+     from the write register, so SRAM                It holds every fourth entry of the    give it a reader, but a 1RW SRAM
+     ``s mod 4 = 3`` never feeds a read.             lists, which no path reads back.      then meets the next entry's write
+     Synthesis removed 16 of the 80                                                        in the same cycle. Run 001, run
+     macros.                                                                               002.
+16   A screen size written while frame N   medium    The core applies a new value only     Bench run ``test=review``, which
+     waited whole in the input FIFO was              when the walker is between frames     failed before the fix and passes
+     applied to frame N. The walker was              and the input stage holds no word,    after it.
+     between frames (it had passed frame             as the interface specification now
+     N-1's flush), but frame N's words               states in section 6.3.
+     had already been taken.
+===  ====================================  ========  ====================================  ====================================
+
+4. Status
 =========
 
-None of the tests and runs in the tables above has been made yet. Each is
-part of the verification plan in the *Neverset-BIN design specification*,
-section 12, and its result will be recorded with the run that makes it.
+The bench cases of findings 1 to 7, 11 to 13 and 16 are in the testbench
+and pass (``make bench``), and the four-state reset check covers finding 1.
+Findings 7, 8 and 15 have their placement run (run 002), in which the
+partition, and with it the state loop, met timing at SS. The gate-level
+simulation of finding 2 and the checks of findings 9, 10 and 14 need the
+whole sign-off run and the clock tree, which have not been made yet.

@@ -330,7 +330,9 @@ reset. The registers keep their values; ``STATUS.CORE_RESET`` reads 1.
 After the release every tile-state table clears its 128 rows, the banks
 return their append credits, and the core requests the configuration again.
 ``prim_ready`` then rises, at most 400 core cycles plus 16 fabric cycles
-after the release if ``ahb_hresetn`` is inactive by then. A word offered from the first cycle after the release
+after the release if ``ahb_hresetn`` is inactive by then. It never rises
+sooner than 144 core cycles after the release, because every table first
+clears its 128 rows and then returns its 16 credits. A word offered from the first cycle after the release
 waits for ``prim_ready``.
 
 8.2 Fabric reset
