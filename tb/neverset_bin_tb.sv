@@ -89,12 +89,14 @@ module neverset_bin_tb;
   localparam int        FABRIC_RESET_MIN = 4;
   localparam int        READY_CORE_MAX   = 400;
   localparam int        READY_FABRIC_MAX = 16;
+  localparam int        READY_CORE_MIN   = 144;
 
   // ==========================================================================
   // Run settings and shared objects
   // ==========================================================================
 
-  localparam int ERROR_LIMIT    = 12;
+  localparam int  ERROR_LIMIT    = 12;
+  localparam real FABRIC_SLOW_NS = 100.0;
 
   string       test_name        = "workload";
   int          seed             = 1;
@@ -116,11 +118,12 @@ module neverset_bin_tb;
   // Core-side state
   // ==========================================================================
 
-  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_BURST, READY_PULSE} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_BURST, READY_PULSE, READY_EVERY} ready_mode_t;
 
   // Reset tracking
   longint      core_edge        = 0;
   int          reset_edges      = 0;
+  int          release_edges    = 0;
   bit          core_judged      = 1'b0;
   bit          core_running     = 1'b0;
   bit          quiet            = 1'b0;
@@ -138,6 +141,7 @@ module neverset_bin_tb;
   int          burst_left       = 0;
   bit          burst_level      = 1'b1;
   int          pulses           = 0;
+  int          ready_period     = 2;
 
   // Counts over the run
   longint      words_total      = 0;
@@ -236,6 +240,7 @@ module neverset_bin_tb;
   function automatic void track_core_reset();
     if (!core_rst_n) begin
       reset_edges++;
+      release_edges = 0;
       core_running = 1'b0;
       ready_seen   = 1'b0;
       if (reset_edges >= 5) begin
@@ -262,7 +267,10 @@ module neverset_bin_tb;
         ready_seen    = 1'b0;
         core_running  = 1'b1;
       end
-      reset_edges = 0;
+      reset_edges   = 0;
+      release_edges = 1;
+    end else if (release_edges != 0 && release_edges <= READY_CORE_MIN) begin
+      release_edges++;
     end
   endfunction
 
@@ -389,6 +397,7 @@ module neverset_bin_tb;
       READY_ALWAYS: return 1'b1;
       READY_NEVER:  return 1'b0;
       READY_RANDOM: return drive_rng.chance(ready_percent);
+      READY_EVERY:  return core_edge % ready_period == 0;
       READY_BURST: begin
         if (burst_left == 0) begin
           burst_level = !burst_level;
@@ -470,6 +479,15 @@ module neverset_bin_tb;
                    chunk_valid && !chunk_ready |=> chunk_valid && $stable(chunk_data)
                                                   && $stable(chunk_tile) && $stable(chunk_last))
     else fail("chunk output dropped or changed before its transfer");
+
+  // Edge N after the core reset release lies less than N core cycles after
+  // it, so prim_ready must stay low up to edge READY_CORE_MIN.
+  always @(posedge core_clk) begin : early_ready
+    #0.001;
+    if (release_edges != 0 && release_edges <= READY_CORE_MIN && prim_ready === 1'b1)
+      fail($sformatf("prim_ready high at edge %0d after the core reset release, sooner than %0d core cycles",
+                     release_edges, READY_CORE_MIN));
+  end
 
   // ==========================================================================
   // Fabric side
@@ -854,6 +872,10 @@ module neverset_bin_tb;
   task automatic start_up(bit random_start);
     status_t status;
 
+    // The design's own assertions hold only after a reset, so they are off
+    // until the core reset has acted.
+    $assertoff;
+
     if (random_start) begin
       // Unreset design, random inputs
       core_rst_n   = 1'b1;
@@ -872,13 +894,13 @@ module neverset_bin_tb;
       fabric_reset(FABRIC_RESET_MIN);
       while (reset_edges < CORE_RESET_MIN - 1)
         core_tick();
-      at_random_phase();
     end else begin
       core_rst_n = 1'b0;
       reset_left = FABRIC_RESET_MIN + 2;
       core_cycles(CORE_RESET_MIN + 4);
-      at_random_phase();
     end
+    $asserton;
+    at_random_phase();
     core_rst_n      = 1'b1;
     core_release_ns = $realtime;
     wait_core_ready(core_release_ns);
@@ -1325,6 +1347,34 @@ module neverset_bin_tb;
     expect_register(ADDR_SCREEN, screen_word(40, 20), "SCREEN kept over a core reset");
   endtask
 
+  // Core reset alone with the fabric clock at 10 MHz, so that the
+  // configuration replay ends long after the clearing sweep. prim_ready must
+  // wait for it, and the first frame must use the programmed size.
+  task automatic resets_core_slow_fabric();
+    real normal_ns;
+
+    set_screen(28, 12);
+    traffic.new_draw();
+    restart_words.push_back(traffic.box(20, 63, 8, 31));
+    restart_words.push_back(traffic.box(0, 63, 11, 11));
+    restart_words.push_back(traffic.box(27, 27, 0, 31));
+    random_frame(20, SCREEN_COLS, SCREEN_ROWS, restart_words);
+    restart_words.push_back(traffic.flush());
+
+    normal_ns        = fabric_period_ns;
+    fabric_period_ns = FABRIC_SLOW_NS;
+    core_reset(random_phase(), CORE_RESET_MIN);
+    wait_core_ready(core_release_ns);
+    fabric_period_ns = normal_ns;
+
+    traffic.new_draw();
+    send(traffic.box(24, 40, 4, 20));
+    send_random(30);
+    send_flush();
+    wait_idle();
+    expect_register(ADDR_SCREEN, screen_word(28, 12), "SCREEN kept over a core reset with a slow fabric clock");
+  endtask
+
   // Core reset at the given phase of a primitive transfer
   task automatic resets_core_phase(real phase_ns);
     source_gap    = test_rng.chance(50) ? 0 : 20;
@@ -1512,6 +1562,7 @@ module neverset_bin_tb;
     wait_idle();
 
     resets_core_alone();
+    resets_core_slow_fabric();
 
     phases.push_back(0.001);
     phases.push_back(0.1 * core_period_ns);
@@ -1539,6 +1590,27 @@ module neverset_bin_tb;
   // ==========================================================================
   // Flushes
   // ==========================================================================
+
+  // Both tables of every bank close runs in the same cycles while
+  // chunk_ready toggles, so that each chunk queue is offered two chunks
+  // with one place free.
+  task automatic flush_queue_contest();
+    for (int pass = 0; pass < 4; pass++) begin
+      case (pass)
+        0:       begin ready_mode = READY_EVERY;  ready_period  = 2;  end
+        1:       begin ready_mode = READY_EVERY;  ready_period  = 3;  end
+        2:       begin ready_mode = READY_RANDOM; ready_percent = 50; end
+        default: begin ready_mode = READY_RANDOM; ready_percent = 70; end
+      endcase
+      for (int run = 0; run < 10; run++) begin
+        traffic.new_draw();
+        send(traffic.box(0, 63, 4 * pass, 4 * pass + 3));
+      end
+      send_flush();
+      wait_idle();
+    end
+    ready_mode = READY_ALWAYS;
+  endtask
 
   task automatic test_flush();
     start_up(1'b0);
@@ -1607,6 +1679,8 @@ module neverset_bin_tb;
     send_flush();
     wait_idle();
     ready_mode = READY_ALWAYS;
+
+    flush_queue_contest();
   endtask
 
   // ==========================================================================
@@ -1732,19 +1806,43 @@ module neverset_bin_tb;
   // Longest run
   // ==========================================================================
 
-  // Every table counts one run up to MAX_COUNT, across the index wrap, and
-  // the next append opens a new run.
+  // Sends count words of the same box back to back, then leaves the input
+  // idle for a few cycles so that the next append reads its row from the
+  // macro instead of the forwarding register.
+  task automatic send_run(int count, int x0, int x1, int y0, int y1, int idle);
+    for (int i = 0; i < count; i++)
+      send(traffic.box(x0, x1, y0, y1));
+    wait_sent(4 * count + 1000);
+    core_cycles(idle);
+  endtask
+
+  // Boxes P (x 20 to 23, y 8 to 11) and Q (y 12 to 15) each hold one tile of
+  // every table. Their runs pass a count of 65,535 while the two alternate,
+  // so every append reads its state from the macro. P then counts alone up
+  // to MAX_COUNT, mostly through the forwarding register, and Q stays open
+  // for the flush sweep to read.
   task automatic test_count();
     start_up(1'b0);
     traffic.skip_percent = 0;
     traffic.draw  = 16'hC3A5;
     traffic.index = 27'h7FF_F000;
-    for (int i = 0; i < MAX_COUNT + 3; i++)
-      send(traffic.box(20, 23, 8, 11));
+
+    // P and Q together
+    send_run(65540, 20, 23, 8, 15, 0);
+
+    // P alone, with pauses above 65,535 and at the limit
+    send_run(1, 20, 23, 8, 11, 1);
+    send_run(1, 20, 23, 8, 11, 2);
+    send_run(32768, 20, 23, 8, 11, 3);
+    send_run(MAX_COUNT - 98311, 20, 23, 8, 11, 3);
+    send_run(1, 20, 23, 8, 11, 3);
+
+    // Full run closed by the next append, then a run of three
+    send_run(3, 20, 23, 8, 11, 0);
     traffic.index = 27'h0;
     send(traffic.box(20, 23, 8, 11));
     send_flush();
-    wait_idle(MAX_COUNT + 20000);
+    wait_idle();
   endtask
 
   // ==========================================================================
@@ -1761,7 +1859,7 @@ module neverset_bin_tb;
     // About three times the run's length, so that a hung run ends early
     case (test_name)
       "resets": watchdog_ns = 150000.0;
-      "count":  watchdog_ns = 400000.0;
+      "count":  watchdog_ns = 550000.0;
       "random": watchdog_ns = 100000.0;
       "flush":  watchdog_ns = 60000.0;
       default:  watchdog_ns = 30000.0;
