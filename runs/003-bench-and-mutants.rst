@@ -1,0 +1,61 @@
+..
+   ===========================================================================
+   003-bench-and-mutants.rst
+   Bench, coverage and mutant runs at both levels
+   ===========================================================================
+
+=======================================
+Run 003: bench, coverage and mutants
+=======================================
+
+The sign-off command ran its lock, design, bench, coverage and mutant checks
+at both levels (``make mutants``). The partition has no bench of its own and
+is tested where it stands, in the top's bench, with its mutants drawn from
+its own RTL.
+
+The first round (commit 56a9e0c) passed every check, and left four
+survivors at each level. The results of both rounds are given in the
+following table.
+
+=====================  ===================  ===================
+Figure                 first round          second round
+=====================  ===================  ===================
+bench runs passing     11 of 11, both       11 of 11, both
+coverage               pass, both levels    not rerun
+top mutants caught     26+ of 30, 16 of 20  30 of 30, 18 of 20
+bank mutants caught    26 of 30, 20 of 20   26 of 30, 20 of 20
+bench time, Verilator  7.3 s                12.8 s
+=====================  ===================  ===================
+
+Two top survivors were real gaps of the bench. A core that skips the
+configuration replay after its reset went unseen, because at 400 MHz the
+replay ends inside the 144-cycle clearing sweep; a core reset under a slow
+fabric clock now shows it. A stuck bit 16 of the state word went unseen,
+because the count run sent its primitives back to back, so every append took
+its state from the forwarding register; the run now alternates two tiles so
+that counts above 65,535 are read from the macro. Both are caught in the
+second round.
+
+The six survivors that remain change nothing that the interface
+specification defines, as the following table gives.
+
+====  ==============================================  ==============================================
+#     Mutant                                          Why no port can show it
+====  ==============================================  ==============================================
+102   chunk queue, ``one_free`` stuck at 1 in the     only which table gets the last queue place
+      last-place contest                              changes, an order between tiles that is free
+107   issue, one table's ``credit == 16`` stuck at 1  all 16 tables return their credits at the same
+                                                      edge, so the other 15 compares decide alike
+14    tile state, sweep row bit 1 inverted            the sweep visits the rows in another order;
+                                                      the order of chunks of different tiles is free
+18    tile state, next-index bit set in the cleared   the next index is read only while the run is
+      word                                            open, and the cleared word is not open
+24    chunk queue, last-place priority stuck          grants never exceed the free places; the other
+                                                      table waits behind its full append FIFO
+28    chunk queue, ``used`` bit inverted in the       the queue behaves as one place shallower under
+      one-free compare                                back-pressure, which the specification does not
+                                                      bound
+====  ==============================================  ==============================================
+
+The bank's count of 26 of 30 sits exactly at the bar. Gate-level simulation
+of the bench was not run in this round.
