@@ -22,7 +22,7 @@ Figure                 first round          second round
 =====================  ===================  ===================
 bench runs passing     11 of 11, both       11 of 11, both
 coverage               pass, both levels    not rerun
-top mutants caught     26+ of 30, 16 of 20  30 of 30, 18 of 20
+top mutants caught     28 of 30, 18 of 20   30 of 30, 18 of 20
 bank mutants caught    26 of 30, 20 of 20   26 of 30, 20 of 20
 bench time, Verilator  7.3 s                12.8 s
 =====================  ===================  ===================
