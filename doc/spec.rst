@@ -53,12 +53,15 @@ estimate below. The main sizes are given in the following table.
 ===========================  =========  ===================================
 Item                         Plan       Final
 ===========================  =========  ===================================
-``LANES``                    8          set at the first synthesis
-cells in one partition       31,000     set at the first synthesis
-cells in the top             38,000     set at the first synthesis
-cells in all                 286,000    set at the first synthesis
+``LANES``                    8          8
+cells in one partition       31,000     12,575
+cells in the top             38,000     54,620
+cells in all                 286,000    155,220
 SRAM macros                  80         80
 ===========================  =========  ===================================
+
+The final figures are those of the first synthesis (run 001). Eight lanes,
+the upper end of the range, come nearest the estimate.
 
 1.3 Performance
 ---------------
@@ -499,17 +502,19 @@ over the outline area, as the derivation below uses it.
 -------------
 
 A partition holds 6,180 um2 of macros (eight list SRAMs of 702.2 um2 and two
-state tables of 280.9 um2) and about 3,700 um2 of cells. At 62% utilization
-it needs 9,880 / 0.62 = 15,935 um2, so about 16,000 um2. Its height is set
-by a column of four list SRAMs, 4 x 42.0 = 168.0 um, rounded up to 168.5 um,
-and its width is then 16,000 / 168.5 = 95 um.
+state tables of 280.9 um2). The plan's 3,700 um2 of cells gave about
+16,000 um2 at 62% utilization. The first synthesis gave 2,094 um2 of cells,
+which grow with the scan flops, taps and room kept for repair, so the
+floorplan script sizes the outline from the netlist: its height is set by a
+column of four list SRAMs, 4 x 42.0 = 168.0 um on whole rows (168.75 um),
+and its width follows from 62% utilization (84.24 um).
 
 The partition is laid out as given in the following table.
 
 ================  ================================================================
 Item              Placement
 ================  ================================================================
-outline           about 95 x 168.5 um, port edge south, set at the first synthesis
+outline           84.24 x 168.75 um from the first synthesis (run 002), port edge south
 list SRAMs        two columns of four, flush with the west and east edges, pin
                   edges facing the logic (west column mirrored), table 0 west
                   and table 1 east

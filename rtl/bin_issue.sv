@@ -8,7 +8,7 @@ module bin_issue
 #(
   localparam int COLUMNS  = BANKS / 2,
   localparam int CREDIT_W = 5,
-  localparam int DEMAND_W = 4
+  localparam int HALF_W   = 3
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -82,19 +82,23 @@ module bin_issue
   // Credit check
   // --------------------------------------------------------------------------
 
-  // The hits of each table are counted on their way into the edge 5
-  // register, which keeps the count out of the hold path.
-  logic [TABLES-1:0][DEMAND_W-1:0] demand_next;
-  logic [TABLES-1:0][DEMAND_W-1:0] demand;
-  logic [TABLES-1:0][CREDIT_W-1:0] credit;
-  logic [TABLES-1:0]               fits;
-  logic [TABLES-1:0]               has_credit;
+  // The hits of each table are counted in two halves of four lanes on their
+  // way into the edge 5 register, and the halves meet only in the credit
+  // check. A count over all eight lanes would be the longest path behind the
+  // tile tests, while the hold decision has time to spare.
+  logic [1:0][TABLES-1:0][HALF_W-1:0] demand_next;
+  logic [1:0][TABLES-1:0][HALF_W-1:0] demand;
+  logic [TABLES-1:0][CREDIT_W-1:0]    credit;
+  logic [TABLES-1:0]                  fits;
+  logic [TABLES-1:0]                  has_credit;
 
   always_comb begin
-    for (int t = 0; t < TABLES; t++) begin
-      demand_next[t] = '0;
-      for (int l = 0; l < LANES; l++)
-        demand_next[t] = demand_next[t] + DEMAND_W'(lane_hit_next[l][t]);
+    for (int h = 0; h < 2; h++) begin
+      for (int t = 0; t < TABLES; t++) begin
+        demand_next[h][t] = '0;
+        for (int l = h * LANES / 2; l < (h + 1) * LANES / 2; l++)
+          demand_next[h][t] = demand_next[h][t] + HALF_W'(lane_hit_next[l][t]);
+      end
     end
   end
 
@@ -107,7 +111,7 @@ module bin_issue
 
   always_comb begin
     for (int t = 0; t < TABLES; t++) begin
-      fits[t]       = ({1'b0, demand[t]} <= credit[t]);
+      fits[t]       = (CREDIT_W'(demand[0][t]) + CREDIT_W'(demand[1][t]) <= credit[t]);
       has_credit[t] = (credit[t] != '0);
     end
   end
@@ -135,7 +139,7 @@ module bin_issue
   always_comb begin
     for (int t = 0; t < TABLES; t++) begin
       credit_kept[t]  = credit[t] + CREDIT_W'(returned[t]);
-      credit_spent[t] = credit[t] + CREDIT_W'(returned[t]) - {1'b0, demand[t]} - CREDIT_W'(flush_5);
+      credit_spent[t] = credit[t] + CREDIT_W'(returned[t]) - CREDIT_W'(demand[0][t]) - CREDIT_W'(demand[1][t]) - CREDIT_W'(flush_5);
     end
   end
 
