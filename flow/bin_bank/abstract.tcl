@@ -25,6 +25,11 @@ if {$corner eq "SS"} {
 # Timing view
 # ----------------------------------------------------------------------------
 
+# Behind the clock tree the port budgets count from the registers' mean
+# arrival, and the view carries the tree's latency.
+set tree_built [expr {[lsearch -exact {1_floorplan 2_pdn 3_place} $stage] < 0}]
+set ::clock_tree_built $tree_built
+
 # A driving cell on the clock port would enter every arc of the view, and
 # case analysis would leave the scan arcs out of it. The view is written
 # without both, because the top sets its own drivers and modes.
@@ -38,6 +43,15 @@ rename set_case_analysis {}
 rename sdc_set_driving_cell  set_driving_cell
 rename sdc_set_case_analysis set_case_analysis
 
-estimate_parasitics -placement
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# A routed stage is timed on the parasitics that it extracted.
+if {[file exists $out_dir/$stage.spef]} {
+  read_spef $out_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $views_dir/${design}_$corner.lib

@@ -42,10 +42,10 @@ foreach inst [$block getInsts] {
 
 # Taps stand at both ends of each row and about every tap distance, which
 # depends on the width, so the width is settled in a few rounds.
-set column_height 0.0
+set column_height [expr {-$stack_gap}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $list_master} {
-    set column_height [expr {$column_height + [[$inst getMaster] getHeight] / 2.0 / $dbu}]
+    set column_height [expr {$column_height + ([[$inst getMaster] getHeight] / $dbu + $stack_gap) / 2.0}]
   }
 }
 set column_base [expr {ceil($core_inset / $macro_pitch - 1e-6) * $macro_pitch}]
@@ -102,30 +102,43 @@ proc macro_size {name} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# List SRAMs stack from the bottom row in two columns flush with the sides.
+# List SRAMs stack from the bottom row in two columns flush with the sides,
+# with a gap that keeps the lowest pins of each clear of the one below.
 foreach table {0 1} {
   set y $column_base
   foreach name [lsort -dictionary $lists($table)] {
     lassign [macro_size $name] width height
     set x [expr {$table == 0 ? 0.0 : $die_width - $width}]
     place_macro -macro_name $name -location [list $x $y] -orientation $table_orient($table) -exact
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $stack_gap}]
   }
   set column_width $width
 }
 
 # The state table stands beside its column at mid-height, with a gap that
 # lets the SRAM pins behind it climb to M5 and M6.
+lassign $access_grid grid_offset grid_pitch
+proc grid_phase {x offset pitch} {
+  set phase [expr {fmod($x - $offset, $pitch)}]
+  return [expr {$phase < 0 ? $phase + $pitch : $phase}]
+}
+
+lassign [macro_size [lindex $states(0) 0]] state_width state_height
+set state_x(0) [expr {$column_width + $state_gap}]
+set state_x(1) [expr {$die_width - $column_width - $state_gap - $state_width}]
+
+# The mirrored table is moved by less than one track pitch, so that the
+# tracks meet its east pins as they meet the west pins of the other table.
+# At the plain offset the router left 400 spacing faults at its pins.
+set east_edge [expr {$state_x(0) + $state_width}]
+set phase_sum [expr {[grid_phase $state_x(1) $grid_offset $grid_pitch] + [grid_phase $east_edge $grid_offset $grid_pitch]}]
+set shift     [expr {fmod($grid_pitch - fmod($phase_sum, $grid_pitch), $grid_pitch)}]
+set state_x(0) [expr {round(($state_x(0) + $shift) * 1000.0) / 1000.0}]
+
 foreach table {0 1} {
   set name [lindex $states($table) 0]
-  lassign [macro_size $name] width height
-  set y [expr {$column_base + round(($column_height - $height) / 2.0 / $macro_pitch) * $macro_pitch}]
-  if {$table == 0} {
-    set x [expr {$column_width + $state_gap}]
-  } else {
-    set x [expr {$die_width - $column_width - $state_gap - $width}]
-  }
-  place_macro -macro_name $name -location [list $x $y] -orientation $table_orient($table) -exact
+  set y [expr {$column_base + round(($column_height - $state_height) / 2.0 / $macro_pitch) * $macro_pitch}]
+  place_macro -macro_name $name -location [list $state_x($table) $y] -orientation $table_orient($table) -exact
 }
 
 # Keep-outs

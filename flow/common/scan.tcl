@@ -260,3 +260,188 @@ proc stitch_scan_chains {chains} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters that repair may put on a scan path. An inverter
+# there only changes the polarity of the chain, which the netlist states.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# The flop or port that a net carries, through any repeaters on the way.
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {![is_repeater $driver]} {
+      return "flop [$driver getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "scan: no flop or port drives [$net getName]"
+}
+
+# Repeaters that fed only a scan input before the new order go away.
+proc remove_dead_repeaters {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![is_repeater $driver]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Once the tree stands, the flops of a chain that share a clock net are
+# made neighbours, in the order in which the chain first reaches that net.
+# A shift between two flops of one leaf needs no hold delay, while the
+# order by location alone crossed from leaf to leaf at most steps and took
+# thousands of hold buffers.
+proc order_chains_by_leaf {chains} {
+  set block [ord::get_db_block]
+  array set follower {}
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+      set follower([scan_source [$si getNet]]) $inst
+    }
+  }
+
+  set chained 0
+  foreach chain $chains {
+    lassign $chain in_port out_port
+    set order {}
+    set source "port $in_port"
+    while {[info exists follower($source)]} {
+      set flop $follower($source)
+      lappend order $flop
+      set source "flop [$flop getName]"
+    }
+    if {[llength $order] == 0} {
+      error "scan: nothing shifts from $in_port"
+    }
+    set out_term [$block findBTerm $out_port]
+    set last [lindex $order end]
+    if {[scan_source [$out_term getNet]] ne "flop [$last getName]"} {
+      error "scan: $out_port does not follow the last flop of its chain"
+    }
+
+    # Flops grouped by clock net, groups in the order of first arrival
+    set nets {}
+    array unset members
+    foreach flop $order {
+      set net [[[$flop findITerm CLK] getNet] getName]
+      if {![info exists members($net)]} {
+        lappend nets $net
+      }
+      lappend members($net) $flop
+    }
+    set ordered {}
+    foreach net $nets {
+      set ordered [concat $ordered $members($net)]
+    }
+
+    # Scan inputs
+    set entry [[[lindex $order 0] findITerm SI] getNet]
+    set old_nets {}
+    set previous ""
+    foreach flop $ordered {
+      set si [$flop findITerm SI]
+      set want [expr {$previous eq "" ? $entry : [[$previous findITerm QN] getNet]}]
+      if {[$si getNet] ne $want} {
+        lappend old_nets [$si getNet]
+        $si disconnect
+        $si connect $want
+      }
+      set previous $flop
+    }
+
+    # Scan output
+    set new_last [lindex $ordered end]
+    if {$new_last ne $last} {
+      set old_qn [[$last findITerm QN] getNet]
+      set new_qn [[$new_last findITerm QN] getNet]
+      set moved 0
+      foreach term [$old_qn getITerms] {
+        set inst [$term getInst]
+        if {[is_repeater $inst] && [scan_end $inst $out_term]} {
+          $term disconnect
+          $term connect $new_qn
+          incr moved
+        }
+      }
+      foreach bterm [$old_qn getBTerms] {
+        if {[$bterm getName] eq $out_port} {
+          $bterm disconnect
+          $bterm connect $new_qn
+          incr moved
+        }
+      }
+      if {$moved != 1} {
+        error "scan: $out_port is not reached from the end of its chain"
+      }
+    }
+
+    foreach net [lsort -unique $old_nets] {
+      remove_dead_repeaters $net
+    }
+    puts "scan: $in_port -> $out_port, [llength $ordered] flops on [llength $nets] clock nets"
+    incr chained [llength $ordered]
+  }
+  if {$chained != [array size follower]} {
+    error "scan: the chains hold $chained of [array size follower] scan flops"
+  }
+}
+
+# A repeater is on the way to a scan output when repeaters alone lead from
+# it to that port.
+proc scan_end {inst out_term} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {$bterm eq $out_term} {
+        return 1
+      }
+    }
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
+        set next [$term getInst]
+      }
+    }
+    if {$next eq ""} {
+      return 0
+    }
+    set inst $next
+  }
+  return 0
+}

@@ -6,6 +6,7 @@
 set flow_dir  [file normalize [file dirname [info script]]/..]
 set out_dir   $::env(PNR_OUT)
 set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners   [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : $corner}]
 
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/$::env(LEVEL).tcl
@@ -20,14 +21,24 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # Libraries
 # ----------------------------------------------------------------------------
 
-proc read_views {corner} {
+# With more than one corner, each gets its own scene and libraries.
+proc read_views {corners} {
   global tech_lef cell_lefs macro_lefs macro_libs level_lefs level_libs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs $level_lefs] {
     read_lef $lef
   }
-  foreach lib [concat [corner_libs $corner] $macro_libs [level_libs $corner]] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [concat [corner_libs $corners] $macro_libs [level_libs $corners]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs [level_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -36,8 +47,8 @@ proc read_views {corner} {
 # ----------------------------------------------------------------------------
 
 proc open_stage {name} {
-  global out_dir corner
-  read_views $corner
+  global out_dir corners
+  read_views $corners
   read_db $out_dir/$name.odb
 }
 
@@ -52,6 +63,20 @@ proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   set_kit_rc
   run_hook after_constraints
+}
+
+# The scan enable is held by case analysis, which hides its slews from the
+# timer. Repair then left its tree too weak for shift, at 0.40 ns against
+# the 0.32 ns limit at sign-off. It is repaired with the case lifted, and
+# the constraints are read again.
+proc repair_scan_enable {margin} {
+  global scan_enable
+  unset_case_analysis [get_ports $scan_enable]
+  repair_design -slew_margin $margin
+  read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -76,6 +76,7 @@ run_hook global_placement
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_scan_enable $slew_margin
 repair_tie_fanout [join $tie_lo /]
 repair_tie_fanout [join $tie_hi /]
 detailed_placement

@@ -25,6 +25,7 @@ set width_grid      0.432
 
 set halo            2.160
 set state_gap       4.320
+set stack_gap       0.096
 
 # Table t owns the macros whose instance names give t in the first group.
 set list_pattern    {g_table\[(\d)\][./]u_list}
@@ -83,3 +84,31 @@ set scan_chains     {
 }
 set scan_enable     scan_en
 set scan_exclude    {}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is built of one large low-threshold buffer. Its skew bound leaves
+# room under the partition's 60 ps for routing and for the port registers,
+# which must stay within 30 ps of their mean arrival.
+set clock_buffer    BUFx12_ASAP7_75t_L
+set clock_skew      25
+set clock_slew      45
+set clock_wire      M5
+set macro_masters   [list $list_master $state_master]
+
+# Hold is repaired at both corners to this margin, which covers the few ps
+# by which flat timing reads hold inside a partition worse.
+set hold_margin     10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Margin in percent on slew limits where the scan enable is repaired
+set slew_margin     10
+
+set route_bottom    M2
+set route_top       M6
+set antenna_margin  30

@@ -21,6 +21,20 @@ set macro_lefs [list \
   $lef_dir/fakeregfile_128x64.lef]
 
 # ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+
+# The SRAM and the register file ship without a layout, so their cells stay
+# empty in the merged GDS. The layer map is the one in the kit's KLayout
+# technology.
+set cell_gds [list \
+  $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_tech   $kit_dir/KLayout/asap7.lyt
+set gds_empty  {fake.*}
+
+# ----------------------------------------------------------------------------
 # Timing views by corner
 # ----------------------------------------------------------------------------
 
@@ -54,17 +68,27 @@ proc corner_libs {corner} {
 # Rows, taps and ties
 # ----------------------------------------------------------------------------
 
+# M3 tracks, x offset and pitch, on which the router ends the M4 wires that
+# enter a macro pin
+set access_grid    {0.009 0.036}
+
 set site           asap7sc7p5t
 set row_height     0.270
 set tap_cell       TAPCELL_ASAP7_75t_R
 set tap_distance   25
 set tie_hi         {TIEHIx1_ASAP7_75t_R H}
 set tie_lo         {TIELOx1_ASAP7_75t_R L}
+set fill_cells     {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set rc_rules       $kit_dir/rcx_patterns.rules
 
 # Cells that repair must not add: the kit's weak x1p and xp sizes, scan flops
 # and clock gates, which only the netlist and the scan swap bring in, and
 # SLVT cells, whose share of the design is capped.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
+set clock_gates    {ICGx*_ASAP7_75t_R ICGx*_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Scan

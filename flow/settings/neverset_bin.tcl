@@ -76,3 +76,27 @@ set scan_enable     scan_en
 # First stages of the two-flop synchronizers stay out of the chains, so that
 # no chain starts or ends on one.
 set scan_exclude    {*meta*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffer    BUFx12_ASAP7_75t_L
+set clock_skew      40
+set clock_slew      45
+set clock_wire      M5
+set clock_port      core_clk
+
+# Hold is repaired at both corners to this margin.
+set hold_margin     10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Margin in percent on slew limits where the scan enable is repaired
+set slew_margin     10
+
+set route_bottom    M2
+set route_top       M7
+set antenna_margin  30
