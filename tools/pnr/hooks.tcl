@@ -9,6 +9,33 @@
 
 # Placement estimates follow the kit's extraction rules rather than the flat
 # per-layer values, so that placed slack foretells the extracted one.
+#
+# Repair also buffers nets into and over the hardened banks against
+# crosstalk, which no limit asks for. At the top's global route that took
+# 17,538 buffers in 15,617 nets (RSZ-9972), so it is turned off.
 proc hook_after_constraints {} {
   set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set_signoff_parts -noise_cures 0
+}
+
+# ----------------------------------------------------------------------------
+# After detailed route
+# ----------------------------------------------------------------------------
+
+# Setup and hold are repaired once more on extracted wires, and the routes
+# are mended round each change. Setup aims 3 ps above zero, because the
+# first sign-off of the top read one endpoint 0.16 ps short where the flow
+# read it met. -all_gains keeps rounds of small gain and lets the last one
+# move the clock of a late register: without it the top stopped 1.7 ps
+# short. The router's report is then written anew, so that the stage's
+# count holds for the wires that it saves.
+proc hook_route {} {
+  global out_dir rc_rules route_bottom route_top hold_margin
+  repair_routed_timing \
+    -all_gains \
+    -setup_margin 3 \
+    -hold_margin  $hold_margin \
+    -extract_args "-ext_model_file $rc_rules" \
+    -route_args   "-bottom_routing_layer $route_bottom -top_routing_layer $route_top"
+  detailed_route -check_only -output_drc $out_dir/reports/5_route_drc.rpt
 }
