@@ -37,7 +37,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: all ci lock bench mutants early slack-gate signoff model handoff picture clean
 
-all: place views pictures
+all: final views pictures
 
 # ----------------------------------------------------------------------------
 # Function: bench and mutants at both levels
@@ -62,11 +62,17 @@ early: place
 	$(SIGNOFF) run signoff/bin_bank.toml --early $(PNR_DIR)/bin_bank/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff_early/bin_bank
 	$(SIGNOFF) run signoff/neverset_bin.toml --early $(PNR_DIR)/neverset_bin/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff_early/neverset_bin
 
-# Negative placed slack fails unless signoff/pending lists it
-slack-gate: place
-	tclsh scripts/slack_gate.tcl signoff/pending \
+# Negative layout slack and router violations fail unless signoff/pending
+# lists them
+slack-gate:
+	tclsh scripts/slack_gate.tcl signoff/pending slack \
 	  bin_bank $(PNR_DIR)/bin_bank/logs/3_place.log \
-	  neverset_bin $(PNR_DIR)/neverset_bin/logs/3_place.log
+	  neverset_bin $(PNR_DIR)/neverset_bin/logs/3_place.log \
+	  bin_bank $(PNR_DIR)/bin_bank/logs/6_final.log \
+	  neverset_bin $(PNR_DIR)/neverset_bin/logs/6_final.log
+	tclsh scripts/slack_gate.tcl signoff/pending drc \
+	  bin_bank $(PNR_DIR)/bin_bank/logs/5_route.log \
+	  neverset_bin $(PNR_DIR)/neverset_bin/logs/5_route.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -74,7 +80,7 @@ slack-gate: place
 
 # Steps run in this order, each in its own make, so that a step sees the
 # files that the steps before it wrote.
-CI_STEPS := lock mutants synth place views check-floorplan slack-gate early \
+CI_STEPS := lock mutants synth final views check-floorplan slack-gate early \
             layout-netlists layout-equivalence xcheck scan-shift checks-bad
 
 ci:

@@ -1,16 +1,19 @@
 # ============================================================================
 # slack_gate.tcl
-# Fails on negative layout slack not in pending
+# Fails on layout slack or router faults not in pending
 # ============================================================================
 
-# Usage: tclsh slack_gate.tcl PENDING LEVEL LOG [LEVEL LOG ...]
-# Each LOG is a stage log that prints 'worst slack max <ps>'. A negative
-# figure passes only while PENDING holds a row keyed <LEVEL>_layout_slack.
+# Usage: tclsh slack_gate.tcl PENDING slack|drc LEVEL LOG [LEVEL LOG ...]
+# A LOG prints 'worst slack max <ps>' (placement) or 'figure: STAGE CORNER
+# setup|hold worst slack <ps> ps' and 'figure: STAGE router violations <n>'
+# (later stages). A negative slack passes only while PENDING holds a row
+# keyed <LEVEL>_layout_slack, and router violations one keyed
+# <LEVEL>_router_drc.
 
-lassign $argv pending
-set pairs [lrange $argv 1 end]
-if {$pending eq "" || [llength $pairs] == 0 || [llength $pairs] % 2} {
-  puts stderr "usage: tclsh slack_gate.tcl PENDING LEVEL LOG \[LEVEL LOG ...\]"
+lassign $argv pending kind
+set pairs [lrange $argv 2 end]
+if {$pending eq "" || $kind ni {slack drc} || [llength $pairs] == 0 || [llength $pairs] % 2} {
+  puts stderr "usage: tclsh slack_gate.tcl PENDING slack|drc LEVEL LOG \[LEVEL LOG ...\]"
   exit 2
 }
 
@@ -28,6 +31,20 @@ if {[file exists $pending]} {
 
 set failed 0
 set passed 0
+proc judge {ok level what key} {
+  global listed failed passed
+  if {$ok} {
+    puts "PASS $level: $what"
+    incr passed
+  } elseif {$key in $listed} {
+    puts "PASS $level: $what, listed as $key"
+    incr passed
+  } else {
+    puts "FAIL $level: $what, and signoff/pending has no row $key"
+    incr failed
+  }
+}
+
 foreach {level log} $pairs {
   if {![file readable $log]} {
     puts "FAIL $level: no stage log $log"
@@ -37,23 +54,34 @@ foreach {level log} $pairs {
   set handle [open $log]
   set text [read $handle]
   close $handle
-  set found [regexp -all -inline -line {^worst slack max (-?[0-9.]+)\s*$} $text]
-  if {[llength $found] == 0} {
-    puts "FAIL $level: no 'worst slack max' line in $log"
+
+  if {$kind eq "drc"} {
+    set counts [regexp -all -inline -line {^figure: \S+ router violations ([0-9]+)\s*$} $text]
+    if {[llength $counts] == 0} {
+      puts "FAIL $level: no router violation count in $log"
+      incr failed
+    }
+    foreach {line count} $counts {
+      judge [expr {$count == 0}] $level "router violations $count" ${level}_router_drc
+    }
+    continue
+  }
+
+  set slacks {}
+  foreach {line value} [regexp -all -inline -line {^worst slack max (-?[0-9.]+)\s*$} $text] {
+    lappend slacks [list "setup" $value]
+  }
+  foreach {line corner kind value} [regexp -all -inline -line {^figure: \S+ (\S+) (setup|hold) worst slack (-?[0-9.]+) ps\s*$} $text] {
+    lappend slacks [list "$kind at $corner" $value]
+  }
+  if {[llength $slacks] == 0} {
+    puts "FAIL $level: no slack line in $log"
     incr failed
     continue
   }
-  set slack [lindex $found end]
-  set key "${level}_layout_slack"
-  if {$slack >= 0} {
-    puts "PASS $level: worst slack $slack ps"
-    incr passed
-  } elseif {$key in $listed} {
-    puts "PASS $level: worst slack $slack ps, listed as $key"
-    incr passed
-  } else {
-    puts "FAIL $level: worst slack $slack ps, and signoff/pending has no row $key"
-    incr failed
+  foreach entry $slacks {
+    lassign $entry what value
+    judge [expr {$value >= 0}] $level "worst $what slack $value ps" ${level}_layout_slack
   }
 }
 
