@@ -61,3 +61,9 @@ output_ns = [0.0, 1.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Reserved bits
+[[allow]]
+what   = "constant_output"
+names  = ["chunk_data[60]", "chunk_data[61]", "chunk_data[62]", "chunk_data[124]", "chunk_data[125]", "chunk_data[126]", "chunk_data[188]", "chunk_data[189]", "chunk_data[190]", "chunk_data[252]", "chunk_data[253]", "chunk_data[254]"]
+reason = "bits 62 to 60 of every list entry are reserved and driven as zero, as the interface specification, section 4.1, gives"

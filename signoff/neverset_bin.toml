@@ -49,3 +49,4 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 scheme = "synchroniser"
 from   = ["core_rst_n"]
 reason = "asynchronous reset pin, assertion and release synchronized"
+

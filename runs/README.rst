@@ -1,0 +1,38 @@
+..
+   ===========================================================================
+   README.rst
+   Table of the layout and sign-off runs
+   ===========================================================================
+
+==========================
+Neverset-BIN run table
+==========================
+
+Each run that decided something has a record beside this file. The table
+gives the stage that each run reached and its main figures, at SS in the
+functional mode; slack is the worst setup slack, hold the worst hold slack
+at the fast corner, and area the cell area without macros.
+
+=====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
+Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold      Overflow  DRC    Area (um2)
+=====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
+001    b44bb5c   bin_bank        synthesis     +1.8 est   --           --        --        --     2,094
+001    b44bb5c   neverset_bin    synthesis     +2.6 est   --           --        --        --     8,209
+002a   8b231cb   bin_bank        placement     +35.1      0            --        0         --     --
+002a   8b231cb   neverset_bin    placement     -28.9      -701.5       --        0         --     --
+002b   8aa275c   bin_bank        placement     +9.6       0            --        0         --     --
+002b   8aa275c   neverset_bin    placement     -10.9      -107.4       --        0         --     --
+004a   --        neverset_bin    routed        +1.0       0            +15.5     0         0      --
+004b   0aecc33   bin_bank        GDS           +2.6       0            +11.3     1 track   0      --
+004b   0aecc33   neverset_bin    GDS           +16.5      0            +14.3     2 tracks  0      --
+005    0aecc33   bin_bank        sign-off      -0.98      -0.98        +12.1     --        0      2,756
+=====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
+
+Run 002a placed a bank from which synthesis had removed two list SRAMs
+(record 002). Run 004a was built from flow scripts that were still being
+written and is not reproducible from a commit; its sign-off items are in
+record 004. Run 003 is the bench, coverage and mutant record and has no
+layout figures.
+
+Run 005 is the first whole sign-off run of the partition; its record lists
+the four failing items.
