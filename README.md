@@ -16,10 +16,12 @@ rows facing the 60 um spine that holds the top's logic.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock tree, routing, GDS and the whole sign-off run are not done
-yet. The figures below come from commit `README_COMMIT` unless a row names
-another run.
+The design is **not signed off**. Both levels are synthesized, placed,
+clock-tree built, routed and streamed to GDS at full size (run 004, layout
+of commit 0aecc33). The bank has had one whole sign-off run (run 005:
+SIGNOFF FAIL, 24 checks passed, 4 items open); the top has had its timing
+and layout groups run once on an earlier layout and no whole run. The
+figures below come from those runs; run records are in `runs/`.
 
 The targets and the measured results are given in the following table.
 
@@ -27,32 +29,39 @@ The targets and the measured results are given in the following table.
 |---|---|---|---|
 | Sustained throughput | >= 1.0 primitive per cycle | 1.000 (3.38 tiles per primitive) | bench `test=workload` |
 | Append latency, input register to state write | <= 12 cycles, equal for all banks | 10, spread 0 over 16 tables | bench `test=latency` |
-| Bench, both levels | every run passes | 11 of 11 runs pass | `make bench` |
-| Coverage, lines and branches | >= 90% | passes at both levels | `make mutants` |
-| Mutants caught | 26 of 30, 14 of 20 control | passes at both levels | `make mutants` |
+| Bench, gatesim, coverage, mutants | pass | pass at the bank level; bench, coverage, mutants pass at the top | runs 003, 005 |
 | Cells, whole design | about 286,000 | 155,220 (bank 12,575 x 8, top 54,620) | run 001 |
 | SLVT share | <= 32% | 0% | run 001 |
-| Partition utilization | 62% | 62% (84.24 x 168.75 um) | run 002 |
+| Partition utilization | 62% | 62% by the floorplan script; the sign-off command reports 115% over its smaller core | runs 002, 005 |
 | Die aspect | <= 1.5 | 1.06 (384.96 x 409.50 um) | run 002 |
 | Plain channels | <= 12 um | 12.0 um | run 002 |
-| Placed setup slack at SS, bank | >= 0 (>= -45 ps at placement) | +9.6 ps | run 002 |
-| Placed setup slack at SS, top | >= 0 (>= -45 ps at placement) | -10.9 ps, TNS -107 ps | run 002 |
-| Global route overflow at placement | 0 | 0 at both levels | run 002 |
-| Early sign-off (constraints, taps) | pass | pass at both levels | `make early` |
-| Equivalence, netlist to RTL | proved | proved at both levels | `make equivalence` |
-| Insertion delay, skew | <= 650 ps, 60 / 120 ps | not measured: no clock tree yet | |
-| IR drop | 1.0% bank, 2.0% top | not measured | |
-| DRC, LVS, routed timing | clean | not run | |
+| Setup slack at SS, bank | >= 0 | +2.6 ps in the flow; -0.98 ps at sign-off (listed) | runs 004, 005 |
+| Setup slack at SS, top | >= 0 | +16.5 ps in the flow; sign-off not rerun | run 004 |
+| Hold slack, fast corner | >= 0 | bank +12.1 ps at sign-off; top +14.3 ps in the flow | runs 004, 005 |
+| Router violations | 0 | 0 at both levels | run 004 |
+| Insertion delay | <= 650 ps | 491 ps at SS, both levels (flow figure) | run 004 |
+| Clock skew | 60 ps partition, 120 ps hierarchy | 14.8 ps, 56.4 ps at SS (flow figures) | run 004 |
+| IR drop | 1.0% bank, 2.0% top | bank 0.64%; top not run | run 005 |
+| DRC, LVS | clean | bank clean; top not run | run 005 |
+| Equivalence, netlist to RTL | proved | proved at both levels on the placed netlists | CI |
+| Protocol models | no error | both models pass; five variants show their errors | `make model` |
 
 ## Open items
 
-- Clock tree, routing, GDS and the whole sign-off run of both levels.
-- The top misses setup at placement by 10.9 ps (listed in `signoff/pending`).
+- The whole sign-off run of the top, flat timing across both levels, and
+  the partition's `--record` row; the bank's open items stand in
+  `signoff/pending` (0.98 ps of setup on `chunk_ready`, the write-only
+  SRAM in the rtl check, the record row).
 - The fourth list SRAM of every table is written and never read (design
   review, finding 15); it is kept because the specification fixes eight list
   SRAMs per bank.
 - The design comes to 155,220 cells against the estimate of 286,000, with
   `LANES` at its maximum of 8.
+- The partition utilization of 62% is taken over the whole outline, while
+  the sign-off command divides by a smaller core; the two are not reconciled.
+- The insertion delay and skew figures are the flow's own; the project's own
+  script over the routed design at SS and FF, and the scan shift run on the
+  routed netlists, are still to be kept as sign-off scripts.
 
 ## Layout of the repository
 
@@ -77,10 +86,11 @@ The test command is
     make ci
 
 which runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, synthesis, placement of both levels with the
-partition views, the floorplan and slack checks, the early sign-off checks
-on the placed databases, equivalence of the placed netlists with the RTL,
-and the reset and scan shift checks. `make signoff` runs the whole
+checks at both levels, synthesis, the layout of both levels through routing
+and GDS with the partition views, the floorplan check, the gate on layout
+slack and router violations, the early sign-off checks on the placed
+databases, equivalence of the last layout netlists with the RTL, and the
+reset and scan shift checks. It took 24 minutes on this machine. `make signoff` runs the whole
 sign-off outside CI, and `make handoff` collects the views.
 
 The project needs the `signoff` command, the ASAP7 platform of
