@@ -43,7 +43,7 @@ The targets and the measured results are given in the following table.
 | Clock skew | 60 ps partition, 120 ps hierarchy | 14.8 ps, 56.4 ps at SS (flow figures) | run 004 |
 | IR drop | 1.0% bank, 2.0% top | bank 0.64%; top not run | run 005 |
 | DRC, LVS | clean | bank clean; top not run | run 005 |
-| Equivalence, netlist to RTL | proved | proved at both levels on the placed netlists | CI |
+| Equivalence, netlist to RTL | proved | proved at both levels on the routed netlists | CI |
 | Protocol models | no error | both models pass; five variants show their errors | `make model` |
 
 ## Open items
@@ -59,9 +59,8 @@ The targets and the measured results are given in the following table.
   `LANES` at its maximum of 8.
 - The partition utilization of 62% is taken over the whole outline, while
   the sign-off command divides by a smaller core; the two are not reconciled.
-- The insertion delay and skew figures are the flow's own; the project's own
-  script over the routed design at SS and FF, and the scan shift run on the
-  routed netlists, are still to be kept as sign-off scripts.
+- The insertion delay and skew figures are the flow's own report at SS and
+  FF; no separate script of the project's measures them yet.
 
 ## Layout of the repository
 
