@@ -46,17 +46,25 @@ module bin_chunk_queue
   logic              contest;
   logic              marker_write;
 
-  logic              pop;
   logic              first_valid;
   logic              second_valid;
-  logic [FILL_W-1:0] first_slot;
-  logic [FILL_W-1:0] second_slot;
+  logic [FILL_W-1:0] hold_first_slot;
+  logic [FILL_W-1:0] hold_second_slot;
+  logic [FILL_W-1:0] pop_first_slot;
+  logic [FILL_W-1:0] pop_second_slot;
+  logic [FILL_W-1:0] hold_count;
+  logic [FILL_W-1:0] pop_count;
   logic [FILL_W-1:0] count_next;
   logic [ROW_W:0]    first_row;
   logic [ROW_W:0]    second_row;
   logic [DATA_W-1:0] first_data;
   logic [DATA_W-1:0] second_data;
 
+  logic [DEPTH-1:0]  hold_take_first;
+  logic [DEPTH-1:0]  hold_take_second;
+  logic [DEPTH-1:0]  pop_take_first;
+  logic [DEPTH-1:0]  pop_take_second;
+  logic [DEPTH-1:0]  pop_shift;
   logic [DEPTH-1:0]  take_first;
   logic [DEPTH-1:0]  take_second;
   logic [DEPTH-1:0]  shift;
@@ -119,18 +127,32 @@ module bin_chunk_queue
   end
 
   // Write places
-  assign pop         = chunk_valid && chunk_ready;
-  assign first_slot  = count_q - FILL_W'(pop);
-  assign second_slot = first_slot + FILL_W'(first_valid);
-  assign count_next  = second_slot + FILL_W'(second_valid);
+  // They are formed for both answers of the handshake, and chunk_ready only
+  // picks one at the end. chunk_ready arrives late from the merge stage, and
+  // through the slot arithmetic it missed the setup of the entries' clock
+  // gates.
+  assign hold_first_slot  = count_q;
+  assign hold_second_slot = hold_first_slot + FILL_W'(first_valid);
+  assign hold_count       = hold_second_slot + FILL_W'(second_valid);
+
+  assign pop_first_slot   = count_q - FILL_W'(chunk_valid);
+  assign pop_second_slot  = pop_first_slot + FILL_W'(first_valid);
+  assign pop_count        = pop_second_slot + FILL_W'(second_valid);
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      take_first[i]  = first_valid && (first_slot == FILL_W'(i));
-      take_second[i] = second_valid && (second_slot == FILL_W'(i));
-      shift[i]       = pop && (FILL_W'(i + 1) < count_q);
+      hold_take_first[i]  = first_valid && (hold_first_slot == FILL_W'(i));
+      hold_take_second[i] = second_valid && (hold_second_slot == FILL_W'(i));
+      pop_take_first[i]   = first_valid && (pop_first_slot == FILL_W'(i));
+      pop_take_second[i]  = second_valid && (pop_second_slot == FILL_W'(i));
+      pop_shift[i]        = chunk_valid && (FILL_W'(i + 1) < count_q);
     end
   end
+
+  assign take_first  = chunk_ready ? pop_take_first  : hold_take_first;
+  assign take_second = chunk_ready ? pop_take_second : hold_take_second;
+  assign shift       = chunk_ready ? pop_shift       : '0;
+  assign count_next  = chunk_ready ? pop_count       : hold_count;
 
   // Entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
