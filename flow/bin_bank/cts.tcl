@@ -21,9 +21,11 @@ set_dont_use $dont_use_cells
 # before the flops. They are taken off and later put on the flops' branches.
 set detached [detach_clock_pins $macro_masters]
 
-# Clock gates may take a larger size here, which shortens the gated branches
-# and so clocks each gate later. At the smallest size the gates of the chunk
-# queue were clocked 125 ps early and missed setup on their enables.
+# Clock gates may take a larger size here, which shortens the gated
+# branches and so clocks each gate later. At the smallest size the gates of
+# the chunk queue were clocked 125 ps early and missed setup on their
+# enables by 19 ps. Copies of the gates would close the rest, but the
+# equivalence check then pairs no registers, so none are made.
 set_wire_rc -clock -layer $clock_wire
 unset_dont_use $clock_gates
 run_hook clock_tree

@@ -382,29 +382,32 @@ proc order_chains_by_leaf {chains} {
       set previous $flop
     }
 
-    # Scan output
+    # Scan output, which the new last flop takes over at the buffer that
+    # drives the port, or at the port itself
     set new_last [lindex $ordered end]
     if {$new_last ne $last} {
-      set old_qn [[$last findITerm QN] getNet]
-      set new_qn [[$new_last findITerm QN] getNet]
-      set moved 0
-      foreach term [$old_qn getITerms] {
-        set inst [$term getInst]
-        if {[is_repeater $inst] && [scan_end $inst $out_term]} {
-          $term disconnect
-          $term connect $new_qn
-          incr moved
+      set new_qn   [[$new_last findITerm QN] getNet]
+      set port_net [$out_term getNet]
+      set driver   ""
+      set loads    0
+      foreach term [$port_net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        } else {
+          incr loads
         }
       }
-      foreach bterm [$old_qn getBTerms] {
-        if {[$bterm getName] eq $out_port} {
-          $bterm disconnect
-          $bterm connect $new_qn
-          incr moved
+      if {$driver ne "" && [is_repeater $driver]} {
+        if {$loads > 0} {
+          error "scan: the buffer at $out_port also drives logic"
         }
-      }
-      if {$moved != 1} {
-        error "scan: $out_port is not reached from the end of its chain"
+        set input [$driver findITerm A]
+        lappend old_nets [$input getNet]
+        $input disconnect
+        $input connect $new_qn
+      } else {
+        $out_term disconnect
+        $out_term connect $new_qn
       }
     }
 
@@ -417,31 +420,4 @@ proc order_chains_by_leaf {chains} {
   if {$chained != [array size follower]} {
     error "scan: the chains hold $chained of [array size follower] scan flops"
   }
-}
-
-# A repeater is on the way to a scan output when repeaters alone lead from
-# it to that port.
-proc scan_end {inst out_term} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    foreach bterm [$net getBTerms] {
-      if {$bterm eq $out_term} {
-        return 1
-      }
-    }
-    set next ""
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal] && [is_repeater [$term getInst]]} {
-        set next [$term getInst]
-      }
-    }
-    if {$next eq ""} {
-      return 0
-    }
-    set inst $next
-  }
-  return 0
 }

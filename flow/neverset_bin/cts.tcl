@@ -35,9 +35,7 @@ set_dont_use $dont_use_cells
 # Scan order
 # ----------------------------------------------------------------------------
 
-# The chains keep their order by location at the top. Reordering them by
-# clock leaf stopped on chain 17, whose end passes an output buffer that
-# the reorder could not follow, so the shift paths take hold buffers here.
+order_chains_by_leaf $scan_chains
 
 # ----------------------------------------------------------------------------
 # Port budgets
