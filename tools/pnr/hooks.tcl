@@ -13,9 +13,16 @@
 # Repair also buffers nets into and over the hardened banks against
 # crosstalk, which no limit asks for. At the top's global route that took
 # 17,538 buffers in 15,617 nets (RSZ-9972), so it is turned off.
+#
+# Where the settings give repair_area_per_period, repair prices period in
+# area at that rate. At the default the top's route repair stopped 0.5 ps
+# short on one endpoint (RSZ-9933), with 235% of its cell area free.
 proc hook_after_constraints {} {
   set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   set_signoff_parts -noise_cures 0
+  if {[info exists ::repair_area_per_period]} {
+    set_opt_config -area_per_period $::repair_area_per_period
+  }
 }
 
 # ----------------------------------------------------------------------------
