@@ -100,3 +100,11 @@ set slew_margin     10
 set route_bottom    M2
 set route_top       M7
 set antenna_margin  30
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The top has more than twice its cell area free, so repair may spend area
+# on period at a higher rate than at the bank.
+set repair_area_per_period 20
