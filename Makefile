@@ -50,9 +50,10 @@ bench:
 	$(SIGNOFF) run signoff/neverset_bin.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_bench/neverset_bin
 	$(SIGNOFF) run signoff/bin_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff_bench/bin_bank
 
+# Coverage is judged from RTL freeze on.
 mutants:
-	$(SIGNOFF) run signoff/neverset_bin.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants/neverset_bin
-	$(SIGNOFF) run signoff/bin_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants/bin_bank
+	$(SIGNOFF) run signoff/neverset_bin.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants/neverset_bin
+	$(SIGNOFF) run signoff/bin_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_mutants/bin_bank
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on the placed databases
@@ -105,9 +106,12 @@ layout-equivalence:
 # Whole sign-off, outside CI
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: all
-	$(SIGNOFF) run signoff/bin_bank.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/neverset_bin.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bin_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/neverset_bin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -123,15 +127,19 @@ model:
 HANDOFF_DIR := build/handoff
 
 handoff: all
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEWS_DIR)/bin_bank.lef $(VIEWS_DIR)/bin_bank_*.lib $(HANDOFF_DIR)/
-	cp build/synth/bin_bank/synth.v $(HANDOFF_DIR)/bin_bank.synth.v
-	cp build/synth/neverset_bin/synth.v $(HANDOFF_DIR)/neverset_bin.synth.v
-	cp $(PNR_DIR)/bin_bank/3_place.def $(PNR_DIR)/neverset_bin/3_place.def $(HANDOFF_DIR)/
+	for level in $(LEVELS); do \
+	  cp $(PNR_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds && \
+	  cp $(PNR_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level.v && \
+	  cp $(PNR_DIR)/$$level/final.def $(HANDOFF_DIR)/$$level.def && \
+	  cp $(PNR_DIR)/$$level/6_final.spef $(HANDOFF_DIR)/$$level.spef || exit 1; \
+	done
 	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/
 
 picture: pictures
-	cp $(PNR_DIR)/neverset_bin/3_place.png doc/images/neverset_bin_place.png
+	cp $(PNR_DIR)/neverset_bin/6_final.png doc/images/neverset_bin_final.png
 
 clean:
 	rm -rf build/*
