@@ -30,6 +30,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/targets.mk
 
 LEVELS       := bin_bank neverset_bin
 SIGNOFF      := signoff
@@ -81,8 +82,9 @@ slack-gate:
 
 # Steps run in this order, each in its own make, so that a step sees the
 # files that the steps before it wrote.
-CI_STEPS := lock mutants synth final views check-floorplan slack-gate early \
-            layout-netlists layout-equivalence xcheck scan-shift checks-bad
+CI_STEPS := lock mutants synth final views check-floorplan targets targets-bad \
+            slack-gate early layout-netlists layout-equivalence xcheck scan-shift \
+            checks-bad
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -112,6 +114,7 @@ SIGNOFF_FLAGS ?=
 signoff: all
 	$(SIGNOFF) run signoff/bin_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/neverset_bin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory targets targets-bad
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
