@@ -7,7 +7,8 @@
 # A LOG prints 'worst slack max <ps>' (placement) or 'figure: STAGE CORNER
 # setup|hold worst slack <ps> ps' and 'figure: STAGE router violations <n>'
 # (later stages). A negative slack passes only while PENDING holds a row
-# keyed <LEVEL>_layout_slack, and router violations one keyed
+# keyed <LEVEL>_<STAGE>_slack, where the stage is the log's name without
+# its number (place, final), and router violations one keyed
 # <LEVEL>_router_drc.
 
 lassign $argv pending kind
@@ -79,9 +80,10 @@ foreach {level log} $pairs {
     incr failed
     continue
   }
+  regsub {^[0-9]+_} [file rootname [file tail $log]] "" stage
   foreach entry $slacks {
     lassign $entry what value
-    judge [expr {$value >= 0}] $level "worst $what slack $value ps" ${level}_layout_slack
+    judge [expr {$value >= 0}] $level "$stage, worst $what slack $value ps" ${level}_${stage}_slack
   }
 }
 
