@@ -31,6 +31,7 @@ include tools/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include scripts/flat.mk
 
 LEVELS       := bin_bank neverset_bin
 SIGNOFF      := signoff
@@ -114,6 +115,7 @@ SIGNOFF_FLAGS ?=
 signoff: all
 	$(SIGNOFF) run signoff/bin_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/neverset_bin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory flat-timing clock-check flat-bad
 	$(MAKE) --no-print-directory targets targets-bad
 
 # ----------------------------------------------------------------------------
