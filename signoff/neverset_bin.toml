@@ -50,3 +50,25 @@ scheme = "synchroniser"
 from   = ["core_rst_n"]
 reason = "asynchronous reset pin, assertion and release synchronized"
 
+
+# Bus outputs held by the specification
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "every AHB-Lite access completes with zero wait states and an OKAY response, as the interface specification gives in section 6.1"
+
+# Inputs that the specification leaves unread
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike and IDLE and BUSY alike, so only ahb_htrans[1] is read (interface specification, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the only writable register, SCREEN, has fields in bits 5 to 0 and 12 to 8; the other write-data bits are reserved (interface specification, section 6.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["prim_data[245]", "prim_data[246]", "prim_data[247]", "prim_data[248]", "prim_data[249]", "prim_data[250]", "prim_data[251]", "prim_data[252]", "prim_data[253]", "prim_data[254]"]
+reason = "bits 254 to 245 of the primitive word are reserved (interface specification, section 3.2)"
