@@ -33,6 +33,15 @@ if answer.returncode != 0:
     sys.exit(f"gds: settings not read: {answer.stderr.strip()}")
 lefs, cell_gds, tech_file, allow_empty, design = answer.stdout.strip().split("\n")
 
+# The DEF reader looks for a relative LEF beside the DEF and, failing that,
+# places a dummy macro with no size, which mirrors a block about its origin
+# instead of its outline. Every LEF is therefore named by its full path and
+# must exist.
+lefs = [os.path.abspath(path) for path in lefs.split(",")]
+missing = [path for path in lefs if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"gds: LEF not found: {', '.join(missing)}")
+
 # ----------------------------------------------------------------------------
 # DEF
 # ----------------------------------------------------------------------------
@@ -45,7 +54,7 @@ tech = db.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = lefs.split(",")
+lefdef.lef_files = lefs
 lefdef.read_lef_with_def = False
 lefdef.macro_resolution_mode = 2
 lefdef.via_cellname_prefix = f"VIA_{design}_"
@@ -86,6 +95,28 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
+# Every block lies where the DEF places it, inside the die.
+with open(os.environ["GDS_DEF"]) as handle:
+    def_text = handle.read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.M).group(1))
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text, re.M)
+die_box = db.DBox(*(int(value) / units for value in die.groups()))
+block_names = set()
+for path in blocks:
+    source = db.Layout()
+    source.read(path)
+    block_names.update(cell.name for cell in source.top_cells())
+placed = 0
+for instance in top.each_inst():
+    if instance.cell.name in block_names:
+        placed += 1
+        if not die_box.contains(instance.dbbox().p1) or not die_box.contains(instance.dbbox().p2):
+            print(f"gds: ERROR {instance.cell.name} at {instance.dbbox()} lies outside the die {die_box}")
+            errors += 1
+if blocks and placed == 0:
+    print("gds: ERROR no block is placed in the top")
+    errors += 1
+
 empty = re.compile(allow_empty)
 for index in top.called_cells():
     cell = layout.cell(index)
@@ -98,5 +129,8 @@ for index in top.called_cells():
 
 if errors:
     sys.exit(f"gds: {errors} errors, nothing written")
-layout.write(os.environ["GDS_OUT"])
+# Without dates in the library header the same layout gives the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["GDS_OUT"], save)
 print(f"gds: wrote {os.environ['GDS_OUT']}, {len(list(top.called_cells()))} cells under {design}")
