@@ -94,8 +94,10 @@ set hold_margin     10
 # Routing
 # ----------------------------------------------------------------------------
 
-# Margin in percent on slew limits where the scan enable is repaired
-set slew_margin     10
+# Margin in percent on slew limits where the scan enable is repaired. At
+# 10% the routed enable reached the input stage's clock gates at 0.371 ns
+# at SS, 16% over the 0.32 ns limit.
+set slew_margin     30
 
 set route_bottom    M2
 set route_top       M7
