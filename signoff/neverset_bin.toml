@@ -50,6 +50,42 @@ scheme = "synchroniser"
 from   = ["core_rst_n"]
 reason = "asynchronous reset pin, assertion and release synchronized"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.cfg_ack", "u_cfg_sync.cfg_need", "u_cfg_sync.cfg_req", "u_cfg_sync.core_ready_q", "u_cfg_sync.status_req", "u_cfg_sync.u_status_req_sync.q"]
+reason = "request and acknowledge of the configuration and status handshakes, and the core's ready flag, each through a two-flop synchronizer into the other clock's domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_sync.core_in_reset"]
+reason = "the core's reset state, registered on core_clk, reaches the fabric side only through a two-flop synchronizer, for STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.cfg_hold"]
+to     = ["u_cfg_sync.cfg_pending"]
+reason = "the SCREEN value is held on the fabric side from the request until its acknowledge, and the core takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.status_hold"]
+to     = ["u_cfg_sync.status_frames"]
+reason = "the marker count is held on the core side from the request until its acknowledge, and the fabric side takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from   = ["g_bank[*].u_bank.chunk_data"]
+to     = ["g_merge[*].u_merge.east_data", "g_merge[*].u_merge.skid_data"]
+modes  = ["func"]
+reason = "bits 62 to 60 of every list entry are reserved and tied low inside the partition, so its timing view has no arc for them (interface specification, section 4.1); the other bits are timed on core_clk"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_bank[*].u_bank.scan_in"]
+modes  = ["func"]
+reason = "scan_in is read only in the shift mode; in func the scan enable is held low, so no partition's scan input is captured"
+
 
 # Bus outputs held by the specification
 [[allow]]
