@@ -146,6 +146,9 @@ foreach line [split $annotation "\n"] {
     incr listed_drivers
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] != 1} {
       lappend unread $name
       continue
     }
@@ -154,7 +157,7 @@ foreach line [split $annotation "\n"] {
       continue
     }
     set loads [concat [get_pins -of_objects $net -filter "direction != output"] \
-                      [get_ports -quiet -of_objects $net]]
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {$section ne "unannotated" || [llength $loads] > 0} {
       lappend loaded $name
     }
