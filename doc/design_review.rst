@@ -143,8 +143,8 @@ changed after the plan review. Its cases are listed in the following table.
      as they changed.
 14   The top's IR-drop analysis had no     medium    Each partition's power from its own   The top's IR-drop run, which must
      stated load for the eight                       sign-off run (cells and SRAMs, on     show that load on each partition
-     partitions, so it could pass with               the top's workload) is applied to     instance. Not yet run.
-     the partitions drawing only the                 its instances at their M6 supply
+     partitions, so it could pass with               the top's workload) is applied to     instance. Run 007 counts each
+     the partitions drawing only the                 its instances at their M6 supply      partition at 55.57 mW.
      macro estimates, or nothing.                    pins. The sign-off command does
                                                      this by default for a hardened
                                                      block.
@@ -172,6 +172,11 @@ reviewed in the same way. They are listed in the following table.
      between frames (it had passed frame             as the interface specification now
      N-1's flush), but frame N's words               states in section 6.3.
      had already been taken.
+17   ``chunk_ready`` reached the enable    low       The queue forms its write places,     The bank's sign-off timing at SS
+     of a chunk-queue entry's clock                  shifts and next fill for both         and FF, and the bench (run 006).
+     gate through the slot arithmetic,               answers of the handshake from
+     and missed its setup by 0.98 ps at              registers, and ``chunk_ready`` only
+     SS in the bank's first sign-off.                selects one at the end.
 ===  ====================================  ========  ====================================  ====================================
 
 4. Status
@@ -179,7 +184,9 @@ reviewed in the same way. They are listed in the following table.
 
 The bench cases of findings 1 to 7, 11 to 13 and 16 are in the testbench
 and pass (``make bench``), and the four-state reset check covers finding 1.
-Findings 7, 8 and 15 have their placement run (run 002), in which the
-partition, and with it the state loop, met timing at SS. The gate-level
-simulation of finding 2 and the checks of findings 9, 10 and 14 need the
-whole sign-off run and the clock tree, which have not been made yet.
+The whole sign-off runs of run 006 and run 007 cover findings 2 (gate-level
+simulation at both levels), 9 and 10 (port registers' skew and the clock
+tree), 14 (each partition counted with its own run's power at the top's IR
+drop) and 17. Finding 15 stays open: the rtl check of the partition fails on
+the two write-only SRAMs, and the change that would give them a reader needs
+a decision on the specification.

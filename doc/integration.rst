@@ -11,8 +11,8 @@ Neverset-BIN integration notes
 1. Block
 ========
 
-Neverset-BIN is a hard macro in ASAP7, about 428 x 409 um until the first
-synthesis sets its outline. It takes primitives from the setup unit on its
+Neverset-BIN is a hard macro in ASAP7 of 384.96 x 410.04 um, an outline
+frozen at RTL freeze. It takes primitives from the setup unit on its
 west edge, sends tile lists to the memory writer from its east edge, and is
 configured over AHB-Lite from the north. It contains eight copies of the
 hardened partition ``bin_bank`` and 80 SRAM macros. Its ports and registers

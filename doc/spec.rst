@@ -506,15 +506,17 @@ state tables of 280.9 um2). The plan's 3,700 um2 of cells gave about
 16,000 um2 at 62% utilization. The first synthesis gave 2,094 um2 of cells,
 which grow with the scan flops, taps and room kept for repair, so the
 floorplan script sizes the outline from the netlist: its height is set by a
-column of four list SRAMs, 4 x 42.0 = 168.0 um on whole rows (168.75 um),
-and its width follows from 62% utilization (84.24 um).
+column of four list SRAMs with their gaps, on whole rows (169.02 um), and its
+width follows from 62% utilization (84.24 um). The outline was frozen at
+RTL freeze at 84.24 x 169.02 um (14,238 um2). The routed partition of run
+006 fills 62.9% of it with cells, taps and macros.
 
 The partition is laid out as given in the following table.
 
 ================  ================================================================
 Item              Placement
 ================  ================================================================
-outline           84.24 x 168.75 um from the first synthesis (run 002), port edge south
+outline           84.24 x 169.02 um, frozen at RTL freeze, port edge south
 list SRAMs        two columns of four, flush with the west and east edges, pin
                   edges facing the logic (west column mirrored), table 0 west
                   and table 1 east
@@ -525,7 +527,7 @@ routing           M1 to M6
 ================  ================================================================
 
 The partition has 696 pins. At two M5 tracks (96 nm) per pin they take about
-67 um of the 95 um south edge.
+67 um of the 84.24 um south edge.
 
 8.2 Die, spine and channels
 ---------------------------
@@ -560,10 +562,13 @@ The die then follows from the outline, as shown in the following table.
 ==============  ====================================  ===============
 Dimension       Made of                               Size
 ==============  ====================================  ===============
-width           6 + 4 x 95 + 3 x 12 + 6 um            428 um
-height          6 + 168.5 + 60 + 168.5 + 6 um         409 um
-aspect          428 / 409                             1.05
+width           6 + 4 x 84.24 + 3 x 12 + 6 um         384.96 um
+height          6 + 169.02 + 60 + 169.02 + 6 um       410.04 um
+aspect          410.04 / 384.96                       1.07
 ==============  ====================================  ===============
+
+These are the sizes frozen at RTL freeze. The plan's estimate was a 95 um
+wide partition and a 428 x 409 um die.
 
 The columns stand 12 um apart, the widest plain channel allowed, and the die
 margin is 6 um. The middle channel lies under the middle of the north edge
@@ -793,8 +798,15 @@ scan shift run        a pattern shifted through each of the 19 chains arrives
 flat timing           setup and hold of both levels together, with each level's
                       final netlist and extracted parasitics, in both modes at
                       the slow and fast corners
-clock tree            insertion delay and skew within the limits of section 9,
-                      after each clock tree build
+clock tree            insertion delay to every register and skew within the
+                      limits of section 9, on the flat routed design at the
+                      slow and fast corners. Skew is the spread of the flops'
+                      clock arrivals inside each partition and over all core
+                      flops, which is stricter than pairwise skew. Clock gates
+                      sit one level up the tree and count for insertion only
+targets               partition utilization, die aspect, plain channels, SLVT
+                      share per level and over the design, and total placed
+                      cells, on the final layouts
 floorplan             utilization, channels, aspect, macro orientation,
                       keep-outs, pin sides, chains and routing layers as
                       section 8 gives
@@ -816,8 +828,9 @@ first synthesis will be filled in then.
   repeater registers on the lane bus.
 * The depth of the chunk queue is fixed in the bank RTL, within the rule of
   section 5.3.
-* The partition outline of 95 x 168.5 um has an aspect of 1.77:1. The
-  1.5:1 limit is read as applying to the die, which is 1.05:1.
+* The partition outline of 84.24 x 169.02 um has an aspect of 2.01:1. The
+  1.5:1 limit is read as applying to the die, which is 384.96 x 410.04 um
+  (1.07:1).
 * Utilization is read as macros and cells over the outline, as section 8.1
   uses it. Cells alone over the area left by the macros would be 38%.
 * The feed points of the top's grid on M9 are named in the sign-off

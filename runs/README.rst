@@ -26,6 +26,9 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 004b   0aecc33   bin_bank        GDS           +2.6       0            +11.3     1 track   0      --
 004b   0aecc33   neverset_bin    GDS           +16.5      0            +14.3     2 tracks  0      --
 005    0aecc33   bin_bank        sign-off      -0.98      -0.98        +12.1     --        0      2,756
+006    4609b5c   bin_bank        sign-off      +36.6      0            +11.5     2 tracks  0      2,737
+007a   4609b5c   neverset_bin    sign-off      +14.7      0            +13.5     --        0      11,005
+007b   ee8f581   neverset_bin    sign-off      +22.6      0            +15.2     4 tracks  0      10,905
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -36,3 +39,12 @@ layout figures.
 
 Run 005 is the first whole sign-off run of the partition; its record lists
 the four failing items.
+
+Run 006 is the partition's sign-off after the chunk queue fix, SIGNOFF OPEN
+on the write-only SRAMs alone. Runs 007a and 007b are the top's first two
+whole runs: 007a failed on its configuration, the GDS merge and the scan
+enable's slews (its router count was 0, but the kit's deck failed on the
+misplaced banks of the GDS), and 007b gave SIGNOFF OPEN, open only through the
+partition's run. Overflow is that of the last global route before detailed
+routing, which then left no violation. Their figures are also in
+``signoff.csv``, which the command wrote with ``--record``.
