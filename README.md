@@ -54,6 +54,8 @@ The targets and the measured results are given in the following table.
 | Plain channels | <= 12 um | 12.0 um | targets |
 | SLVT share | <= 32% of cells | 0% at both levels | targets |
 | Cells, whole design | about 286,000 | 202,726 placed logic cells (bank 16,401 x 8, top 71,518): open | targets |
+| Scan shift | a pattern through every chain | 19 chains of the routed top with the banks linked, 2 of the bank: pass | CI `scan-shift` |
+| Four-state reset | no unknown control output after each reset | pass on the RTL, the synthesized and the routed netlists | CI `xcheck` |
 | Equivalence, netlist to RTL | proved | proved at both levels on the routed netlists | CI |
 | Protocol models | no error | both models pass; five variants show their errors | `make model` |
 
