@@ -6,6 +6,11 @@ kit  = "asap7"
 # Planned size: twice the partition's estimate of 31,000 cells
 cells = 62000
 
+# Outline at RTL freeze: the partition at 62% utilization of its outline
+[[goal]]
+figure = "die_area_um2"
+max    = 14460
+
 # The partition's share of the 3% static drop; the top holds the other 2%
 [limits]
 ir_drop_pct = 1.0

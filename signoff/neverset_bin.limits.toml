@@ -6,6 +6,12 @@ kit  = "asap7"
 # Planned size: twice the top's own estimate of 38,000 cells
 cells = 76000
 
+# Outline at RTL freeze: eight partitions at 62% utilization, 12 um channels
+# and the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 160000
+
 # Crossings and asynchronous inputs are bounded within one core period
 [timing]
 max_delay_ns = 0.909
