@@ -13,7 +13,7 @@ requirements and the plan alone. Each finding below is a case worked through
 the plan that shows a fault, or a suspected fault that the case did not
 confirm. The plan was then changed as the fix column says, and no
 requirement was eased. Later changes to the architecture were reviewed the
-same way, and their findings are in section 2.
+same way, and their findings are in sections 2 and 4.
 
 1. Plan review
 ==============
@@ -159,13 +159,15 @@ reviewed in the same way. They are listed in the following table.
 ===  ====================================  ========  ====================================  ====================================
 #    Failing case                          Severity  Fix or reason for none                Test or run that covers it
 ===  ====================================  ========  ====================================  ====================================
-15   The fourth list SRAM of each table    medium    None yet. The specification fixes     Synthesis keeps every macro, and
-     is written and never read. A chunk              eight list SRAMs per bank, so the     the layout places 80. Open: reading
-     takes the fourth entry of a half                macro stays and synthesis keeps it.   whole halves from the SRAMs would
-     from the write register, so SRAM                It holds every fourth entry of the    give it a reader, but a 1RW SRAM
-     ``s mod 4 = 3`` never feeds a read.             lists, which no path reads back.      then meets the next entry's write
-     Synthesis removed 16 of the 80                                                        in the same cycle. Run 001, run
-     macros.                                                                               002.
+15   The fourth list SRAM of each table    medium    A chunk is read whole from its four   The partition's rtl check in sign-
+     was written and never read. A chunk             SRAMs after its last entry is         off. The pipeline model with the
+     took the fourth entry of a half from            written, and entry writes and half    list stage. Bench cases of back-to-
+     the write register, so SRAM s mod 4             reads share the table's list port     back half fills, fills under
+     = 3 never fed a read. Synthesis                 outside the state loop (section 5.3   chunk_ready low, flushes over stale
+     removed 16 of the 80 macros until it            of the design specification,          SRAM words, and a tile filling both
+     was told to keep them, and the                  reviewed in section 4). Synthesis is  halves while its first chunk waits.
+     partition's rtl check stayed open on            no longer told to keep macros.
+     them.
 16   A screen size written while frame N   medium    The core applies a new value only     Bench run ``test=review``, which
      waited whole in the input FIFO was              when the walker is between frames     failed before the fix and passes
      applied to frame N. The walker was              and the input stage holds no word,    after it.
@@ -179,7 +181,64 @@ reviewed in the same way. They are listed in the following table.
      SS in the bank's first sign-off.                selects one at the end.
 ===  ====================================  ========  ====================================  ====================================
 
-4. Status
+4. Review of the list port
+==========================
+
+The list port of section 5.3 of the design specification, in which a chunk
+is read whole from its four SRAMs after its last entry is written, was
+reviewed before its RTL against the requirements and the changed
+specification alone. The cases were worked cycle by cycle. The findings are
+listed in the following table. The review also listed points that the
+specification left unstated (the room rule of the chunk queue, the turn
+after reset, two chunks at one edge, what a waiting read carries, when a
+sweep has ended, and the flush token's pop), and section 5.3 now gives them.
+
+===  ====================================  ========  ====================================  ====================================
+#    Failing case                          Severity  Fix or reason for none                Test or run that covers it
+===  ====================================  ========  ====================================  ====================================
+18   With a hold while any read waits,     high      The hold is released when the update  Bench case of back-to-back half
+     two appends of one table that fill              stage is empty, because the next      fills followed by a primitive in the
+     halves, issued in cycles 8 and 9,               cycle then has no entry write and     same table, with its latency read at
+     held the table for three cycles, and            the read is made. A hold lasts at     perf_append. The pipeline model
+     a primitive whose append entered the            most two cycles, so L is at most 12,  checks the hold and the queue bound.
+     empty FIFO at edge 10 was written at            and the interface specification
+     edge 15 (L = 13, above the limit of             states the extra cycles in section
+     12).                                            5.
+19   A stream of one-tile primitives into  medium    The released hold gives four appends  Sustained workload run of the bench
+     one tile, each closing a run, ran at            in five cycles. The specification     (1.000 primitive per cycle). Bench
+     four appends in six cycles, so the              now states the sustained rate with    case of a completion in every cycle
+     input was paced at 2/3 primitive per            the per-table condition (section      that the list port allows.
+     cycle although the boxes averaged               1.3, and section 10 of the interface
+     one tile.                                       specification). The sustained
+                                                     workload spreads its tiles over the
+                                                     tables and is not limited by it.
+20   The close stage was placed only as a  medium    The stages from issue to chunk are    Pipeline model, which runs the
+     register stage behind the state                 given in a table in section 5.3,      stages cycle by cycle with the queue
+     write. Read as loaded one edge                  with the close stage two cycles       bound as an invariant, and the bench
+     later, three steps are in flight                after the issue.                      assertion on the queue bound.
+     that the hold does not see, and a
+     third read overflows the two-place
+     queue.
+21   The port was said to serve closed     low       Entry writes are made in order in     Pipeline model order check, and the
+     runs and halves in the order handed             their close cycles, half reads in     bench assertion that no entry write
+     over, and also to give entry writes             order in the first cycles without a   meets a waiting read of its half.
+     the port first, which give different            write. An entry write can pass a
+     schedules for a fill followed by a              read, but never one of its own half.
+     close in another tile.
+22   The table of holds gave two cycles    low       The column is replaced by the rule    Pipeline model.
+     after a fill, but a fill followed by            and a table of rates for sequences
+     an extending append holds one cycle             of steps.
+     and two fills in a row hold more.
+23   A sweep row with entries and no open  low       The row is removed. Every tile used   None needed. Coverage of the bench
+     run cannot occur, because every                 in the frame has an open run when     shows the sweep rows that occur.
+     append leaves its run open.                     the sweep reaches it.
+24   The chunk queue depth was given as    low       The open decision is removed. The     Bench case that shows the depth at
+     four entries and also left open to              queue has four entries (section       the ports under chunk_ready low.
+     the RTL, so a verifier could not                5.3).
+     rely on it.
+===  ====================================  ========  ====================================  ====================================
+
+5. Status
 =========
 
 The bench cases of findings 1 to 7, 11 to 13 and 16 are in the testbench

@@ -67,7 +67,9 @@ the upper end of the range, come nearest the estimate.
 ---------------
 
 The unit takes one primitive per cycle while the boxes average under four
-tiles and the memory writer does not stall. The testbench must measure at
+tiles, the memory writer does not stall, and no table closes runs and
+fills halves faster than its list port serves them (section 5.3). The
+testbench must measure at
 least 1.0 primitive per cycle on its sustained workload. The peak in one
 cycle is ``LANES`` windows (128 tile tests at 8 lanes), 16 appends and one
 chunk or marker.
@@ -199,8 +201,7 @@ next index minus the count.
 Entry slot s (0 to 7) of row r is held in list SRAM ``s mod 4`` of the
 table, at address ``{r, s div 4}``. Slots 0 to 3 form the first half and
 slots 4 to 7 the second. The four entries of a half therefore lie at one
-address in the four SRAMs of the table, and the SRAM that takes a write is
-not one of the three that are read with it. The entry format is that of the
+address in the four SRAMs of the table. The entry format is that of the
 interface specification, section 4.1.
 
 The stock simulation models of the two macros do not serve. The register
@@ -243,22 +244,100 @@ because the macro returns the old word when one row is read and written at
 one edge. An append two or more cycles later reads the macro, which by then
 holds the new word, so one register is enough.
 
-5.3 Chunks
-----------
+5.3 Chunks and the list port
+----------------------------
 
-A closed run that fills a half is written to its SRAM, and the other three
-entries of the half are read from the other three SRAMs in the same cycle.
-The four leave together as a 256-bit chunk, with entry j of the half in bits
-``[64j+63:64j]``, and the next runs go to the other half. The chunk carries
-``chunk_row = {window row, table, window column}``, and the merge stage adds
-the bank number to form ``chunk_tile`` as the interface specification gives
-in section 11.
+The four list SRAMs of a table form one list port, which takes one operation
+in each cycle: an entry write into one SRAM, or a half read from all four at
+one address. Entry writes are made in order, each in its close cycle. Half
+reads are made in order, each in the first cycle without an entry write, so
+an entry write can pass a waiting read but never one of its own half.
 
-The two tables of a bank share one chunk queue of about four entries. The
-queue holds room for every SRAM read in flight, so a table pops its append
-FIFO, or sweeps a row, only when the chunk that the step may produce is sure
-to fit. The two tables compete for the last free place. Chunks of one table
-keep their order.
+The stages behind the state write are given in the following table, for an
+append issued in cycle i (cycle i runs from edge i to edge i + 1). For the
+first append of a primitive without contention, i is 8 and the state write
+is edge 10 of section 2.
+
+============  ==================  ==============================================
+Cycle         Stage               Work
+============  ==================  ==============================================
+i             issue               FIFO head popped, state read address taken at
+                                  edge i + 1
+i + 1         update              state read, run compare, state write and the
+                                  close register at edge i + 2
+i + 2         close               entry write taken at edge i + 3, or the half
+                                  read when no entry is written
+i + 3 or      half read           the oldest waiting read, taken at the edge
+later                             that ends the first cycle without a write
+read + 1      chunk               the four words, masked, into the chunk queue
+============  ==================  ==============================================
+
+A half is read when its fourth entry closes, or at the flush sweep when it
+holds at least one entry. A waiting read carries its row, its half and its
+entry count. Its four words leave one cycle after the read as a 256-bit
+chunk, with entry j of the half in bits ``[64j+63:64j]``. Places at and
+above the half's entry count are sent as all zeros, whatever the SRAM
+holds, so entries of an earlier frame never leave. No chunk entry is taken
+from the write path. The chunk carries ``chunk_row = {window row, table,
+window column}``, and the merge stage adds the bank number to form
+``chunk_tile`` as the interface specification gives in section 11.
+
+Reads wait in a read queue of two places. A table issues no append and no
+sweep row in a cycle after which a read would still wait, unless the update
+stage is empty in that cycle. An empty update stage means no entry write in
+the next cycle, and the read is made then. With R the reads waiting after
+the current cycle, the issue is held when R is 2, or when R is 1 and the
+update stage holds a step. The hold lasts at most two cycles in a row, the
+queue never holds more than two reads, and a read is made at most two
+cycles after its close cycle. A tile writes into the same half again only
+after five more closed runs of its own, so no entry write of a half can come
+before the half's read. A flush token is popped without an issue cycle and
+is not held.
+
+The list port's work for each kind of step is given in the following table.
+Appends that extend a run need no list operation, so one append per table
+per cycle holds while runs extend.
+
+==================================  ==========================================
+Step                                List operations
+==================================  ==========================================
+append that extends a run           none
+append that closes a run            one entry write
+append that closes a run and        entry write, then half read
+fills a half
+sweep row of a tile used in the     entry write of the open run, then half
+frame                               read
+sweep row of an unused tile         none
+==================================  ==========================================
+
+Every append leaves its row's run open, so each tile used in a frame has an
+open run when the sweep reaches it. The holds follow from the rule above,
+as the following table gives for a table whose every step closes a run.
+
+==========================================  ==========================================
+Sequence of steps                           Rate
+==========================================  ==========================================
+closes, one in four filling a half          four appends in five cycles
+half fills in different tiles, back to      two appends in four cycles
+back
+sweep rows of used tiles, back to back      two rows in four cycles
+==========================================  ==========================================
+
+A hold delays the first append of a later primitive in the same table by at
+most two cycles, so the append latency of section 2 stays within 12 edges
+while the input FIFO and the append FIFOs are empty. It stays exactly 10
+when no append of the table has filled a half in the two cycles before.
+
+The two tables of a bank share one chunk queue of four entries. Each step
+holds one place in it from its issue, through the update stage, the close
+stage, the read queue and the chunk stage, until its chunk is written or it
+is known to send none. A table pops its append FIFO, or sweeps a row, only
+when its step can have a place. When one place is left and both tables ask,
+they take it in turn, table 0 first after a reset. Both tables' chunks can
+enter at one edge, table 0's first. Chunks of one table keep their order.
+With ``chunk_ready`` low a bank's queue therefore fills with four entries
+(chunks, or chunks and the marker), and its tables then pop nothing until
+an entry leaves.
 
 5.4 Credits and back-pressure
 -----------------------------
@@ -292,10 +371,13 @@ When a table pops the token it sweeps its 128 rows. For each row it reads
 the state, closes an open run by writing its entry, sends the current half
 as a chunk if it holds any entry, and writes the cleared word. The unused
 places of that half are sent as all zeros, with the valid bit low. The sweep
-stalls while the chunk queue has no room.
+stalls while the chunk queue has no room or a half read would wait
+(section 5.3).
 
-When both tables have ended their sweeps the bank queues one marker
-(``chunk_marker`` with zero data) behind all chunks of both sweeps. A table
+A table has ended its sweep when its last row has been issued. When both
+tables have ended their sweeps, and no step of either table still holds a
+place in the chunk queue (section 5.3), the bank queues one marker (``chunk_marker`` with zero
+data) behind all chunks of both sweeps. A table
 that has ended its sweep pops nothing more until the marker is queued.
 Without that rule a table with little to sweep would pop the next frame's
 appends and queue their chunks ahead of the marker, while the other table
@@ -826,8 +908,6 @@ first synthesis will be filled in then.
   constraints.
 * The two spare pipeline edges are used only if the floorplan needs
   repeater registers on the lane bus.
-* The depth of the chunk queue is fixed in the bank RTL, within the rule of
-  section 5.3.
 * The partition outline of 84.24 x 169.02 um has an aspect of 2.01:1. The
   1.5:1 limit is read as applying to the die, which is 384.96 x 410.04 um
   (1.07:1).
