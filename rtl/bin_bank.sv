@@ -36,6 +36,8 @@ module bin_bank
   logic [1:0]             issue_grant;
   logic [1:0]             read_pending;
   logic [1:0]             close_pending;
+  logic [1:0]             list_hold;
+  logic [3:0]             list_reads;
   logic [1:0]             sweep_done;
   logic                   marker_queued;
 
@@ -106,6 +108,7 @@ module bin_bank
       .head_flush    (head_flush),
       .head_ref      (head_ref),
       .pop           (pop),
+      .list_hold     (list_hold[t]),
       .issue_request (issue_request[t]),
       .issue_grant   (issue_grant[t]),
       .read_pending  (read_pending[t]),
@@ -130,6 +133,9 @@ module bin_bank
       .close_tail  (close_tail),
       .close_row   (close_row),
       .close_run   (close_run),
+      .update_busy (read_pending[t]),
+      .list_hold   (list_hold[t]),
+      .list_reads  (list_reads[2*t +: 2]),
       .chunk_valid (table_chunk_valid[t]),
       .chunk_data  (table_chunk_data[t*CHUNK_W +: CHUNK_W]),
       .chunk_row   (table_chunk_row[t*(ROW_W+1) +: ROW_W+1])
@@ -147,7 +153,7 @@ module bin_bank
     .issue_request     (issue_request),
     .issue_grant       (issue_grant),
     .read_pending      (read_pending),
-    .close_pending     (close_pending),
+    .list_reads        (list_reads),
     .sweep_done        (sweep_done),
     .marker_queued     (marker_queued),
     .table_chunk_valid (table_chunk_valid),

@@ -13,7 +13,7 @@ module bin_chunk_queue
   input  logic [1:0]             issue_request,
   output logic [1:0]             issue_grant,
   input  logic [1:0]             read_pending,
-  input  logic [1:0]             close_pending,
+  input  logic [3:0]             list_reads,
   input  logic [1:0]             sweep_done,
   output logic                   marker_queued,
 
@@ -30,6 +30,7 @@ module bin_chunk_queue
 
   localparam int DEPTH  = 4;
   localparam int FILL_W = 3;
+  localparam int ROOM_W = 4;
 
   // Reserved entry bits are not stored
   localparam int PLACES = CHUNK_W / ENTRY_W;
@@ -39,8 +40,8 @@ module bin_chunk_queue
   logic [FILL_W-1:0] count_q;
   logic              priority_q;
 
-  logic [FILL_W-1:0] reserved;
-  logic [FILL_W:0]   used;
+  logic [ROOM_W-1:0] reserved;
+  logic [ROOM_W-1:0] used;
   logic              one_free;
   logic              two_free;
   logic              contest;
@@ -78,15 +79,15 @@ module bin_chunk_queue
   // Room and grants
   // --------------------------------------------------------------------------
 
-  // Every read stage, closing stage and chunk stage that may still deliver
-  // a chunk holds one entry, so an issued row always finds room.
-  assign reserved = FILL_W'(read_pending[0])      + FILL_W'(read_pending[1])
-                  + FILL_W'(close_pending[0])     + FILL_W'(close_pending[1])
-                  + FILL_W'(table_chunk_valid[0]) + FILL_W'(table_chunk_valid[1]);
+  // Every update stage, half read and chunk stage that may still deliver a
+  // chunk holds one entry, so an issued row always finds room.
+  assign reserved = ROOM_W'(read_pending[0])      + ROOM_W'(read_pending[1])
+                  + ROOM_W'(list_reads[1:0])      + ROOM_W'(list_reads[3:2])
+                  + ROOM_W'(table_chunk_valid[0]) + ROOM_W'(table_chunk_valid[1]);
 
-  assign used     = (FILL_W+1)'(count_q) + (FILL_W+1)'(reserved);
-  assign one_free = used == (FILL_W+1)'(DEPTH - 1);
-  assign two_free = used <= (FILL_W+1)'(DEPTH - 2);
+  assign used     = ROOM_W'(count_q) + reserved;
+  assign one_free = used == ROOM_W'(DEPTH - 1);
+  assign two_free = used <= ROOM_W'(DEPTH - 2);
   assign contest  = issue_request[0] && issue_request[1] && one_free;
 
   assign issue_grant[0] = issue_request[0]
@@ -244,6 +245,6 @@ module bin_chunk_queue
 
   // Reservations cover every write
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    used <= (FILL_W+1)'(DEPTH));
+    used <= ROOM_W'(DEPTH));
 
 endmodule

@@ -14,6 +14,7 @@ module bin_tile_state
   input  logic [REF_W-1:0]                  head_ref,
   output logic                              pop,
 
+  input  logic                              list_hold,
   output logic                              issue_request,
   input  logic                              issue_grant,
   output logic                              read_pending,
@@ -104,7 +105,7 @@ module bin_tile_state
 
   assign run_append    = (phase_q == RUN) && head_valid && !head_flush;
   assign flush_pop     = (phase_q == RUN) && head_valid && head_flush;
-  assign issue_request = run_append || (phase_q == SWEEP);
+  assign issue_request = (run_append || (phase_q == SWEEP)) && !list_hold;
   assign append_issue  = run_append && issue_grant;
   assign sweep_issue   = (phase_q == SWEEP) && issue_grant;
   assign clear_issue   = (phase_q == CLEAR);
