@@ -81,8 +81,8 @@ build/synth/neverset_bin/synth.v: $(BANK_VIEW)
 
 # The synthesized netlist by default. CI points these at the last netlist of
 # the layout flow.
-EQCHECK_NETLIST_bin_bank     ?= build/synth/bin_bank/synth.v
-EQCHECK_NETLIST_neverset_bin ?= build/synth/neverset_bin/synth.v
+EQUIV_NETLIST_bin_bank     ?= build/synth/bin_bank/synth.v
+EQUIV_NETLIST_neverset_bin ?= build/synth/neverset_bin/synth.v
 
 comma := ,
 empty :=
@@ -96,7 +96,7 @@ equivalence: equivalence-bin_bank equivalence-neverset_bin
 # the job runs in the real folder with its inputs copied one level below.
 # Where the reference holds an x (an index past the end, a full_case), the
 # netlist may take any value there, and the job says so by golden_x. The
-# reference keeps every macro, as synthesis does.
+# reference keeps every macro as a box, to be compared at its pins.
 equivalence-bin_bank equivalence-neverset_bin: equivalence-%: build/synth/%/synth.v
 	set -e; \
 	work=$$(realpath -m build/eqcheck/$*); \
@@ -108,7 +108,7 @@ equivalence-bin_bank equivalence-neverset_bin: equivalence-%: build/synth/%/synt
 	  --remove-port scan_out --all-boxes \
 	  --findings $$work/in/ref.found \
 	  -o $$work/in/ref.v $(RTL_FILES) > $$work/ref.log 2>&1 || (tail -20 $$work/ref.log; exit 1); \
-	tclsh tools/eqcheck/remove_port.tcl $(EQCHECK_NETLIST_$*) $$work/in/net.v $* scan_out; \
+	tclsh tools/eqcheck/remove_port.tcl $(EQUIV_NETLIST_$*) $$work/in/net.v $* scan_out; \
 	cp -r build/synth/$*/stages $$work/in/stages; \
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.found; then golden_x=dont_care; fi; \

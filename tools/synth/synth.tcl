@@ -31,10 +31,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Every SRAM that the RTL places stays in the netlist, also one whose read
-# data nothing uses, so that the floorplan finds all of them.
-set_design_rules -keep_macros
-
 # ----------------------------------------------------------------------------
 # Design and constraints
 # ----------------------------------------------------------------------------
