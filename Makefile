@@ -102,8 +102,8 @@ layout-netlists: $(LAYOUT_NETLISTS)
 
 layout-equivalence:
 	$(MAKE) --no-print-directory equivalence \
-	  EQCHECK_NETLIST_bin_bank=$(CHECK_DIR)/bin_bank/layout.v \
-	  EQCHECK_NETLIST_neverset_bin=$(CHECK_DIR)/neverset_bin/layout.v
+	  EQUIV_NETLIST_bin_bank=$(CHECK_DIR)/bin_bank/layout.v \
+	  EQUIV_NETLIST_neverset_bin=$(CHECK_DIR)/neverset_bin/layout.v
 
 # ----------------------------------------------------------------------------
 # Whole sign-off, outside CI
