@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Taps stand at both ends of each row and about every tap distance, which
-# depends on the width, so the width is settled in a few rounds.
+# The SRAM column must fit between the outline's inset rows, and macros,
+# cells with their repair room and taps within the utilization limit. Taps
+# stand at both ends of each row and about every tap distance.
 set column_height [expr {-$stack_gap}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $list_master} {
@@ -49,19 +50,26 @@ foreach inst [$block getInsts] {
   }
 }
 set column_base [expr {ceil($core_inset / $macro_pitch - 1e-6) * $macro_pitch}]
-set die_rows    [expr {int(ceil(($column_base + $column_height - $core_inset) / $row_height - 1e-6))}]
-set die_height  [expr {$die_rows * $row_height + 2 * $core_inset}]
-set tap_area   [master_area [$db findMaster $tap_cell]]
-set logic_area [expr {($cell_area + $scan_area) * (1.0 + $repair_room)}]
-set die_width  [expr {($macro_area + $logic_area) / $utilization / $die_height}]
-for {set round 0} {$round < 4} {incr round} {
-  set taps [expr {$die_rows * (2.0 + $die_width / $tap_distance)}]
-  set die_width [expr {($macro_area + $logic_area + $taps * $tap_area) / $utilization / $die_height}]
-}
-set die_width [expr {round($die_width / $width_grid) * $width_grid}]
+set die_rows    [expr {int(round(($die_height - 2 * $core_inset) / $row_height))}]
+set tap_area    [master_area [$db findMaster $tap_cell]]
+set logic_area  [expr {($cell_area + $scan_area) * (1.0 + $repair_room)}]
+set taps        [expr {$die_rows * (2.0 + $die_width / $tap_distance)}]
+set estimate    [expr {($macro_area + $logic_area + $taps * $tap_area) / ($die_width * $die_height)}]
 puts [format "floorplan: macros %.0f, cells %.0f, scan %.0f, with repair %.0f um2" \
   $macro_area $cell_area $scan_area $logic_area]
-puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+puts [format "floorplan: die %.3f x %.3f um, utilization %.1f%% estimated" \
+  $die_width $die_height [expr {100.0 * $estimate}]]
+
+if {$column_base + $column_height > $die_height - $core_inset} {
+  puts [format "floorplan: ERROR the list SRAM column of %.3f um does not fit the frozen height of %.3f um" \
+    $column_height $die_height]
+  exit 1
+}
+if {$estimate > $utilization_max} {
+  puts [format "floorplan: ERROR the netlist fills %.1f%% of the frozen outline, above %.0f%%" \
+    [expr {100.0 * $estimate}] [expr {100.0 * $utilization_max}]]
+  exit 1
+}
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

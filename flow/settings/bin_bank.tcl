@@ -11,13 +11,16 @@ proc level_libs {corner} { return {} }
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The height is one column of a table's list SRAMs in whole rows. The width
-# is derived from the netlist at the floorplan, for the stated utilization of
+# The outline was frozen at RTL freeze. Its height is one column of a
+# table's list SRAMs in whole rows, and its width gave 62% utilization of
 # macros, cells after the scan swap and taps, with room for the buffers and
-# sizing of repair. The rows stop a row short of the north and south edges,
-# so that no rail or strap end crosses the outline, and the macros stand on
-# the M4 track pitch, so that their pins lie on tracks.
-set utilization     0.62
+# sizing of repair. The floorplan stops when the netlist no longer fits it
+# within the utilization limit. The rows stop a row short of the north and
+# south edges, so that no rail or strap end crosses the outline, and the
+# macros stand on the M4 track pitch, so that their pins lie on tracks.
+set die_width       84.240
+set die_height      169.020
+set utilization_max 0.63
 set core_inset      0.270
 set macro_pitch     0.048
 set repair_room     0.08
