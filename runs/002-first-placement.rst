@@ -8,7 +8,7 @@
 Run 002: first placement of both levels
 ===========================================
 
-The partition and the top were placed at full size with laypnr on 4
+The partition and the top were placed at full size with the layout tool on 4
 threads, timed at SS with 5% derates and 27 ps uncertainty (flow scripts of
 commit 8b231cb). The first pass read a netlist in which synthesis had
 removed the fourth list SRAM of each table, because the RTL writes that

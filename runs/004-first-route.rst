@@ -9,7 +9,7 @@ Run 004: first routed layout and GDS
 =======================================
 
 Both levels were carried from placement through the clock tree, global and
-detailed routing, fill and the GDS merge with laypnr on 8 threads (commit
+detailed routing, fill and the GDS merge with the layout tool on 8 threads (commit
 0aecc33, about 6 minutes for both levels). The bank's views were written
 from its routed database, one corner a session, and the top was built on
 them.
