@@ -1283,6 +1283,304 @@ module neverset_bin_tb;
     set_screen(SCREEN_COLS, SCREEN_ROWS);
   endtask
 
+  // ==========================================================================
+  // List port cases
+  // ==========================================================================
+
+  // Runs of the frame kept by the bench for tiles that take single-tile
+  // words, so that each word can be chosen to close the last entry of a
+  // half, close another entry or extend the open run. Every tile listed has
+  // an open run. Needs traffic.skip_percent at 0.
+  int        list_closed [int];
+  bit [15:0] list_draw   [int];
+  bit [26:0] list_next   [int];
+
+  function automatic void list_clear();
+    list_closed.delete();
+    list_draw.delete();
+    list_next.delete();
+  endfunction
+
+  function automatic void list_new_run(int tile);
+    traffic.new_draw();
+    list_draw[tile] = traffic.draw;
+    send_tile(tile);
+    list_next[tile] = traffic.index;
+    if (list_closed.exists(tile))
+      list_closed[tile]++;
+    else
+      list_closed[tile] = 0;
+  endfunction
+
+  function automatic void list_extend(int tile);
+    if (!list_closed.exists(tile)) begin
+      list_new_run(tile);
+      return;
+    end
+    traffic.draw  = list_draw[tile];
+    traffic.index = list_next[tile];
+    send_tile(tile);
+    list_next[tile] = traffic.index;
+  endfunction
+
+  // The next word to this tile closes the fourth entry of a half
+  function automatic bit list_completes(int tile);
+    return list_closed.exists(tile) && list_closed[tile] % 4 == 3;
+  endfunction
+
+  // First tile from a random start that completes a half, or that does not
+  function automatic int list_pick(int tiles[$], bit complete);
+    int start;
+    start = test_rng.below(tiles.size());
+    for (int k = 0; k < tiles.size(); k++) begin
+      int tile;
+      tile = tiles[(start + k) % tiles.size()];
+      if (list_closed.exists(tile) && list_completes(tile) == complete)
+        return tile;
+    end
+    return tiles[start];
+  endfunction
+
+  // Steps of C (closes the last entry of a half), W (closes another entry)
+  // and E (extends the open run), repeating the pattern
+  function automatic void list_mix(int tiles[$], string pattern, int steps);
+    for (int step = 0; step < steps; step++)
+      case (pattern[step % pattern.len()])
+        "C":     list_new_run(list_pick(tiles, 1'b1));
+        "W":     list_new_run(list_pick(tiles, 1'b0));
+        default: list_extend(tiles[test_rng.below(tiles.size())]);
+      endcase
+  endfunction
+
+  // Distinct tiles of one table, in random order
+  function automatic void list_table_tiles(int table_number, int count, ref int picks[$]);
+    int tiles[$];
+    table_tiles(table_number, SCREEN_COLS, SCREEN_ROWS, tiles);
+    picks.delete();
+    while (picks.size() < count && tiles.size() != 0) begin
+      int k;
+      k = test_rng.below(tiles.size());
+      picks.push_back(tiles[k]);
+      tiles.delete(k);
+    end
+  endfunction
+
+  // Distinct windows as wc + 16 * wr, in random order
+  function automatic void list_windows(int count, ref int picks[$]);
+    int windows[$];
+    for (int w = 0; w < 128; w++)
+      windows.push_back(w);
+    picks.delete();
+    while (picks.size() < count) begin
+      int k;
+      k = test_rng.below(windows.size());
+      picks.push_back(windows[k]);
+      windows.delete(k);
+    end
+  endfunction
+
+  function automatic word_t window_box(int window);
+    int wc, wr;
+    wc = window % 16;
+    wr = window / 16;
+    return traffic.box(4 * wc, 4 * wc + 3, 4 * wr, 4 * wr + 3);
+  endfunction
+
+  // Many tiles of one table get three closed entries and an open run, then
+  // complete their halves on consecutive words, first and second halves,
+  // and then in patterns that make a half read wait behind entry writes.
+  task automatic list_back_to_back(ready_mode_t mode);
+    int picks[$];
+    string patterns[6] = '{"CW", "CWW", "CE", "CEW", "CCW", "WCWWC"};
+
+    ready_mode    = mode;
+    ready_period  = 2;
+    ready_percent = 50;
+    traffic.skip_percent = 0;
+    list_clear();
+    list_table_tiles(test_rng.below(TABLE_COUNT), 24, picks);
+
+    // Three entries and an open run in every tile
+    for (int round = 0; round < 4; round++)
+      foreach (picks[i])
+        list_new_run(picks[i]);
+
+    // First halves back to back, then second halves
+    foreach (picks[i])
+      list_new_run(picks[i]);
+    for (int round = 0; round < 3; round++)
+      foreach (picks[i])
+        list_new_run(picks[i]);
+    foreach (picks[i])
+      list_new_run(picks[i]);
+
+    // Tiles spread over the four places of a half, then mixed patterns
+    foreach (picks[i])
+      for (int k = 0; k < i % 4; k++)
+        list_new_run(picks[i]);
+    foreach (patterns[p])
+      list_mix(picks, patterns[p], 24);
+    send_flush();
+    wait_idle();
+    traffic.skip_percent = 8;
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Every table completes a half in each cycle that its list port allows
+  // while chunk_ready is held low, until the input backs up. The writer
+  // then takes everything.
+  task automatic list_stalled_completions();
+    int windows[$];
+    int cycle;
+
+    traffic.skip_percent = 0;
+    list_windows(24, windows);
+    for (int round = 0; round < 4; round++)
+      foreach (windows[i]) begin
+        traffic.new_draw();
+        send(window_box(windows[i]));
+      end
+    wait_sent();
+
+    // Rounds 4 and 8 complete halves in all 16 tables of every window
+    ready_mode = READY_NEVER;
+    for (int round = 4; round < 9; round++)
+      foreach (windows[i]) begin
+        traffic.new_draw();
+        send(window_box(windows[i]));
+      end
+    for (cycle = 0; cycle < 3000 && ready_low_run < 20; cycle++)
+      core_tick();
+    if (ready_low_run < 20)
+      fail("prim_ready did not fall under completions with chunk_ready low");
+    core_cycles(300);
+    if (ready_low_run < 320)
+      fail($sformatf("prim_ready rose with chunk_ready low (%0d cycles low)", ready_low_run));
+
+    ready_mode = READY_ALWAYS;
+    for (int round = 9; round < 13; round++)
+      foreach (windows[i]) begin
+        traffic.new_draw();
+        send(window_box(windows[i]));
+      end
+    send_flush();
+    wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
+  // Frame N fills both halves of every tile of some windows with entries
+  // full of ones. Frames N+1 and N+2 put 1, 2, 3, 5, 6 or 7 entries into
+  // the same tiles and flush, so the unused places of each partial half lie
+  // over stale entries and must be sent as zeros.
+  task automatic list_stale_rows();
+    int windows[$];
+    int places[6] = '{1, 2, 3, 5, 6, 7};
+
+    traffic.skip_percent = 0;
+    list_windows(12, windows);
+
+    // Frame N, runs of one to three words
+    for (int run = 0; run < 8; run++)
+      foreach (windows[i]) begin
+        traffic.draw  = 16'hFC00 | 16'(windows[i] << 3) | 16'(run);
+        traffic.index = 27'h7FF_FFFF - 27'(windows[i] * 64 + run * 8);
+        for (int word = 0; word <= (windows[i] + run) % 3; word++)
+          send(window_box(windows[i]));
+      end
+    send_flush();
+
+    // Frames N+1 and N+2, with a run more in the left half of some windows
+    for (int frame = 0; frame < 2; frame++) begin
+      for (int run = 0; run < 8; run++)
+        foreach (windows[i]) begin
+          int count, wc, wr;
+          count = places[(i + 3 * frame) % 6];
+          wc    = windows[i] % 16;
+          wr    = windows[i] / 16;
+          traffic.draw  = 16'(run + 1);
+          traffic.index = 27'(i * 16 + run * 2);
+          if (run < count)
+            send(window_box(windows[i]));
+          else if (run == count && (i + frame) % 2 == 1)
+            send(traffic.box(4 * wc, 4 * wc + 1, 4 * wr, 4 * wr + 3));
+        end
+      send_flush();
+    end
+    wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
+  // Words sent to a tile up to its new run number run, with one extension
+  // after every run r with r mod 5 = 2
+  function automatic int list_words_through(int run);
+    int words;
+    words = run + 1;
+    for (int r = 0; r < run; r++)
+      if (r % 5 == 2)
+        words++;
+    return words;
+  endfunction
+
+  // With chunk_ready low, tile A of one bank closes a new run in every
+  // round, tile B in the bank's other table in every third round, and tile
+  // C of another bank in every round. The bank queue holds four chunks and
+  // B completes one half at most, so A closes at least 12 runs and fills
+  // both halves while its first chunk waits, and C closes at least 16 and
+  // writes its first half again while earlier chunks wait.
+  task automatic list_halves_waiting();
+    int     tiles[$];
+    int     picks[3];
+    int     tables[3];
+    longint start_events[3];
+    int     bank, other;
+
+    bank  = test_rng.below(8);
+    other = (bank + 1 + test_rng.below(7)) % 8;
+    list_table_tiles(2 * bank, 1, tiles);
+    picks[0] = tiles[0];
+    list_table_tiles(2 * bank + 1, 1, tiles);
+    picks[1] = tiles[0];
+    list_table_tiles(2 * other + test_rng.below(2), 1, tiles);
+    picks[2] = tiles[0];
+    foreach (picks[k]) begin
+      tables[k] = table_of_tile(picks[k]);
+      start_events[k] = events[tables[k]];
+    end
+
+    traffic.skip_percent = 0;
+    list_clear();
+    ready_mode = READY_NEVER;
+    for (int run = 0; run < 24; run++)
+      foreach (picks[k]) begin
+        if (k == 1 && run % 3 != 0)
+          continue;
+        list_new_run(picks[k]);
+        if (run % 5 == 2)
+          list_extend(picks[k]);
+      end
+    core_cycles(400);
+    if (!chunk_waiting)
+      fail("bench: no chunk waiting at the port with chunk_ready low");
+
+    // Run 12 of A closes its twelfth entry, run 16 of C its sixteenth
+    if (events[tables[0]] - start_events[0] < list_words_through(12))
+      fail($sformatf("tile A: %0d appends with chunk_ready low, at least %0d expected",
+                     events[tables[0]] - start_events[0], list_words_through(12)));
+    if (events[tables[2]] - start_events[2] < list_words_through(16))
+      fail($sformatf("tile C: %0d appends with chunk_ready low, at least %0d expected",
+                     events[tables[2]] - start_events[2], list_words_through(16)));
+
+    ready_mode = READY_PULSE;
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      pulses = 1;
+      core_cycles(7);
+    end
+    ready_mode = READY_ALWAYS;
+    send_flush();
+    wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
   task automatic test_review();
     start_up(1'b0);
     review_fewer_ones();
@@ -1291,6 +1589,12 @@ module neverset_bin_tb;
     review_marker_order_tables(READY_ALWAYS);
     review_marker_order_tables(READY_RANDOM);
     review_screen_in_fifo();
+    list_back_to_back(READY_ALWAYS);
+    list_back_to_back(READY_EVERY);
+    list_back_to_back(READY_RANDOM);
+    list_stalled_completions();
+    list_stale_rows();
+    list_halves_waiting();
     status_settle();
     expect_status(1'b0, 1'b1, out_frame, "STATUS after the review cases");
   endtask
@@ -1612,6 +1916,81 @@ module neverset_bin_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // Frame N has one new run in each of the 256 tiles of bank 4, whose sweep
+  // then sends 256 chunks, while bank 0 has none and ends its sweep after
+  // its 128 rows. Merge stage 0 takes bank 0's marker and then nothing more
+  // from bank 0 until bank 4's marker, so the chunks of frame N+1 that bank
+  // 0 makes stay in its own queue. One tile of bank 0 table 0 closes a new
+  // run with every word of frame N+1: words 5, 9, 13 and 17 complete a
+  // half, the four chunks fill the queue, and word 18 is not popped. Table 0
+  // of bank 0 therefore writes exactly 17 appends before bank 4's marker.
+  // With chunk_ready high in one cycle of four, half of bank 4's chunks
+  // reach the port 512 cycles or more after the flush, while bank 0 is
+  // done with its sweep and its appends well before that.
+  task automatic flush_queue_depth();
+    localparam int QUEUE_PLACES = 4;
+    localparam int WRITTEN      = 4 * QUEUE_PLACES + 1;
+    longint first_events, first_chunks;
+    int     limit, x, y;
+
+    for (int row = 1; row < SCREEN_ROWS; row += 2)
+      for (int column = 0; column < SCREEN_COLS; column += 4)
+        send_new_run(column, row);
+    wait_sent();
+
+    x = 4 * test_rng.below(16);
+    y = 4 * test_rng.below(8);
+    ready_mode   = READY_EVERY;
+    ready_period = 4;
+    first_events = events[0];
+    first_chunks = chunks_seen;
+    send_flush();
+    for (int run = 0; run < 24; run++)
+      send_new_run(x, y);
+
+    for (limit = 0; limit < 4000 && chunks_seen - first_chunks < 128; limit++)
+      core_tick();
+    if (chunks_seen - first_chunks < 128)
+      fail("bench: bank 4's chunks did not reach the port");
+    if (events[0] - first_events != WRITTEN)
+      fail($sformatf("tile (%0d, %0d) of bank 0 table 0: %0d appends written while merge stage 0 held bank 0, %0d expected from a chunk queue of %0d",
+                     x, y, events[0] - first_events, WRITTEN, QUEUE_PLACES));
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+  endtask
+
+  // One table's append FIFO is full and the other 15 are empty when a
+  // flush comes, so the flush waits for that table's credits alone, and
+  // the banks then return their flush credits at different edges. A second
+  // flush and words of the next frames follow while chunks leave one at a
+  // time.
+  task automatic flush_one_table_full();
+    int x, y;
+
+    x = test_rng.below(SCREEN_COLS);
+    y = test_rng.below(SCREEN_ROWS);
+    ready_mode = READY_NEVER;
+    back_up_with(x, y);
+    drop_unoffered();
+    send_flush();
+    for (int i = 0; i < 6; i++) begin
+      traffic.new_draw();
+      send(traffic.box((x + 4 + 7 * i) % 60, (x + 4 + 7 * i) % 60 + 3, 2 * i, 2 * i + 3));
+    end
+    send_new_run(x, y);
+    send_flush();
+    send_random(40);
+    send_flush();
+    core_cycles(100);
+    ready_mode = READY_PULSE;
+    for (int pulse = 0; pulse < 40; pulse++) begin
+      pulses = 1;
+      core_cycles(5);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+  endtask
+
   task automatic test_flush();
     start_up(1'b0);
 
@@ -1681,6 +2060,8 @@ module neverset_bin_tb;
     ready_mode = READY_ALWAYS;
 
     flush_queue_contest();
+    flush_queue_depth();
+    flush_one_table_full();
   endtask
 
   // ==========================================================================
@@ -1861,7 +2242,8 @@ module neverset_bin_tb;
       "resets": watchdog_ns = 150000.0;
       "count":  watchdog_ns = 550000.0;
       "random": watchdog_ns = 100000.0;
-      "flush":  watchdog_ns = 60000.0;
+      "review": watchdog_ns = 60000.0;
+      "flush":  watchdog_ns = 80000.0;
       default:  watchdog_ns = 30000.0;
     endcase
     period_ps    = int'(core_period_ns * 1000.0 + 0.5);
