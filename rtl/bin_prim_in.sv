@@ -57,32 +57,42 @@ module bin_prim_in
   // --------------------------------------------------------------------------
 
   logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
+  logic [DEPTH-1:0] read_select;
   logic [PTR_W:0]   fill;
+  logic [PTR_W:0]   fill_next;
   logic             fifo_empty;
   logic             transit_free;
   logic             push;
   logic             pop;
 
-  assign fifo_empty   = (fill == '0);
   assign transit_free = !word_valid | word_ready;
   assign pop          = transit_free & !fifo_empty;
   assign push         = in_valid & !(transit_free & fifo_empty);
 
+  always_comb begin
+    fill_next = fill;
+    if (push & !pop)
+      fill_next = fill + 1'b1;
+    else if (pop & !push)
+      fill_next = fill - 1'b1;
+  end
+
+  // The empty flag and the one-hot read select come straight from registers,
+  // because they select all 246 bits of the transit register, whose entries
+  // lie spread along the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      fill      <= '0;
+      write_ptr   <= '0;
+      read_select <= DEPTH'(1);
+      fill        <= '0;
+      fifo_empty  <= 1'b1;
     end else begin
       if (push)
         write_ptr <= write_ptr + 1'b1;
       if (pop)
-        read_ptr <= read_ptr + 1'b1;
-      if (push & !pop)
-        fill <= fill + 1'b1;
-      else if (pop & !push)
-        fill <= fill - 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      fill       <= fill_next;
+      fifo_empty <= fill_next == '0;
     end
   end
 
@@ -91,6 +101,7 @@ module bin_prim_in
   // --------------------------------------------------------------------------
 
   logic [FIELDS_W:0] entry [DEPTH];
+  logic [FIELDS_W:0] head;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic              entry_clk;
@@ -108,6 +119,12 @@ module bin_prim_in
     end
 
     assign entry[e] = stored;
+  end
+
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++)
+      head = head | (read_select[e] ? entry[e] : '0);
   end
 
   // --------------------------------------------------------------------------
@@ -135,7 +152,7 @@ module bin_prim_in
     if (fifo_empty)
       {word_flush, word_fields} <= {in_flush, in_fields};
     else
-      {word_flush, word_fields} <= entry[read_ptr];
+      {word_flush, word_fields} <= head;
   end
 
   // No word taken and not yet walked
@@ -168,5 +185,9 @@ module bin_prim_in
   // --------------------------------------------------------------------------
 
   fill_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill <= (PTR_W + 1)'(DEPTH));
+
+  one_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(read_select));
+
+  empty_flag : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fifo_empty == (fill == '0));
 
 endmodule
