@@ -196,7 +196,7 @@ proc cell_kind {cell} {
   if {[regexp {^(BUF|HB)[^_]*_ASAP7_75t_} $cell]} {
     return buffer
   }
-  if {[regexp {^INV[^_]*_ASAP7_75t_} $cell]} {
+  if {[regexp {^(CK)?INV[^_]*_ASAP7_75t_} $cell]} {
     return inverter
   }
   return other

@@ -268,7 +268,7 @@ proc stitch_scan_chains {chains} {
 # Buffers and inverters that repair may put on a scan path. An inverter
 # there only changes the polarity of the chain, which the netlist states.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # The flop or port that a net carries, through any repeaters on the way.
