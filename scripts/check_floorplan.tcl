@@ -6,6 +6,7 @@
 set root [file normalize [file dirname [info script]]/..]
 source $root/flow/settings/kit.tcl
 source $root/flow/settings/$::env(LEVEL).tcl
+source $root/scripts/pin_groups.tcl
 
 set passed 0
 set failed 0
@@ -200,30 +201,20 @@ proc layer_index {name} {
 }
 
 proc stated_side {name} {
-  global design
-  if {$design eq "bin_bank"} {
-    return south
-  }
-  foreach {patterns side} [list $::corner_pins southwest $::west_pins west \
-                                $::east_pins east $::north_pins north $::south_pins south] {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $side
-      }
-    }
-  }
-  return ""
+  return [lindex [port_group $::design $name] 1]
 }
 
 set signal_top [lindex $layer_limit($design) 0]
 set wrong_side {}
 set wrong_layer {}
 set placed_pins 0
+array set group_ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
+  lappend group_ports([lindex [port_group $design $name] 0]) $name
   set box  [pin_box $bterm]
   if {$box eq ""} {
     lappend wrong_side "$name unplaced"
@@ -255,6 +246,15 @@ result [expr {$placed_pins > 0 && [llength $wrong_side] == 0}] "pin sides" \
 result [expr {$placed_pins > 0 && [llength $wrong_layer] == 0}] "pin layers" \
   "[llength $wrong_layer] off their layer [lrange $wrong_layer 0 4]"
 
+set empty_groups {}
+foreach group $pin_groups($design) {
+  if {![info exists group_ports([lindex $group 0])]} {
+    lappend empty_groups [lindex $group 0]
+  }
+}
+result [expr {[llength $empty_groups] == 0}] "pin groups" \
+  "[llength $pin_groups($design)] groups, [llength $empty_groups] without ports [lrange $empty_groups 0 4]"
+
 proc pin_centre_x {name} {
   set box [pin_box [[ord::get_db_block] findBTerm $name]]
   if {$box eq ""} {
@@ -270,15 +270,13 @@ if {$design eq "bin_bank"} {
     "$clock_port at x $x um, centre $centre um"
   set outside 0
   set count 0
-  foreach pattern $lane_pins {
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        incr count
-        set x [pin_centre_x [$bterm getName]]
-        if {$x eq "" || abs($x - $centre) > $lane_span / 2.0} {
-          incr outside
-        }
-      }
+  set lane_group "lane bus"
+  set lane_names [expr {[info exists group_ports($lane_group)] ? $group_ports($lane_group) : {}}]
+  foreach name $lane_names {
+    incr count
+    set x [pin_centre_x $name]
+    if {$x eq "" || abs($x - $centre) > $lane_span / 2.0} {
+      incr outside
     }
   }
   result [expr {$count > 0 && $outside == 0}] "lane pins" \
