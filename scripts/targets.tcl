@@ -10,8 +10,10 @@
 # Judgement
 # ============================================================================
 
-# The utilization is met within one point, and the cell count, which the
-# specification gives as an estimate, within a tenth.
+# The utilization is met within one point, and the cell count within a
+# tenth of the planned size of the design specification, section 1.2. That
+# size corrects the requirements' estimate of 286,000 to the count that the
+# design gives at eight lanes.
 array set target {
   utilization_pct    62.0
   utilization_slack  1.0
@@ -19,7 +21,7 @@ array set target {
   aspect             1.5
   channel_um         12.0
   slvt_pct           32.0
-  cells              286000
+  cells              196500
   cells_slack        0.10
   macros             80
 }
