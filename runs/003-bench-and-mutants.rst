@@ -59,3 +59,25 @@ specification defines, as the following table gives.
 
 The bank's count of 26 of 30 sits exactly at the bar. Gate-level simulation
 of the bench was not run in this round.
+
+Two of the survivors were taken up again after the list port change
+(commit 3312bc3). The design specification now gives the bank's chunk
+queue depth of four entries (section 5.3), so survivor 28 is a gap of the
+bench, and the case ``flush_queue_depth`` now shows it. Frame N leaves one
+new run in each of bank 4's 256 tiles and nothing in bank 0, with
+``chunk_ready`` high one cycle in four. Bank 0's merge stage then takes
+nothing more from bank 0 until bank 4's marker, while one tile of bank 0
+table 0 takes a new run with every word. Four half fills fill the queue,
+so exactly 17 appends of that table are written (``perf_append[0]``)
+before bank 4 has sent 128 chunks. The mutant, applied by hand, gives 13,
+the count of a queue of three.
+
+For survivor 107 the case ``flush_one_table_full`` sends a flush while one
+table's append FIFO is full and the other 15 are empty, so that the tables
+return credits at different edges. The mutant survives it. The
+``credit == 16`` compare only sets the ready flag after a core reset,
+which stays set once set (design specification, section 5.8). Every table
+clears its 128 rows after the same reset pipeline and then returns its 16
+credits, so all 16 counters reach 16 at the same edge, and no sequence at
+the ports was found in which the first credits of the tables return at
+different edges. The mutant is taken as unobservable at the ports.
