@@ -595,12 +595,13 @@ over the outline area, as the derivation below uses it.
 A partition holds 6,180 um2 of macros (eight list SRAMs of 702.2 um2 and two
 state tables of 280.9 um2). The plan's 3,700 um2 of cells gave about
 16,000 um2 at 62% utilization. The first synthesis gave 2,094 um2 of cells,
-which grow with the scan flops, taps and room kept for repair, so the
-floorplan script sizes the outline from the netlist: its height is set by a
-column of four list SRAMs with their gaps, on whole rows (169.02 um), and its
-width follows from 62% utilization (84.24 um). The outline was frozen at
-RTL freeze at 84.24 x 169.02 um (14,238 um2). The routed partition of run
-006 fills 62.9% of it with cells, taps and macros.
+which grow with the scan flops, taps and room kept for repair. The height is
+set by a column of four list SRAMs with their gaps, on whole rows
+(169.02 um), and the width gave 62% utilization (84.24 um). The outline was
+frozen at RTL freeze at 84.24 x 169.02 um (14,238 um2) and stands in the
+partition's settings. The floorplan stops when the netlist's estimate
+exceeds 63% of it. The routed partition of run 008 fills 62.4% of it with
+cells, taps and macros.
 
 The partition is laid out as given in the following table.
 
@@ -685,6 +686,23 @@ east               ``chunk_*``, ``perf_append``         286    at the height of 
 north              ``ahb_*``, ``fabric_clk``            88     middle of the edge
 south              ``scan_*``                           40     along the edge
 =================  ===================================  =====  ================================
+
+The port budgets of the top are the outside share of each port path, as
+input and output delays. They count from the mean clock arrival at the port
+registers (section 9) and are given in the following table.
+
+=================  ==========  ===========  ===========  ==========================
+Group              Clock       Input (ps)   Output (ps)  Neighbour
+=================  ==========  ===========  ===========  ==========================
+primitive input    core_clk    410          410          setup unit, abutting
+chunk output       core_clk    455          455          memory writer
+events             core_clk    --           455          memory writer side
+configuration      fabric_clk  1,000        1,000        AHB-Lite fabric
+scan, shift mode   both        1,000        1,000        tester, at 5 ns
+=================  ==========  ===========  ===========  ==========================
+
+``core_rst_n`` has no budget, because it is asynchronous, and is bounded by
+one core period to its synchronizer.
 
 9. Clock tree
 =============
