@@ -29,9 +29,11 @@ FORCE:
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include scripts/flat.mk
+include scripts/pinplan.mk
 
 LEVELS       := bin_bank neverset_bin
 SIGNOFF      := signoff
@@ -129,19 +131,7 @@ model:
 # Hand-off views and the committed picture
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR := build/handoff
-
-handoff: all
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(VIEWS_DIR)/bin_bank.lef $(VIEWS_DIR)/bin_bank_*.lib $(HANDOFF_DIR)/
-	for level in $(LEVELS); do \
-	  cp $(PNR_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level.gds && \
-	  cp $(PNR_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level.v && \
-	  cp $(PNR_DIR)/$$level/final.def $(HANDOFF_DIR)/$$level.def && \
-	  cp $(PNR_DIR)/$$level/6_final.spef $(HANDOFF_DIR)/$$level.spef || exit 1; \
-	done
-	cp constraints/*.sdc constraints/*.tcl $(HANDOFF_DIR)/
+handoff: handoff-views handoff-check handoff-check-bad
 
 picture: pictures
 	cp $(PNR_DIR)/neverset_bin/6_final.png doc/images/neverset_bin_final.png

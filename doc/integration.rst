@@ -152,23 +152,125 @@ is not included.
 7. Hand-off views
 =================
 
-``make handoff`` writes the views of both levels to ``build/handoff/``, one
-folder per level. Nothing there is committed, and a clean checkout rebuilds
-it. The views are listed in the following table.
+``make handoff`` writes the views of both levels from the routed databases
+of the last layout run to ``build/handoff/``, one folder per level, and then
+checks the constraints (section 7.3). Nothing there is committed, and a
+clean checkout rebuilds it. The pins stand in the LEF of each level as the
+*Neverset-BIN pin plan* lists them, and the floorplan note is the
+*Neverset-BIN design specification*, section 8.
 
-=============  ==========================================  ===================================
-View           ``neverset_bin``                            ``bin_bank``
-=============  ==========================================  ===================================
-GDS            merged layout with the eight partitions     partition layout
-LEF            abstract of the block                       abstract used by the top
-Liberty        SS, TT and FF, one file per corner          SS, TT and FF, one file per corner
-netlist        final netlist with the partitions as cells  final netlist
-SPEF           extracted parasitics                        extracted parasitics
-SDC            ``func`` and ``shift`` modes                ``func`` and ``shift`` modes
-=============  ==========================================  ===================================
+7.1 Files
+---------
 
-The constraints with their port budgets and the pin plan are written with
-them. The floorplan note is the design specification, section 8.
+The files of the hand-off are listed in the following table. Mode "both"
+marks a timing view that holds the arcs of both modes, and "all" marks
+constraints that serve every corner.
+
+========================================  ==================================  ======  =====  ==================================
+File                                      Contents                            Corner  Mode   Made by
+========================================  ==================================  ======  =====  ==================================
+``bin_bank/bin_bank.gds``                 partition layout                    --      --     GDS merge of the final stage,
+                                                                                             copied
+``bin_bank/bin_bank.def``                 routed partition with fill          --      --     final stage, copied
+``bin_bank/bin_bank.lef``                 abstract: signal pins on M5,        --      --     ``flow/bin_bank/abstract.tcl``,
+                                          supply pins on M6, M1 to M6 closed                 the view that the top was built
+                                                                                             with
+``bin_bank/bin_bank.v``                   routed netlist without fill and     --      --     ``flow/handoff/netlist.tcl``
+                                          tap cells
+``bin_bank/bin_bank_physical.v``          routed netlist with fill and tap    --      --     ``flow/handoff/netlist.tcl``
+                                          cells and the supply connections
+``bin_bank/bin_bank_SS.lib``              timing view with port timing and    SS      both   ``flow/bin_bank/abstract.tcl``,
+                                          clock tree latency, an estimate                    note by
+                                                                                             ``flow/handoff/liberty_note.tcl``
+``bin_bank/bin_bank_TT.lib``              as above                            TT      both   as above
+``bin_bank/bin_bank_FF.lib``              as above                            FF      both   as above
+``bin_bank/bin_bank_SS.spef``             extracted parasitics                SS      --     ``flow/handoff/netlist.tcl``
+``bin_bank/bin_bank_FF.spef``             the same extraction                 FF      --     ``flow/handoff/netlist.tcl``
+``bin_bank/bin_bank_func.sdc``            stand-alone constraints with port   all     func   ``flow/handoff/reference.tcl`` and
+                                          budgets                                            ``flow/handoff/sdc.tcl``
+``bin_bank/bin_bank_shift.sdc``           as above                            all     shift  as above
+``neverset_bin/neverset_bin.gds``         block layout with the eight         --      --     GDS merge of the final stage,
+                                          partitions merged                                  copied
+``neverset_bin/neverset_bin.def``         routed block with fill, partitions  --      --     final stage, copied
+                                          as blocks
+``neverset_bin/neverset_bin.lef``         abstract: signal pins on M4 and     --      --     ``flow/neverset_bin/abstract.tcl``
+                                          M5, supply pins on the M8 and M9
+                                          straps, M1 to M9 closed
+``neverset_bin/neverset_bin.v``           routed netlist without fill and     --      --     ``flow/handoff/netlist.tcl``
+                                          tap cells, partitions as
+                                          ``bin_bank`` cells
+``neverset_bin/neverset_bin_physical.v``  routed netlist with fill and tap    --      --     ``flow/handoff/netlist.tcl``
+                                          cells and the supply connections
+``neverset_bin/neverset_bin_SS.lib``      timing view with port timing and    SS      both   ``flow/neverset_bin/abstract.tcl``,
+                                          clock tree latency, an estimate                    note by
+                                                                                             ``flow/handoff/liberty_note.tcl``
+``neverset_bin/neverset_bin_TT.lib``      as above                            TT      both   as above
+``neverset_bin/neverset_bin_FF.lib``      as above                            FF      both   as above
+``neverset_bin/neverset_bin_SS.spef``     extracted parasitics of the top's   SS      --     ``flow/handoff/netlist.tcl``
+                                          nets
+``neverset_bin/neverset_bin_FF.spef``     the same extraction                 FF      --     ``flow/handoff/netlist.tcl``
+``neverset_bin/neverset_bin_func.sdc``    stand-alone constraints with port   all     func   ``flow/handoff/reference.tcl`` and
+                                          budgets                                            ``flow/handoff/sdc.tcl``
+``neverset_bin/neverset_bin_shift.sdc``   as above                            all     shift  as above
+========================================  ==================================  ======  =====  ==================================
+
+The netlists hold the scan chains as stitched, with their order and
+inversions. The physical netlists serve a layout-versus-netlist check, and
+the others serve timing and simulation. The kit's decap cells are spacers
+like its fill, and the design places none.
+
+7.2 Timing views and parasitics
+-------------------------------
+
+Each Liberty view was written in a session that had only its own corner
+loaded, from the functional constraints with every ``set_driving_cell`` and
+``set_case_analysis`` left out. A driving cell on the clock port would
+otherwise enter every arc, and case analysis would drop the scan arcs. The
+views rest on the typical-only SRAM views and are estimates at every
+corner, as the note in each file's header says (section 8). The timer that
+writes the views leaves out exceptions with ``-to``, so the top's view
+times ``scan_out`` as an ordinary output. The partition's view has no arc
+on the reserved bits 62 to 60 of each entry in ``chunk_data``, which are
+tied low.
+
+Sign-off extracts at SS and FF. The kit has one set of extraction rules, so
+the two SPEF files of a level hold one extraction, and TT timing also takes
+it. The top's SPEF covers the top's nets, and the partitions are timed
+inside by their own SPEF, with ``read_spef -path`` for each instance.
+
+7.3 Constraints
+---------------
+
+The hand-off SDC of each level and mode is the committed SDC with its
+shared part inlined, made to stand alone. The budgets and exceptions are
+those of the committed file, and each budget section cites the document
+section that gives it. Port budgets count from the clock arrival at one
+reference register of each clock, named in the file by
+``-reference_pin``. That register is the one nearest the mean arrival of
+the clock's registers at SS, where the budgets bind, as the sign-off helper
+picks it in a session of SS alone. The file gives its arrival and the
+mean at SS, TT and FF, as measured on the routed database, and sets every
+clock propagated. A timer must read the file with the routed netlist and
+its parasitics for those arrivals to hold.
+
+After writing them, ``make handoff`` reads the constraints of each level in
+a plain timer session, with the level's netlist and the slow libraries
+(the top with the partition's view) and no sign-off file, one mode after
+the other. The check fails on a read error, a sourced file, a name that
+matches nothing, an unconstrained path end and a finding of
+``check_setup``. Two kinds of finding are accepted, as sign-off accepts
+them: an input without an input delay whose paths a ``set_max_delay``
+bounds (``core_rst_n`` at the top), and an endpoint that one mode leaves
+untimed and the other mode times (the scan inputs in mode ``func``). Path
+ends at pins without a check (unread SRAM data bits and gate inputs behind
+a constant) are not counted. The check rejects the bad constraints in
+``tests/cases/handoff_sdc_bad/`` on four items.
+
+The kit's clock gates pass no rising edge in OpenSTA while their test
+enable is held at 1, which leaves the registers behind them unclocked in
+mode ``shift``. The check reads its copies of the sequential libraries
+without the condition that causes it, as sign-off does, and a GPU-level
+timer on the stock libraries must do the same.
 
 8. Limits of the estimates
 ==========================
@@ -177,7 +279,8 @@ Note the following limits when these figures are used.
 
 * Both SRAM macros have a typical timing view only. Their arcs carry a 10%
   derate at every corner, so every timing figure through them is an
-  estimate, and so are their power figures.
+  estimate, and so are their power figures. The Liberty views of both
+  levels rest on them at every corner and are estimates too.
 * At the top, all eight partitions take the power of the one partition
   instance measured in the workload run. Banks that see more traffic in a
   real scene draw more.
