@@ -161,6 +161,7 @@ module neverset_bin_tb;
   // Append latency
   bit          lat_armed        = 1'b0;
   bit          lat_active       = 1'b0;
+  int          lat_skip         = 0;
   longint      lat_accept_edge  = 0;
   int          lat_hits  [TABLE_COUNT];
   int          lat_seen  [TABLE_COUNT];
@@ -324,13 +325,17 @@ module neverset_bin_tb;
     model.take_word(word);
     words_taken++;
     words_total++;
-    if (lat_armed) begin
+    // Events still due for earlier words start the count below zero, so
+    // that the last event of each table is the measured word's.
+    if (lat_armed && lat_skip != 0)
+      lat_skip--;
+    else if (lat_armed) begin
       lat_armed       = 1'b0;
       lat_active      = 1'b1;
       lat_accept_edge = core_edge;
       for (int t = 0; t < TABLE_COUNT; t++) begin
         lat_hits[t] = model.last_hits[t];
-        lat_seen[t] = 0;
+        lat_seen[t] = int'(events[t] - model.appends[t]) + model.last_hits[t];
       end
     end
   endfunction
@@ -1581,6 +1586,177 @@ module neverset_bin_tb;
     traffic.skip_percent = 8;
   endtask
 
+  // ==========================================================================
+  // Append latency behind half fills
+  // ==========================================================================
+
+  // Single-tile word of one table by step: C closes the last entry of a
+  // half, W closes another entry, E extends a run, and - hits no tile.
+  function automatic void fill_step(int tiles[$], byte step);
+    int tile;
+    case (step)
+      "C": begin
+        tile = list_pick(tiles, 1'b1);
+        if (!list_completes(tile))
+          fail("bench: no tile left that completes a half");
+        list_new_run(tile);
+      end
+      "W": begin
+        tile = list_pick(tiles, 1'b0);
+        if (list_completes(tile))
+          fail("bench: no tile left that closes without completing a half");
+        list_new_run(tile);
+      end
+      "E":     list_extend(tiles[test_rng.below(tiles.size())]);
+      default: send(traffic.box(1, 0, 0, 0));
+    endcase
+  endfunction
+
+  // The steps of the pattern go to the table back to back, and a 4 x 4
+  // window in row 7, clear of the tiles that the steps use, follows at
+  // once. Only the steps' table may see a fill before the window's append,
+  // whose latency in that table is returned.
+  task automatic fill_measure(int table_number, int tiles[$], string pattern, output int latency);
+    bit filled;
+    int value;
+
+    wait_idle();
+    latency = -1;
+    filled  = 1'b0;
+    foreach (pattern[k])
+      if (pattern[k] == "C")
+        filled = 1'b1;
+
+    lat_skip  = pattern.len();
+    lat_armed = 1'b1;
+    foreach (pattern[k])
+      fill_step(tiles, pattern[k]);
+    traffic.new_draw();
+    value = 4 * test_rng.below(16);
+    send(traffic.box(value, value + 3, 28, 31));
+    wait_sent();
+    core_cycles(30);
+    lat_active = 1'b0;
+    if (lat_armed) begin
+      fail($sformatf("pattern %s: the measured word was never taken", pattern));
+      lat_armed = 1'b0;
+      return;
+    end
+
+    for (int t = 0; t < TABLE_COUNT; t++) begin
+      if (lat_seen[t] != lat_hits[t]) begin
+        fail($sformatf("pattern %s, table %0d: %0d append events for %0d appends",
+                       pattern, t, lat_seen[t], lat_hits[t]));
+        continue;
+      end
+      if (t == table_number)
+        latency = lat_value[t];
+      if (t == table_number && filled) begin
+        if (lat_value[t] < APPEND_LATENCY || lat_value[t] > LATENCY_LIMIT)
+          fail($sformatf("pattern %s, table %0d: append latency %0d behind a half fill, %0d to %0d expected",
+                         pattern, t, lat_value[t], APPEND_LATENCY, LATENCY_LIMIT));
+      end else if (lat_value[t] != APPEND_LATENCY)
+        fail($sformatf("pattern %s, table %0d: append latency %0d with no half filled before, %0d expected",
+                       pattern, t, lat_value[t], APPEND_LATENCY));
+    end
+  endtask
+
+  // Each table gets ten tiles with three closed entries and an open run,
+  // and three with one closed entry, outside window row 7.
+  task automatic list_fill_latency();
+    string patterns[7] = '{"C", "C-", "CE", "CW", "CC", "CC-", "WW"};
+    int    tables[4];
+    int    tiles[4][$];
+    string values[7];
+    int    largest;
+    int    first;
+
+    traffic.skip_percent = 0;
+    list_clear();
+    first = test_rng.below(TABLE_COUNT);
+    foreach (tables[n]) begin
+      int all[$];
+      tables[n] = (first + 5 * n) % TABLE_COUNT;
+      list_table_tiles(tables[n], 64, all);
+      foreach (all[i])
+        if (all[i] / SCREEN_COLS < 28 && tiles[n].size() < 13)
+          tiles[n].push_back(all[i]);
+      foreach (tiles[n][i])
+        repeat ((i < 10) ? 4 : 2)
+          list_new_run(tiles[n][i]);
+    end
+
+    largest = -1;
+    foreach (tables[n])
+      foreach (patterns[p]) begin
+        int latency;
+        fill_measure(tables[n], tiles[n], patterns[p], latency);
+        values[p] = $sformatf("%s %0d", values[p], latency);
+        if (latency > largest)
+          largest = latency;
+      end
+    send_flush();
+    wait_idle();
+
+    foreach (patterns[p])
+      $display("append latency behind %s in tables %0d, %0d, %0d and %0d:%s", patterns[p],
+               tables[0], tables[1], tables[2], tables[3], values[p]);
+    $display("FIGURE append_latency_after_fill %0d", largest);
+    if (largest < 0)
+      fail("bench: no append latency measured behind a half fill");
+    traffic.skip_percent = 8;
+  endtask
+
+  // ==========================================================================
+  // Rate of closing appends in one tile
+  // ==========================================================================
+
+  // Every word skips one index, so every append closes a run and every
+  // fourth fills a half. The window opens once the input has backed up
+  // and the FIFOs are full.
+  task automatic list_closing_rate();
+    localparam int WINDOW = 400;
+    int     x, y, cycle;
+    longint start_words, taken;
+    real    rate;
+
+    traffic.skip_percent = 0;
+    x = test_rng.below(SCREEN_COLS);
+    y = test_rng.below(SCREEN_ROWS);
+    traffic.new_draw();
+
+    for (cycle = 0; cycle < 2000 && ready_low_run == 0; cycle++) begin
+      while (send_queue.size() < 4) begin
+        traffic.index = (traffic.index + 27'd1) & INDEX_MASK;
+        send(traffic.tile(x, y));
+      end
+      core_tick();
+    end
+    if (ready_low_run == 0)
+      fail("bench: closing appends in one tile never backed up to prim_ready");
+
+    for (cycle = 0; cycle < 20 + WINDOW; cycle++) begin
+      if (cycle == 20)
+        start_words = words_taken;
+      while (send_queue.size() < 4) begin
+        traffic.index = (traffic.index + 27'd1) & INDEX_MASK;
+        send(traffic.tile(x, y));
+      end
+      core_tick();
+    end
+    taken = words_taken - start_words;
+    rate  = real'(taken) / real'(WINDOW);
+
+    // Two words are allowed for where the window cuts the pattern of five.
+    $display("closing appends in tile (%0d, %0d): %0d words in %0d cycles", x, y, taken, WINDOW);
+    $display("FIGURE closing_prims_per_cycle %0.4f", rate);
+    if (5 * taken < 4 * WINDOW - 10)
+      fail($sformatf("closing appends in one tile taken at %0.4f per cycle, four in five expected", rate));
+    send_flush();
+    wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
   task automatic test_review();
     start_up(1'b0);
     review_fewer_ones();
@@ -1595,6 +1771,8 @@ module neverset_bin_tb;
     list_stalled_completions();
     list_stale_rows();
     list_halves_waiting();
+    list_fill_latency();
+    list_closing_rate();
     status_settle();
     expect_status(1'b0, 1'b1, out_frame, "STATUS after the review cases");
   endtask
