@@ -108,5 +108,7 @@ set antenna_margin  30
 # ----------------------------------------------------------------------------
 
 # The top has more than twice its cell area free, so repair may spend area
-# on period at a higher rate than at the bank.
-set repair_area_per_period 20
+# on period at a higher rate than at the bank. At 20 the placed top stopped
+# 15 ps short on a lane's origin path, where 1% of the period was priced at
+# 14.5% of area.
+set repair_area_per_period 40
