@@ -8,30 +8,52 @@
 -- ----------------------------------------------------------------------------
 
 const
-  ROWS           : 2;
-  HALF           : 2;
-  DRAWS          : 2;
-  INDEXES        : 2;
-  MAX_COUNT      : 2;
-  FIFO_DEPTH     : 2;
-  QUEUE_DEPTH    : 2;
-  EXPECT_DEPTH   : 2;
-
-  -- A sweep read takes the state from the write register, as an append
-  -- does, when the row was written in the previous cycle.
-  SWEEP_FORWARD  : true;
+  ROWS               : 2;
+  HALF               : 2;
+  DRAWS              : 2;
+  INDEXES            : 1;
+  MAX_COUNT          : 2;
+  FIFO_DEPTH         : 3;
+  QUEUE_DEPTH        : 3;
+  READ_DEPTH         : 2;
 
   -- The table pops only while the chunk queue has a place for every
   -- operation that can still send a chunk, the one in the read stage too.
-  ROOM_FOR_READ  : true;
+  ROOM_FOR_READ      : true;
+
+  -- Reads in the read queue keep their place in the chunk queue.
+  ROOM_FOR_WAITING   : true;
 
   -- The state macro is written from the write register one edge after the
   -- update, instead of at the same edge.
-  LATE_WRITE     : false;
+  LATE_WRITE         : false;
 
-  SLOTS          : 2 * HALF;
-  ADDRESSES      : 2 * ROWS;
-  AHEAD          : FIFO_DEPTH + QUEUE_DEPTH + 2;
+  -- The table issues no append and no sweep row in a cycle after which a
+  -- half read would still wait, unless the update stage is empty.
+  ISSUE_HOLD         : true;
+
+  -- A single read left waiting holds the issue while the update stage holds
+  -- a step. Set to false, only two waiting reads hold it.
+  HOLD_BEHIND_UPDATE : true;
+
+  -- A half read waits for a cycle in which the close stage writes no entry.
+  READ_AFTER_WRITE   : true;
+
+  -- Half reads are served in the order of their entry writes. Set to false,
+  -- a read that has just waited for its write goes ahead of older reads.
+  READ_ORDER         : true;
+
+  -- Places at and above the half's entry count are sent invalid, whatever
+  -- the list SRAMs hold.
+  MASK_UNUSED        : true;
+
+  -- The marker also waits until no half read is in the read queue.
+  MARKER_AFTER_READS : true;
+
+  SLOTS              : 2 * HALF;
+  ADDRESSES          : 2 * ROWS;
+  AHEAD              : FIFO_DEPTH + QUEUE_DEPTH + 2;
+  EXPECT_DEPTH       : QUEUE_DEPTH + ROWS;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -49,9 +71,11 @@ type
   Count          : 1..MAX_COUNT;
   FifoCount      : 0..FIFO_DEPTH;
   QueueCount     : 0..QUEUE_DEPTH;
+  ReadCount      : 0..READ_DEPTH;
   ExpectCount    : 0..EXPECT_DEPTH;
   FrameAhead     : 0..AHEAD;
-  Potential      : 0..4 * (5 * ROWS + 10);
+  Potential      : 0..255;
+  PortUse        : array [0..HALF-1] of 0..2;
 
   -- Tile-state word. The run fields are undefined while no run is open.
   StateWord : record
@@ -97,13 +121,21 @@ type
     word         : StateWord;
   end;
 
-  ListStage : record
+  HalfRead : record
+    row          : RowId;
+    half         : HalfId;
+    used         : PlaceCount;
+  end;
+
+  -- One record of the close stage: an entry write, a half read behind it,
+  -- or both.
+  CloseStage : record
     valid        : boolean;
     row          : RowId;
     write        : boolean;
     slot         : SlotId;
     entry        : Entry;
-    chunk        : boolean;
+    read         : boolean;
     half         : HalfId;
     used         : PlaceCount;
   end;
@@ -117,11 +149,11 @@ type
 
   QueueItem : record
     marker       : boolean;
-    row          : RowId;
     frame        : FrameAhead;
   end;
 
   Expected : record
+    row          : RowId;
     frame        : FrameAhead;
     place        : array [PlaceId] of Place;
   end;
@@ -145,7 +177,9 @@ type
     fifo         : array [0..FIFO_DEPTH-1] of Word;
     read         : ReadStage;
     write        : WriteRegister;
-    list_stage   : ListStage;
+    close        : CloseStage;
+    read_count   : ReadCount;
+    read_queue   : array [0..READ_DEPTH-1] of HalfRead;
     chunk        : ChunkStage;
     queue_count  : QueueCount;
     queue        : array [0..QUEUE_DEPTH-1] of QueueItem;
@@ -159,8 +193,8 @@ type
     -- Reference and checks
     latest       : array [RowId] of StateWord;
     reference    : array [RowId] of ReferenceRow;
-    expect_count : array [RowId] of ExpectCount;
-    expect       : array [RowId] of array [0..EXPECT_DEPTH-1] of Expected;
+    expect_count : ExpectCount;
+    expect       : array [0..EXPECT_DEPTH-1] of Expected;
     frame        : FrameAhead;
   end;
 
@@ -220,9 +254,30 @@ begin
        & a.entry.count = b.entry.count;
 end;
 
+function same_chunk(chunk : ChunkStage; item : Expected) : boolean;
+begin
+  if chunk.row != item.row then
+    return false;
+  endif;
+  for p : PlaceId do
+    if !same_place(chunk.place[p], item.place[p]) then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
 function pipeline_empty(t : Table) : boolean;
 begin
-  return !t.read.valid & !t.list_stage.valid & !t.chunk.valid;
+  return !t.read.valid & !t.close.valid & t.read_count = 0 & !t.chunk.valid;
+end;
+
+function marker_allowed(t : Table) : boolean;
+begin
+  if MARKER_AFTER_READS then
+    return pipeline_empty(t);
+  endif;
+  return !t.read.valid & !t.close.valid & !t.chunk.valid;
 end;
 
 function drained(t : Table) : boolean;
@@ -243,7 +298,8 @@ begin
   t.fifo_count := 0;
   t.read.valid := false;
   t.write.valid := false;
-  t.list_stage.valid := false;
+  t.close.valid := false;
+  t.read_count := 0;
   t.chunk.valid := false;
   t.queue_count := 0;
   t.owed := 0;
@@ -251,8 +307,8 @@ begin
   for r : RowId do
     t.reference[r].open := false;
     t.reference[r].pending := 0;
-    t.expect_count[r] := 0;
   end;
+  t.expect_count := 0;
   t.frame := 0;
 end;
 
@@ -260,10 +316,13 @@ end;
 -- Reference runs
 -- ----------------------------------------------------------------------------
 
+-- Expected chunks of the table are kept in the order in which their halves
+-- close, which is the order in which they must be read.
 procedure expect_chunk(var t : Table; row : RowId; last : Entry; with_last : boolean);
 var item : Expected;
 begin
   undefine item;
+  item.row := row;
   item.frame := t.frame;
   for p : PlaceId do
     if p < t.reference[row].pending then
@@ -276,11 +335,11 @@ begin
       item.place[p].valid := false;
     endif;
   end;
-  if t.expect_count[row] = EXPECT_DEPTH then
+  if t.expect_count = EXPECT_DEPTH then
     error "model bound: expected chunk list too short";
   endif;
-  t.expect[row][t.expect_count[row]] := item;
-  t.expect_count[row] := t.expect_count[row] + 1;
+  t.expect[t.expect_count] := item;
+  t.expect_count := t.expect_count + 1;
   undefine t.reference[row].entry;
   t.reference[row].pending := 0;
 end;
@@ -344,27 +403,36 @@ end;
 -- Checks
 -- ----------------------------------------------------------------------------
 
--- A chunk is checked when its entries are gathered, and carries the number
--- of markers that must leave before it.
+-- A chunk is checked when its half is read, and carries the number of
+-- markers that must leave before it.
 procedure check_chunk(var t : Table; var chunk : ChunkStage);
 var head : Expected;
 begin
-  if t.expect_count[chunk.row] = 0 then
+  if t.expect_count = 0 then
     error "chunk with no closed runs behind it";
   endif;
-  head := t.expect[chunk.row][0];
-  for p : PlaceId do
-    assert same_place(chunk.place[p], head.place[p]) "chunk differs from the reference runs";
-  end;
+  head := t.expect[0];
+  if !same_chunk(chunk, head) then
+    for k : 1..EXPECT_DEPTH-1 do
+      if k < t.expect_count then
+        if same_chunk(chunk, t.expect[k]) then
+          error "chunk out of order";
+        endif;
+      endif;
+    end;
+    error "chunk differs from the reference runs";
+  endif;
   chunk.frame := head.frame;
 
-  -- The queue only moves chunks, so they go on without their entries.
+  -- The queue only moves chunks, so they go on without their row and
+  -- entries.
+  undefine chunk.row;
   undefine chunk.place;
   for k : 0..EXPECT_DEPTH-2 do
-    t.expect[chunk.row][k] := t.expect[chunk.row][k+1];
+    t.expect[k] := t.expect[k+1];
   end;
-  undefine t.expect[chunk.row][EXPECT_DEPTH-1];
-  t.expect_count[chunk.row] := t.expect_count[chunk.row] - 1;
+  undefine t.expect[EXPECT_DEPTH-1];
+  t.expect_count := t.expect_count - 1;
 end;
 
 procedure check_output(var t : Table; item : QueueItem);
@@ -375,13 +443,11 @@ begin
   endif;
 
   assert t.frame > 0 "marker with no flush behind it";
-  for r : RowId do
-    for k : 0..EXPECT_DEPTH-1 do
-      if k < t.expect_count[r] then
-        assert t.expect[r][k].frame > 0 "marker before a chunk of its frame";
-        t.expect[r][k].frame := t.expect[r][k].frame - 1;
-      endif;
-    end;
+  for k : 0..EXPECT_DEPTH-1 do
+    if k < t.expect_count then
+      assert t.expect[k].frame > 0 "marker before a chunk of its frame";
+      t.expect[k].frame := t.expect[k].frame - 1;
+    endif;
   end;
   if t.chunk.valid then
     assert t.chunk.frame > 0 "marker before a chunk of its frame";
@@ -397,13 +463,56 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- List port
+-- ----------------------------------------------------------------------------
+
+-- A half read takes all list SRAMs at one address. Its chunk is built from
+-- the read data alone.
+procedure read_half(var t : Table; var ops : PortUse; request : HalfRead;
+                    var chunk : ChunkStage);
+var address : Address;
+begin
+  for p : PlaceId do
+    if ops[p] > 0 then
+      error "list SRAM takes two operations in one cycle";
+    endif;
+    ops[p] := ops[p] + 1;
+  end;
+
+  address := address_of(request.row, request.half);
+  chunk.valid := true;
+  chunk.row := request.row;
+  for p : PlaceId do
+    if MASK_UNUSED & p >= request.used then
+      chunk.place[p].valid := false;
+    else
+      chunk.place[p].valid := true;
+      chunk.place[p].entry.draw := t.list_ram[p][address].draw;
+      chunk.place[p].entry.first := t.list_ram[p][address].first;
+      chunk.place[p].entry.count := t.list_ram[p][address].count;
+    endif;
+  end;
+  check_chunk(t, chunk);
+
+  -- A half that has left is never read again, so its words are dropped
+  -- from the state. A later read of them is an error.
+  for p : PlaceId do
+    undefine t.list_ram[p][address];
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- One clock edge
 -- ----------------------------------------------------------------------------
 
 procedure step(var t : Table; input : Input);
 var
   old_ram        : array [RowId] of StateWord;
-  reserved       : 0..3;
+  waiting        : 0..READ_DEPTH+1;
+  port_free      : boolean;
+  left           : 0..READ_DEPTH+1;
+  hold           : boolean;
+  reserved       : 0..READ_DEPTH+3;
   room           : boolean;
   pop            : boolean;
   load_sweep     : boolean;
@@ -420,8 +529,11 @@ var
   used           : PlaceCount;
   next_read      : ReadStage;
   next_write     : WriteRegister;
-  next_list      : ListStage;
+  next_close     : CloseStage;
   next_chunk     : ChunkStage;
+  ops            : PortUse;
+  close_served   : boolean;
+  request        : HalfRead;
   address        : Address;
   word           : Word;
 begin
@@ -430,24 +542,41 @@ begin
 
   undefine next_read;
   undefine next_write;
-  undefine next_list;
+  undefine next_close;
   undefine next_chunk;
   next_read.valid := false;
   next_write.valid := false;
-  next_list.valid := false;
+  next_close.valid := false;
   next_chunk.valid := false;
 
-  -- Pop and sweep decisions
-  reserved := (t.list_stage.valid & t.list_stage.chunk ? 1 : 0)
+  -- Issue hold
+  -- The port serves one read in this cycle if the close stage writes no
+  -- entry. A single read left waiting is served in the next cycle when the
+  -- update stage is empty now, because the close stage then writes nothing.
+  waiting := t.read_count + (t.close.valid & t.close.read ? 1 : 0);
+  port_free := !(t.close.valid & t.close.write);
+  left := waiting - (port_free & waiting > 0 ? 1 : 0);
+  hold := ISSUE_HOLD & (left > 1 | (left = 1 & t.read.valid & HOLD_BEHIND_UPDATE));
+
+  -- Chunk queue room, for every step that can still send a chunk
+  reserved := (t.close.valid & t.close.read ? 1 : 0)
+            + (ROOM_FOR_WAITING ? t.read_count : 0)
             + (t.chunk.valid ? 1 : 0);
   if ROOM_FOR_READ & t.read.valid then
     reserved := reserved + 1;
   endif;
   room := t.queue_count + reserved < QUEUE_DEPTH;
-  pop := t.mode = NORMAL & t.fifo_count > 0 & room;
-  load_sweep := t.mode = SWEEPING & room;
+
+  -- A flush token is popped without an issue, so neither the hold nor the
+  -- room applies to it.
+  if t.mode = NORMAL & t.fifo_count > 0 then
+    pop := t.fifo[0].flush | (room & !hold);
+  else
+    pop := false;
+  endif;
+  load_sweep := t.mode = SWEEPING & room & !hold;
   send_marker := t.mode = SWEPT
-               & pipeline_empty(t)
+               & marker_allowed(t)
                & input.marker_ready
                & t.queue_count < QUEUE_DEPTH;
   owed_next := t.owed;
@@ -470,46 +599,71 @@ begin
       error "chunk queue overflow";
     endif;
     t.queue[t.queue_count].marker := false;
-    t.queue[t.queue_count].row := t.chunk.row;
     t.queue[t.queue_count].frame := t.chunk.frame;
     t.queue_count := t.queue_count + 1;
   endif;
 
-  -- List write and chunk read
-  if t.list_stage.valid then
-    alias ls : t.list_stage do
-      address := address_of(ls.row, ls.half);
-      if ls.chunk then
-        next_chunk.valid := true;
-        next_chunk.row := ls.row;
-        for p : PlaceId do
-          if p >= ls.used then
-            next_chunk.place[p].valid := false;
-          elsif ls.write & p = ls.slot % HALF then
-            next_chunk.place[p].valid := true;
-            next_chunk.place[p].entry := ls.entry;
-          else
-            next_chunk.place[p].valid := true;
-            next_chunk.place[p].entry.draw := t.list_ram[p][address].draw;
-            next_chunk.place[p].entry.first := t.list_ram[p][address].first;
-            next_chunk.place[p].entry.count := t.list_ram[p][address].count;
+  -- List port: entry write of the close stage
+  for p : PlaceId do
+    ops[p] := 0;
+  end;
+  close_served := false;
+  if t.close.valid then
+    alias cs : t.close do
+      if cs.write then
+        if cs.read then
+          assert cs.slot / HALF = cs.half "entry written outside its half";
+        endif;
+        for k : 0..READ_DEPTH-1 do
+          if k < t.read_count then
+            if t.read_queue[k].row = cs.row & t.read_queue[k].half = cs.slot / HALF then
+              error "entry written into a half whose read waits";
+            endif;
           endif;
         end;
-        check_chunk(t, next_chunk);
-      endif;
-      if ls.write then
-        assert ls.slot / HALF = ls.half "entry written outside its half";
-        t.list_ram[ls.slot % HALF][address] := ls.entry;
-      endif;
-
-      -- A half that has left is never read again, so its words are dropped
-      -- from the state.
-      if ls.chunk then
-        for p : PlaceId do
-          undefine t.list_ram[p][address];
-        end;
+        address := address_of(cs.row, cs.slot / HALF);
+        t.list_ram[cs.slot % HALF][address] := cs.entry;
+        ops[cs.slot % HALF] := ops[cs.slot % HALF] + 1;
       endif;
     end;
+  endif;
+
+  -- List port: half read
+  if port_free | !READ_AFTER_WRITE then
+    if t.read_count > 0 then
+      request := t.read_queue[0];
+      for k : 0..READ_DEPTH-2 do
+        t.read_queue[k] := t.read_queue[k+1];
+      end;
+      undefine t.read_queue[READ_DEPTH-1];
+      t.read_count := t.read_count - 1;
+      read_half(t, ops, request, next_chunk);
+    elsif t.close.valid & t.close.read then
+      request.row := t.close.row;
+      request.half := t.close.half;
+      request.used := t.close.used;
+      close_served := true;
+      read_half(t, ops, request, next_chunk);
+    endif;
+  endif;
+
+  -- Read queue
+  if t.close.valid & t.close.read & !close_served then
+    if t.read_count = READ_DEPTH then
+      error "read queue overflow";
+    endif;
+    request.row := t.close.row;
+    request.half := t.close.half;
+    request.used := t.close.used;
+    if READ_ORDER then
+      t.read_queue[t.read_count] := request;
+    else
+      for k : 1..READ_DEPTH-1 do
+        t.read_queue[READ_DEPTH-k] := t.read_queue[READ_DEPTH-k-1];
+      end;
+      t.read_queue[0] := request;
+    endif;
+    t.read_count := t.read_count + 1;
   endif;
 
   -- Late macro write
@@ -520,9 +674,7 @@ begin
   -- Read-modify-write
   if t.read.valid then
     alias rd : t.read do
-      if t.write.valid
-       & t.write.row = rd.row
-       & (rd.kind = APPEND | SWEEP_FORWARD) then
+      if t.write.valid & t.write.row = rd.row then
         current := t.write.word;
       else
         current := rd.data;
@@ -561,23 +713,23 @@ begin
         updated := cleared();
       endif;
 
-      -- List stage
+      -- Close stage
       slot := current.tail;
       used := slot % HALF + (closes ? 1 : 0);
       sends := (rd.kind = APPEND & closes & slot % HALF = HALF - 1)
              | (rd.kind = SWEEP & used > 0);
       if closes | sends then
-        next_list.valid := true;
-        next_list.row := rd.row;
-        next_list.write := closes;
+        next_close.valid := true;
+        next_close.row := rd.row;
+        next_close.write := closes;
         if closes then
-          next_list.slot := slot;
-          next_list.entry := closed;
+          next_close.slot := slot;
+          next_close.entry := closed;
         endif;
-        next_list.chunk := sends;
-        next_list.half := slot / HALF;
+        next_close.read := sends;
         if sends then
-          next_list.used := used;
+          next_close.half := slot / HALF;
+          next_close.used := used;
         endif;
       endif;
       if rd.kind = APPEND & closes then
@@ -622,20 +774,10 @@ begin
     end;
     undefine t.fifo[FIFO_DEPTH-1];
     t.fifo_count := t.fifo_count - 1;
-    -- The token starts the sweep at once. Row 0 is read at the edge that
-    -- pops it, which can directly follow the read of the frame's last append.
     if word.flush then
       reference_flush(t);
-      next_read.valid := true;
-      next_read.kind := SWEEP;
-      next_read.row := 0;
-      next_read.data := old_ram[0];
-      if ROWS = 1 then
-        t.mode := SWEPT;
-      else
-        t.mode := SWEEPING;
-        t.sweep_row := 1;
-      endif;
+      t.mode := SWEEPING;
+      t.sweep_row := 0;
     else
       reference_append(t, word.row, word.draw, word.index);
       next_read.valid := true;
@@ -700,9 +842,21 @@ begin
     t.fifo_count := t.fifo_count + 1;
   endif;
 
+  -- The write register matters only to a read of the same row in the next
+  -- cycle, which then ignores the macro's word. Whichever is not used is
+  -- dropped from the state.
+  if next_write.valid & !LATE_WRITE then
+    if !next_read.valid | next_read.row != next_write.row then
+      undefine next_write;
+      next_write.valid := false;
+    else
+      undefine next_read.data;
+    endif;
+  endif;
+
   t.read := next_read;
   t.write := next_write;
-  t.list_stage := next_list;
+  t.close := next_close;
   t.chunk := next_chunk;
 end;
 
@@ -711,7 +865,7 @@ end;
 function holds_matter(ready : boolean; marker_ready : boolean) : boolean;
 begin
   return (ready | table.queue_count > 0)
-       & (marker_ready | (table.mode = SWEPT & pipeline_empty(table)));
+       & (marker_ready | (table.mode = SWEPT & marker_allowed(table)));
 end;
 
 -- ----------------------------------------------------------------------------
@@ -781,26 +935,26 @@ end;
 function work_left(t : Table) : Potential;
 var work : Potential;
 begin
-  work := t.owed + t.queue_count;
+  work := t.owed + t.queue_count + 3 * t.read_count;
   if t.chunk.valid then
     work := work + 2;
   endif;
-  if t.list_stage.valid then
-    work := work + 3;
+  if t.close.valid then
+    work := work + (t.close.read ? 4 : 0) + (t.close.write ? 1 : 0);
   endif;
   if t.read.valid then
-    work := work + 4;
+    work := work + 6;
   endif;
   for k : 0..FIFO_DEPTH-1 do
     if k < t.fifo_count then
-      work := work + (t.fifo[k].flush ? 5 * ROWS + 4 : 6);
+      work := work + (t.fifo[k].flush ? 7 * ROWS + 4 : 8);
     endif;
   end;
   switch t.mode
   case CLEARING:
     work := work + ROWS - t.clear_row + FIFO_DEPTH + 1;
   case SWEEPING:
-    work := work + 5 * (ROWS - t.sweep_row) + 3;
+    work := work + 7 * (ROWS - t.sweep_row) + 3;
   case SWEPT:
     work := work + 3;
   else
@@ -829,11 +983,11 @@ invariant "clearing sweep sends nothing"
   table.mode = CLEARING
     -> table.queue_count = 0 & pipeline_empty(table);
 
--- Once the read and list stages are empty, every chunk that the reference
--- expects has been gathered.
+-- Once no step is left in the read stage, the close stage or the read
+-- queue, every chunk that the reference expects has been read.
 invariant "no chunk lost"
-  table.mode != SWEEPING & !table.read.valid & !table.list_stage.valid
-    -> forall r : RowId do table.expect_count[r] = 0 end;
+  table.mode != SWEEPING & !table.read.valid & !table.close.valid & table.read_count = 0
+    -> table.expect_count = 0;
 
 invariant "credits conserved"
   table.mode = CLEARING
