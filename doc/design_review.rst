@@ -241,11 +241,11 @@ sweep has ended, and the flush token's pop), and section 5.3 now gives them.
 5. Status
 =========
 
-The bench cases of findings 1 to 7, 11 to 13 and 16 are in the testbench
-and pass (``make bench``), and the four-state reset check covers finding 1.
-The whole sign-off runs of run 006 and run 007 cover findings 2 (gate-level
-simulation at both levels), 9 and 10 (port registers' skew and the clock
-tree), 14 (each partition counted with its own run's power at the top's IR
-drop) and 17. Finding 15 stays open: the rtl check of the partition fails on
-the two write-only SRAMs, and the change that would give them a reader needs
-a decision on the specification.
+The bench cases of findings 1 to 7, 11 to 13, 15, 16, 18, 19 and 24 are in
+the testbench and pass (``make bench``), and the four-state reset check
+covers finding 1. The whole sign-off runs of run 008 cover findings 2
+(gate-level simulation at both levels), 9 and 10 (port registers' skew and
+the clock tree), 14 (each partition counted with its own run's power at the
+top's IR drop), 15 (the partition's rtl check passes with all ten macros
+read) and 17. Findings 20 to 22 are covered by the pipeline model of the
+list port (``make model``).

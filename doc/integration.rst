@@ -156,8 +156,9 @@ is not included.
 of the last layout run to ``build/handoff/``, one folder per level, and then
 checks the constraints (section 7.3). Nothing there is committed, and a
 clean checkout rebuilds it. The pins stand in the LEF of each level as the
-*Neverset-BIN pin plan* lists them, and the floorplan note is the
-*Neverset-BIN design specification*, section 8.
+*Neverset-BIN pin plan* lists them, and the *Neverset-BIN floorplan note*
+gives the outlines, the macro placement, the power grid and the clock tree
+as built.
 
 7.1 Files
 ---------

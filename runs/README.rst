@@ -29,6 +29,8 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 006    4609b5c   bin_bank        sign-off      +36.6      0            +11.5     2 tracks  0      2,737
 007a   4609b5c   neverset_bin    sign-off      +14.7      0            +13.5     --        0      11,005
 007b   ee8f581   neverset_bin    sign-off      +22.6      0            +15.2     4 tracks  0      10,905
+008    0b17dbe   bin_bank        sign-off      +24.1      0            +12.2     0         0      2,657
+008    0b17dbe   neverset_bin    sign-off      +21.2      0            +14.3     0         0      10,842
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -48,3 +50,8 @@ misplaced banks of the GDS), and 007b gave SIGNOFF OPEN, open only through the
 partition's run. Overflow is that of the last global route before detailed
 routing, which then left no violation. Their figures are also in
 ``signoff.csv``, which the command wrote with ``--record``.
+
+Run 008 is the first pair of whole runs on the list port of the design
+specification, section 5.3: SIGNOFF PASS at both levels, with the flat
+timing, clock and target checks passing. Its record also gives the CI
+failure on the placed top that changed the top's repair price afterwards.
