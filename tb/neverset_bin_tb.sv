@@ -189,6 +189,17 @@ module neverset_bin_tb;
   int          probe_frame      = -1;
   chunk_t      probe_got [int][$];
 
+  // Port log of the list port cases
+  typedef struct {
+    logic [255:0] data;
+    logic [10:0]  tile;
+    logic         last;
+  } transfer_t;
+
+  bit          logging          = 1'b0;
+  transfer_t   port_log[$];
+  longint      take_edges[$];
+
   // ==========================================================================
   // Failures and the end of a run
   // ==========================================================================
@@ -320,6 +331,8 @@ module neverset_bin_tb;
     end
 
     quiet = 1'b0;
+    if (logging)
+      take_edges.push_back(core_edge);
     if (probe_frame >= 0 && model.frames_flushed == probe_frame)
       probe_model.take_word(word);
     model.take_word(word);
@@ -361,6 +374,8 @@ module neverset_bin_tb;
       fail("chunk_valid is high after the core reset before any word was taken");
     if (!chunk_ready)
       return;
+    if (logging)
+      port_log.push_back('{chunk_data, chunk_tile, chunk_last});
 
     if (chunk_last) begin
       if (chunk_data !== '0 || chunk_tile !== '0)
@@ -1757,6 +1772,240 @@ module neverset_bin_tb;
     traffic.skip_percent = 8;
   endtask
 
+  // ==========================================================================
+  // List port and marker cases of the pipeline model
+  // ==========================================================================
+
+  function automatic void log_start();
+    port_log.delete();
+    take_edges.delete();
+    logging = 1'b1;
+  endfunction
+
+  // Single-tile primitives of two draws in turn, each a run of its own
+  function automatic void send_alternating(int x, int y, int count, ref entry_t runs[$]);
+    bit [15:0] draws[2];
+    bit [26:0] next[2];
+    for (int d = 0; d < 2; d++) begin
+      traffic.new_draw();
+      draws[d] = traffic.draw;
+      next[d]  = traffic.index;
+    end
+    for (int k = 0; k < count; k++) begin
+      traffic.draw  = draws[k % 2];
+      traffic.index = next[k % 2];
+      runs.push_back(make_entry(traffic.draw, traffic.index, 1));
+      send(traffic.tile(x, y));
+      next[k % 2] = traffic.index;
+    end
+  endfunction
+
+  // Chunks of one tile holding the runs in order, unused places zero
+  function automatic void want_chunks(int x, int y, entry_t runs[$], ref transfer_t want[$]);
+    logic [255:0] chunk;
+    chunk = '0;
+    foreach (runs[i]) begin
+      chunk[64 * (i % 4) +: 64] = runs[i];
+      if (i % 4 == 3 || i == runs.size() - 1) begin
+        want.push_back('{chunk, 11'(tile_of(x, y)), 1'b0});
+        chunk = '0;
+      end
+    end
+  endfunction
+
+  function automatic void want_marker(ref transfer_t want[$]);
+    want.push_back('{256'b0, 11'b0, 1'b1});
+  endfunction
+
+  function automatic string transfer_text(transfer_t transfer);
+    if (transfer.last === 1'b1)
+      return "chunk_last";
+    if ($isunknown(transfer.data) || $isunknown(transfer.tile))
+      return $sformatf("tile %h with unknown bits %h", transfer.tile, transfer.data);
+    return $sformatf("tile (%0d, %0d):%s", transfer.tile % SCREEN_COLS, transfer.tile / SCREEN_COLS,
+                     chunk_text(transfer.data));
+  endfunction
+
+  function automatic bit same_transfer(transfer_t got, transfer_t want);
+    return got.data === want.data && got.tile === want.tile && got.last === want.last;
+  endfunction
+
+  // The logged transfers are the wanted ones, in order
+  function automatic void expect_log(string what, transfer_t want[$]);
+    logging = 1'b0;
+    if (port_log.size() != want.size())
+      fail($sformatf("%s: %0d transfers at the chunk port, %0d expected", what, port_log.size(), want.size()));
+    for (int i = 0; i < port_log.size() && i < want.size(); i++)
+      if (!same_transfer(port_log[i], want[i])) begin
+        fail($sformatf("%s: transfer %0d\n  got : %s\n  want: %s", what, i,
+                       transfer_text(port_log[i]), transfer_text(want[i])));
+        return;
+      end
+  endfunction
+
+  // The logged words were taken on consecutive edges
+  function automatic void expect_back_to_back(string what, int count);
+    if (take_edges.size() != count) begin
+      fail($sformatf("%s: %0d words taken, %0d expected", what, take_edges.size(), count));
+      return;
+    end
+    foreach (take_edges[k])
+      if (take_edges[k] != take_edges[0] + k)
+        fail($sformatf("%s: word %0d taken %0d edges after the first, not on consecutive edges",
+                       what, k, take_edges[k] - take_edges[0]));
+  endfunction
+
+  // Ten runs closed in tile (0, 0) on consecutive edges: the read of each
+  // full half is made before the tile writes into that half again.
+  task automatic list_reads_behind_closes();
+    entry_t    runs[$];
+    transfer_t want[$];
+
+    traffic.skip_percent = 0;
+    log_start();
+    send_alternating(0, 0, 10, runs);
+    send_flush();
+    wait_idle();
+    expect_back_to_back("ten closing runs", 11);
+    want_chunks(0, 0, runs, want);
+    want_marker(want);
+    expect_log("ten closing runs", want);
+    traffic.skip_percent = 8;
+  endtask
+
+  // Runs of tile (0, 0) closed by the sweep right behind the last append
+  task automatic list_read_beside_write();
+    entry_t    runs[$];
+    transfer_t want[$];
+
+    traffic.skip_percent = 0;
+    for (int count = 1; count <= 4; count += 3) begin
+      runs.delete();
+      want.delete();
+      log_start();
+      send_alternating(0, 0, count, runs);
+      send_flush();
+      wait_idle();
+      expect_back_to_back($sformatf("%0d runs and the flush", count), count + 1);
+      want_chunks(0, 0, runs, want);
+      want_marker(want);
+      expect_log($sformatf("%0d runs and the flush", count), want);
+    end
+    traffic.skip_percent = 8;
+  endtask
+
+  // Tile (4, 0), then tile (0, 0) of the same table, behind a stalled
+  // writer. Both chunks come before the marker, in either order.
+  task automatic list_read_order();
+    entry_t    first_runs[$];
+    entry_t    second_runs[$];
+    transfer_t want[$];
+
+    traffic.skip_percent = 0;
+    log_start();
+    ready_mode = READY_NEVER;
+    send_alternating(4, 0, 1, first_runs);
+    send_alternating(0, 0, 1, second_runs);
+    send_flush();
+    wait_sent();
+    core_cycles(10);
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    expect_back_to_back("tiles (4, 0) and (0, 0)", 3);
+    want_chunks(0, 0, second_runs, want);
+    want_chunks(4, 0, first_runs, want);
+    logging = 1'b0;
+    if (port_log.size() != 3)
+      fail($sformatf("tiles (4, 0) and (0, 0): %0d transfers at the chunk port, 3 expected", port_log.size()));
+    else begin
+      if (!(same_transfer(port_log[0], want[0]) && same_transfer(port_log[1], want[1]))
+          && !(same_transfer(port_log[0], want[1]) && same_transfer(port_log[1], want[0])))
+        fail($sformatf("tiles (4, 0) and (0, 0): chunks\n  got : %s\n        %s\n  want: %s\n        %s",
+                       transfer_text(port_log[0]), transfer_text(port_log[1]),
+                       transfer_text(want[0]), transfer_text(want[1])));
+      if (port_log[2].last !== 1'b1)
+        fail($sformatf("tiles (4, 0) and (0, 0): %s where chunk_last was expected", transfer_text(port_log[2])));
+    end
+    traffic.skip_percent = 8;
+  endtask
+
+  // After a core reset, tile (4, 0) sends one run, then five runs, then one
+  // run over the stale places of the five.
+  task automatic list_masked_places();
+    entry_t    runs[$];
+    transfer_t want[$];
+
+    traffic.skip_percent = 0;
+    core_reset(random_phase(), CORE_RESET_MIN);
+    wait_core_ready(core_release_ns);
+    log_start();
+    for (int frame = 0; frame < 3; frame++) begin
+      runs.delete();
+      send_alternating(4, 0, (frame == 1) ? 5 : 1, runs);
+      send_flush();
+      want_chunks(4, 0, runs, want);
+      want_marker(want);
+    end
+    wait_idle();
+    foreach (port_log[i])
+      if ($isunknown(port_log[i].data) || $isunknown(port_log[i].tile) || $isunknown(port_log[i].last))
+        fail($sformatf("transfer %0d after the core reset: %s", i, transfer_text(port_log[i])));
+    expect_log("places above the runs after a core reset", want);
+    traffic.skip_percent = 8;
+  endtask
+
+  // Tile (60, 28) is row 127 of table 0 of bank 0, the bank's last swept
+  // row, and its chunk must come before the marker.
+  task automatic list_marker_after_reads();
+    entry_t    runs[$];
+    transfer_t want[$];
+
+    if (model.screen_width != SCREEN_COLS || model.screen_height != SCREEN_ROWS)
+      fail("bench: the screen is not 64 x 32 tiles");
+    traffic.skip_percent = 0;
+    log_start();
+    send_alternating(60, 28, 1, runs);
+    send_flush();
+    wait_idle();
+    expect_back_to_back("tile (60, 28)", 2);
+    want_chunks(60, 28, runs, want);
+    want_marker(want);
+    expect_log("tile (60, 28)", want);
+    traffic.skip_percent = 8;
+  endtask
+
+  // An empty frame and a frame of tiles (0, 0) to (60, 0) in one table
+  // behind a stalled writer: both markers and every chunk once, in order.
+  // A stall of 60 cycles ends before the empty frame's sweep, a longer one
+  // fills the bank's chunk queue.
+  task automatic list_room_for_sent_chunks(int stall_cycles, bit backed_up);
+    entry_t    runs[$];
+    transfer_t want[$];
+
+    traffic.skip_percent = 0;
+    log_start();
+    ready_mode = READY_NEVER;
+    send_flush();
+    want_marker(want);
+    send_alternating(0, 0, 5, runs);
+    want_chunks(0, 0, runs, want);
+    for (int x = 4; x < SCREEN_COLS; x += 4) begin
+      runs.delete();
+      send_alternating(x, 0, 1, runs);
+      want_chunks(x, 0, runs, want);
+    end
+    send_flush();
+    want_marker(want);
+    wait_sent(2000);
+    core_cycles(stall_cycles);
+    if (backed_up && !chunk_waiting)
+      fail("bench: no chunk waiting at the port with chunk_ready low");
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    expect_log("tiles (0, 0) to (60, 0) behind an empty frame", want);
+    traffic.skip_percent = 8;
+  endtask
+
   task automatic test_review();
     start_up(1'b0);
     review_fewer_ones();
@@ -1773,6 +2022,13 @@ module neverset_bin_tb;
     list_halves_waiting();
     list_fill_latency();
     list_closing_rate();
+    list_reads_behind_closes();
+    list_read_beside_write();
+    list_read_order();
+    list_marker_after_reads();
+    list_room_for_sent_chunks(60, 1'b0);
+    list_room_for_sent_chunks(300, 1'b1);
+    list_masked_places();
     status_settle();
     expect_status(1'b0, 1'b1, out_frame, "STATUS after the review cases");
   endtask
