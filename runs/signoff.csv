@@ -1,6 +1,8 @@
 name,figure,value
 bin_bank,bench_append_latency,10
+bin_bank,bench_append_latency_after_fill,12
 bin_bank,bench_append_latency_spread,0
+bin_bank,bench_closing_prims_per_cycle,0.8
 bin_bank,bench_cycles,7225
 bin_bank,bench_prims_per_cycle,1
 bin_bank,bench_steady_end_ns,5730.7
