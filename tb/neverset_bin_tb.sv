@@ -165,6 +165,7 @@ module neverset_bin_tb;
   longint      lat_accept_edge  = 0;
   int          lat_hits  [TABLE_COUNT];
   int          lat_seen  [TABLE_COUNT];
+  int          lat_first [TABLE_COUNT];
   int          lat_value [TABLE_COUNT];
 
   // Steady window of the workload
@@ -408,6 +409,8 @@ module neverset_bin_tb;
         if (lat_active) begin
           lat_seen[t]++;
           lat_value[t] = int'(core_edge - lat_accept_edge) - 4;
+          if (lat_seen[t] == 1)
+            lat_first[t] = lat_value[t];
         end
       end
   endfunction
@@ -1048,11 +1051,15 @@ module neverset_bin_tb;
       end
       if (lat_seen[t] == 0)
         continue;
-      if (lat_value[t] > lat_max[t]) lat_max[t] = lat_value[t];
-      if (lat_value[t] < lat_min[t]) lat_min[t] = lat_value[t];
-      if (lat_value[t] != APPEND_LATENCY)
+      if (lat_first[t] > lat_max[t]) lat_max[t] = lat_first[t];
+      if (lat_first[t] < lat_min[t]) lat_min[t] = lat_first[t];
+      if (lat_first[t] != APPEND_LATENCY)
         fail($sformatf("table %0d (bank %0d table %0d): append latency %0d, expected %0d",
-                       t, t / 2, t % 2, lat_value[t], APPEND_LATENCY));
+                       t, t / 2, t % 2, lat_first[t], APPEND_LATENCY));
+      // One append per cycle
+      if (lat_value[t] - lat_first[t] != lat_hits[t] - 1)
+        fail($sformatf("table %0d (bank %0d table %0d): %0d appends of one primitive written over %0d cycles",
+                       t, t / 2, t % 2, lat_hits[t], lat_value[t] - lat_first[t] + 1));
     end
   endtask
 
@@ -1110,6 +1117,23 @@ module neverset_bin_tb;
         if (prim.x1 - prim.x0 < 4 && prim.y1 - prim.y0 < 4)
           measure_one(word);
       end
+    end
+
+    // Boxes across three windows of a row put three appends into each
+    // table they hit. A new frame has no run to close and no half to read.
+    send_flush();
+    wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      wx = test_rng.range(0, 13);
+      wy = test_rng.range(0, 7);
+      traffic.new_draw();
+      measure_one(traffic.box(4 * wx, 4 * wx + 11, 4 * wy + i % 4, 4 * wy + i % 4));
+    end
+    for (int i = 0; i < 4; i++) begin
+      x0 = 4 * test_rng.range(0, 12) + test_rng.range(1, 3);
+      y0 = 4 * test_rng.range(0, 7);
+      traffic.new_draw();
+      measure_one(traffic.box(x0, x0 + 11, y0, y0 + 3));
     end
 
     send_flush();
@@ -1677,36 +1701,38 @@ module neverset_bin_tb;
   endtask
 
   // Each table gets ten tiles with three closed entries and an open run,
-  // and three with one closed entry, outside window row 7.
+  // and three with one closed entry, outside window row 7. Every table
+  // takes the patterns marked, and four tables take all of them.
   task automatic list_fill_latency();
     string patterns[7] = '{"C", "C-", "CE", "CW", "CC", "CC-", "WW"};
-    int    tables[4];
-    int    tiles[4][$];
+    bit    every[7]    = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    int    tiles[TABLE_COUNT][$];
     string values[7];
     int    largest;
     int    first;
 
     traffic.skip_percent = 0;
     list_clear();
-    first = test_rng.below(TABLE_COUNT);
-    foreach (tables[n]) begin
+    for (int t = 0; t < TABLE_COUNT; t++) begin
       int all[$];
-      tables[n] = (first + 5 * n) % TABLE_COUNT;
-      list_table_tiles(tables[n], 64, all);
+      list_table_tiles(t, 64, all);
       foreach (all[i])
-        if (all[i] / SCREEN_COLS < 28 && tiles[n].size() < 13)
-          tiles[n].push_back(all[i]);
-      foreach (tiles[n][i])
+        if (all[i] / SCREEN_COLS < 28 && tiles[t].size() < 13)
+          tiles[t].push_back(all[i]);
+      foreach (tiles[t][i])
         repeat ((i < 10) ? 4 : 2)
-          list_new_run(tiles[n][i]);
+          list_new_run(tiles[t][i]);
     end
 
     largest = -1;
-    foreach (tables[n])
+    first   = test_rng.below(TABLE_COUNT);
+    for (int t = 0; t < TABLE_COUNT; t++)
       foreach (patterns[p]) begin
         int latency;
-        fill_measure(tables[n], tiles[n], patterns[p], latency);
-        values[p] = $sformatf("%s %0d", values[p], latency);
+        if (!every[p] && (t - first + TABLE_COUNT) % TABLE_COUNT % 5 != 0)
+          continue;
+        fill_measure(t, tiles[t], patterns[p], latency);
+        values[p] = $sformatf("%s %0d:%0d", values[p], t, latency);
         if (latency > largest)
           largest = latency;
       end
@@ -1714,8 +1740,7 @@ module neverset_bin_tb;
     wait_idle();
 
     foreach (patterns[p])
-      $display("append latency behind %s in tables %0d, %0d, %0d and %0d:%s", patterns[p],
-               tables[0], tables[1], tables[2], tables[3], values[p]);
+      $display("append latency behind %s by table:%s", patterns[p], values[p]);
     $display("FIGURE append_latency_after_fill %0d", largest);
     if (largest < 0)
       fail("bench: no append latency measured behind a half fill");
@@ -2694,6 +2719,7 @@ module neverset_bin_tb;
       events[t]    = 0;
       lat_hits[t]  = 0;
       lat_seen[t]  = 0;
+      lat_first[t] = 0;
       lat_value[t] = 0;
       lat_max[t]   = -1;
       lat_min[t]   = 0;
