@@ -31,6 +31,9 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 007b   ee8f581   neverset_bin    sign-off      +22.6      0            +15.2     4 tracks  0      10,905
 008    0b17dbe   bin_bank        sign-off      +24.1      0            +12.2     0         0      2,657
 008    0b17dbe   neverset_bin    sign-off      +21.2      0            +14.3     0         0      10,842
+009    4f1a8d2   neverset_bin    sign-off      +28.4      0            +11.8     0         0      11,009
+010    a3cb702   bin_bank        release       +24.1      0            +12.2     0         0      2,657
+010    a3cb702   neverset_bin    release       +28.4      0            +11.8     0         0      11,009
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -55,3 +58,8 @@ Run 008 is the first pair of whole runs on the list port of the design
 specification, section 5.3: SIGNOFF PASS at both levels, with the flat
 timing, clock and target checks passing. Its record also gives the CI
 failure on the placed top that changed the top's repair price afterwards.
+
+Run 009 judged the top at the raised repair price with ``--record``. Run
+010 is the release run of release 1.0, with the release bars, on a clean
+checkout: SIGNOFF PASS at both levels, and the flat timing, clock and
+target checks passing (record 010).
