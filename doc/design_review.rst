@@ -13,7 +13,7 @@ requirements and the plan alone. Each finding below is a case worked through
 the plan that shows a fault, or a suspected fault that the case did not
 confirm. The plan was then changed as the fix column says, and no
 requirement was eased. Later changes to the architecture were reviewed the
-same way, and their findings are in sections 2 and 4.
+same way, and their findings are in sections 2, 4 and 5.
 
 1. Plan review
 ==============
@@ -238,7 +238,80 @@ sweep has ended, and the flush token's pop), and section 5.3 now gives them.
      rely on it.
 ===  ====================================  ========  ====================================  ====================================
 
-5. Status
+5. Review of the one-append list port
+=====================================
+
+The list port of release 1.0 took one operation in a cycle and held a
+table's issue while a half read waited, so a table that closed a run in
+every cycle took four appends in five cycles. Section 5.3 of the design
+specification was rewritten so that a table takes a closing append in every
+cycle: the four SRAMs work independently, an entry whose SRAM is busy waits
+one cycle in a held write register and is forwarded to the read of its own
+half, and a half read is made in the cycle after its close. The rewritten
+section was reviewed before its RTL against the requirements and the
+changed specification alone, with the cases worked cycle by cycle and
+checked in a small cycle model written from the text. The reviewer found
+no lost, duplicated, reordered or stale entry and no buffer overflow in
+10,000 random runs, and stopped at the findings below. Findings 18 to 24
+concern the port of release 1.0 and are superseded by this one.
+
+===  ====================================  ========  ====================================  ====================================
+#    Failing case                          Severity  Fix or reason for none                Test or run that covers it
+===  ====================================  ========  ====================================  ====================================
+25   The interface specification still     high      Section 5 of the interface            Bench latency run (L = 10 in all
+     let a fill in the two cycles before             specification now gives L = 10        16 tables) and the latency after
+     an append add one or two cycles (L              whether earlier appends closed runs   fills in every table, whose goal is
+     up to 12), against exactly 10 in                or filled halves, and defines the     at most 10 in both sign-off
+     section 5.3, and its condition was              absence of contention at the ports:   configurations.
+     not visible at the ports. With the              earlier appends written, no other
+     other table of the bank running a               table sending chunks, ``chunk_ready``
+     fill wave, a lone append reached                high.
+     L = 15 under that wording.
+26   A read that has room waits while a    medium    The bank makes one half read in a     Bench cases of the fill streams with
+     held entry of another half is                   cycle, and the table that made the    ``chunk_ready`` held low and then
+     written, so one edge of                         last read keeps the turn while it     released, checked by the reference
+     ``chunk_ready`` low in a fill wave              asks, so two filling tables no        model. The rate after a wait is not
+     held the table's issue for five                 longer hand the turn back and forth.  measured.
+     cycles, and two tables filling at               Section 5.3 states that later reads
+     once reached 0.86 chunks per cycle              wait behind held entries after a
+     with turns that alternate.                      wait, as part of the back-pressure
+                                                     hold. The proposed second held entry
+                                                     and fourth queue entry were not
+                                                     taken, because the partition's
+                                                     frozen outline has no room for them.
+27   "A cycle after which a read still     medium    The hold is stated on the queue's     Bench rates of the one-tile, fill
+     waits" had two readings. Counting a             state: a read that was in the queue   and wave streams, which reading A
+     read that has just entered the                  at the start of the cycle and is      would halve, and the latency after
+     queue halves the rate of fills and              still there at its end. A read that   fills.
+     sweeps and gives L = 11 after a                 enters at the end of the cycle does
+     fill.                                           not count.
+28   The rates assume that the merge       medium    Section 5.6 states that a stage       Bench rates of the fill and wave
+     stage takes a bank's chunk at every             takes one chunk a cycle and raises    streams, measured through the merge
+     edge, which section 5.6 did not                 the ready of the input that it takes  chain at the ports.
+     say. A bank input with a registered             in the same cycle.
+     ready gave 0.51 appends per cycle
+     on a fill wave.
+29   At a flush, a table that has ended    medium    Stated in section 5.3 as the second   Bench marker-order cases of the
+     its sweep holds the next frame's                hold, bounded by the other table's    review (a table with an empty sweep
+     appends until the bank's marker is              sweep. The hold keeps every chunk of  and the other with a full one).
+     queued, a hold that section 5.3 did             the next frame behind the marker.
+     not allow. The other table can take             The frame-tagged relaxation that was
+     18 cycles or more.                              proposed was not taken, because it
+                                                     changes the marker protocol that the
+                                                     message model checks.
+30   The turn for the last place had two   low       A table asks when the head of its     Pipeline model, with the other table
+     readings: whether a table whose head            queue may be made apart from room,    as an environment that takes the
+     read is blocked by a held entry                 and the table that made the last      bank's read.
+     asks, and when the turn moves.                  read goes first.
+31   The new rates and the latency after   low       Bench cases with ``FIGURE`` lines     The bench cases named, and the
+     fills had no bench run, and the                 for the one-tile, fill and wave       pipeline model.
+     one-table pipeline model could not              streams, each at least 1.0, and the
+     reach the shared chunk queue.                   latency after fills in every table.
+                                                     The model takes the other table as
+                                                     an environment.
+===  ====================================  ========  ====================================  ====================================
+
+6. Status
 =========
 
 The bench cases of findings 1 to 7, 11 to 13, 15, 16, 18, 19 and 24 are in

@@ -217,14 +217,15 @@ written to its table's state at edge L. The event bit is driven high by a
 register at edge L + 3 and low again at edge L + 4, so a testbench that
 samples at rising edges sees it high at edge L + 4. L is the append latency.
 
-Without contention, that is with the input FIFO empty, the append FIFOs of
-the tables that the primitive hits empty, and no chunk back-pressure, the
-first append of a primitive in each table has L = 10, for every table
-alike. An earlier append of the same table that filled a half in the two
-cycles before can add one or two cycles, while that half is read from the
-list SRAMs, so L is at most 12. A window holds one tile of every table, so a primitive that spans
-several windows puts several appends into one table, and these follow one
-per cycle.
+Without contention, the first append of a primitive in each table has
+L = 10, for every table alike, whether earlier appends of the table closed
+runs or filled halves. Without contention means that every earlier
+primitive has had its appends written when this one is taken, that no
+other table of the unit sends chunks, and that ``chunk_ready`` is high.
+Chunks of other tables compete for their bank's chunk port and for the
+merge chain, so they can delay the append. A window holds
+one tile of every table, so a primitive that spans several windows puts
+several appends into one table, and these follow one per cycle.
 
 A table writes at most one append in each cycle, so a bit is never high for
 two appends at once.
@@ -391,11 +392,9 @@ core reset during a chunk transfer         the transfer completes if it is at
 ===============
 
 The unit takes one primitive in every cycle while the primitives' boxes
-average under four tiles, the memory writer does not stall, and the
-appends of no table close runs and fill halves faster than its list port
-serves them. A table takes one append in every cycle while its appends
-extend runs, and four appends in five cycles while each closes a run and
-one in four fills a half. It tests up
+average under four tiles and the memory writer does not stall. A table
+takes one append in every cycle, whether its appends extend runs, close
+them or fill halves. It tests up
 to 128 tiles, writes up to 16 appends and sends one chunk or marker in each
 cycle.
 

@@ -76,10 +76,11 @@ none is cut.
 ---------------
 
 The unit takes one primitive per cycle while the boxes average under four
-tiles, the memory writer does not stall, and no table closes runs and
-fills halves faster than its list port serves them (section 5.3). The
-testbench must measure at
-least 1.0 primitive per cycle on its sustained workload. The peak in one
+tiles and the memory writer does not stall. A table takes one append per
+cycle whether its appends extend runs, close them or fill halves (section
+5.3). The testbench must measure at least 1.0 primitive per cycle on its
+sustained workload and on streams of closing appends and half fills in one
+table. The peak in one
 cycle is ``LANES`` windows (128 tile tests at 8 lanes), 16 appends and one
 chunk or marker.
 
@@ -149,10 +150,10 @@ Unit                        Level  Function
                                    its 16-entry append FIFO, in lane order
 ``bin_tile_state``          bank   state read-modify-write with same-row
                                    forwarding, flush sweep, clearing sweep
-``bin_list``                bank   entry writes and chunk reads on the four
-                                   list SRAMs of each table
-``bin_chunk_queue``         bank   chunk FIFO shared by both tables, room held
-                                   for reads in flight, credit return, marker
+``bin_list``                bank   entry writes, held write and half reads on
+                                   the four list SRAMs of each table
+``bin_chunk_queue``         bank   half read grants, chunk stage and chunk FIFO
+                                   shared by both tables, marker
 ``bin_state_ram``           bank   wrapper of ``fakeregfile_128x64``
 ``bin_list_ram``            bank   wrapper of ``fakeram_256x64``
 ``bin_clock_gate``          both   wrapper of ``ICGx1_ASAP7_75t_R``
@@ -256,97 +257,148 @@ holds the new word, so one register is enough.
 5.3 Chunks and the list port
 ----------------------------
 
-The four list SRAMs of a table form one list port, which takes one operation
-in each cycle: an entry write into one SRAM, or a half read from all four at
-one address. Entry writes are made in order, each in its close cycle. Half
-reads are made in order, each in the first cycle without an entry write, so
-an entry write can pass a waiting read but never one of its own half.
+The four list SRAMs of a table are separate 1RW macros, and each takes one
+operation in a cycle: a read, or the write of one entry. A closing append
+writes one entry into one SRAM. A half read reads places 0 to ``last`` of
+one half, each from its own SRAM at the address ``{row, half}``. A table
+takes one closing append in every cycle, on every stream, while the bank's
+chunk port keeps up. It holds its issue only while a half read of its own
+waits, and at a flush (section 5.5). A read waits when the chunk queue has
+no place for it, which follows from ``chunk_ready`` low, or when the other
+table of the bank has the turn. Behind such a wait, later reads of the
+table also wait until the entries held in the meantime are written.
 
-The stages behind the state write are given in the following table, for an
-append issued in cycle i (cycle i runs from edge i to edge i + 1). For the
+The stages behind the state write are given in the following table, for a
+step issued in cycle i (cycle i runs from edge i to edge i + 1). For the
 first append of a primitive without contention, i is 8 and the state write
 is edge 10 of section 2.
 
-============  ==================  ==============================================
-Cycle         Stage               Work
-============  ==================  ==============================================
-i             issue               FIFO head popped, state read address taken at
-                                  edge i + 1
-i + 1         update              state read, run compare, state write and the
-                                  close register at edge i + 2
-i + 2         close               entry write taken at edge i + 3, or the half
-                                  read when no entry is written
-i + 3 or      half read           the oldest waiting read, taken at the edge
-later                             that ends the first cycle without a write
-read + 1      chunk               the four words, masked, into the chunk queue
-============  ==================  ==============================================
+============  ==============  ==================================================
+Cycle         Stage           Work
+============  ==============  ==================================================
+i             issue           FIFO head popped, state read address taken at
+                              edge i + 1
+i + 1         update          state read, run compare, state write and the
+                              close register at edge i + 2
+i + 2         close           entry write at edge i + 3, or into the held write
+                              register (rule 3 below); a half read to be made
+                              enters the read queue at edge i + 3
+i + 3         held write      the held entry written at edge i + 4
+i + 3 or      half read       the read queue's head, made at the end of the
+later                         first cycle in which it may be made
+read + 1      chunk           the words read and the forwarded one into the
+                              chunk queue at the next edge
+============  ==============  ==================================================
 
-A half is read when its fourth entry closes, or at the flush sweep when it
-holds at least one entry. A waiting read carries its row, its half and its
-entry count. Its four words leave one cycle after the read as a 256-bit
-chunk, with entry j of the half in bits ``[64j+63:64j]``. Places at and
-above the half's entry count are sent as all zeros, whatever the SRAM
-holds, so entries of an earlier frame never leave. No chunk entry is taken
-from the write path. The chunk carries ``chunk_row = {window row, table,
-window column}``, and the merge stage adds the bank number to form
-``chunk_tile`` as the interface specification gives in section 11.
+A half is read when a closing append writes its fourth entry, or at the
+flush sweep when it holds at least one entry. A read carries its row, its
+half and ``last``, the place of its newest entry. Its words leave one cycle
+after the read as a 256-bit chunk, with entry j of the half in bits
+``[64j+63:64j]``. Places above ``last`` are sent as all zeros, whatever the
+SRAM holds, so entries of an earlier frame never leave, and their SRAMs are
+not read. The chunk carries ``chunk_row = {window row, table, window
+column}``, and the merge stage adds the bank number to form ``chunk_tile``
+as the interface specification gives in section 11.
 
-Reads wait in a read queue of two places. A table issues no append and no
-sweep row in a cycle after which a read would still wait, unless the update
-stage is empty in that cycle. An empty update stage means no entry write in
-the next cycle, and the read is made then. With R the reads waiting after
-the current cycle, the issue is held when R is 2, or when R is 1 and the
-update stage holds a step. The hold lasts at most two cycles in a row, the
-queue never holds more than two reads, and a read is made at most two
-cycles after its close cycle. A tile writes into the same half again only
-after five more closed runs of its own, so no entry write of a half can come
-before the half's read. A flush token is popped without an issue cycle and
-is not held.
+Each SRAM serves one of the following in a cycle, in this order of
+priority:
 
-The list port's work for each kind of step is given in the following table.
-Appends that extend a run need no list operation, so one append per table
-per cycle holds while runs extend.
+1. the half read being made, for its places at and below ``last``, except
+   a place whose entry is in the held write register;
+2. the held write;
+3. the close stage's entry write, when neither 1 nor 2 takes its SRAM and
+   no held entry is written in the cycle. Otherwise the entry goes into
+   the held write register.
+
+The read queue's head is made as a read when it is granted a place in the
+chunk queue and either the held write register is empty or the held entry
+belongs to the head's half (equal SRAM address). In the second case the
+held entry is forwarded: it is copied into the chunk stage at the read's
+edge and is written into its SRAM at the same edge. Every other entry of a
+chunk is read from its SRAM, so every list SRAM feeds the chunk path.
+
+The four SRAMs of a table share one write bus, which is why the close
+stage's entry waits whenever a held entry is written, even into another
+SRAM.
+
+One held write register is enough. An entry is held only in its close
+cycle, so a held entry closed in the cycle before. In the next cycle the
+read being made, if any, is either the read of that same close, whose
+``last`` is the held entry's place and which forwards it, or no read,
+because an older read in the queue is not made while another half's entry
+is held. The held entry's SRAM is therefore always free in the cycle after
+its close, and it is written then. At most one entry can enter the
+register in a cycle, so it never holds two.
+
+A table issues no append and no sweep row in a cycle at whose end a read
+that was in its read queue at the start of the cycle is still there. A read
+that enters the queue at the end of a cycle does not count in that cycle.
+When a read first waits, the update and close stages hold at most two more
+steps, so the read queue holds at most three reads. A tile writes into the same half again only after four more
+closed runs of its own, so no entry write reaches a half whose read waits,
+and a held entry is never one that a waiting read needs.
+
+The list operations of each kind of step are given in the following table.
+Appends that extend a run need none.
 
 ==================================  ==========================================
 Step                                List operations
 ==================================  ==========================================
 append that extends a run           none
 append that closes a run            one entry write
-append that closes a run and        entry write, then half read
-fills a half
-sweep row of a tile used in the     entry write of the open run, then half
-frame                               read
+append that closes a run and        entry write, then half read of places 0
+fills a half                        to 3
+sweep row of a tile used in the     entry write of the open run at place p,
+frame                               then half read of places 0 to p
 sweep row of an unused tile         none
 ==================================  ==========================================
 
 Every append leaves its row's run open, so each tile used in a frame has an
-open run when the sweep reaches it. The holds follow from the rule above,
-as the following table gives for a table whose every step closes a run.
+open run when the sweep reaches it. With the writer ready, only one table
+of the bank sending chunks, and the bank's chunk port taken at every edge
+(section 5.6), every read is made in the cycle after its close, and a table
+takes one step per cycle on every sequence: closing
+appends in one tile, half fills in different tiles back to back, a wave of
+fills over all 128 rows, and sweep rows of used tiles back to back. The
+append latency of section 2 is then exactly 10 edges in every table, fills
+included.
 
-==========================================  ==========================================
-Sequence of steps                           Rate
-==========================================  ==========================================
-closes, one in four filling a half          four appends in five cycles
-half fills in different tiles, back to      two appends in four cycles
-back
-sweep rows of used tiles, back to back      two rows in four cycles
-==========================================  ==========================================
+The two tables of a bank share one chunk stage and one chunk queue of
+three entries, and the bank makes at most one half read in a cycle,
+because its chunk port sends at most one chunk in a cycle. A read takes
+one place when it is made and keeps it through the chunk stage and the
+queue until its chunk leaves on ``chunk_valid`` and ``chunk_ready``. The
+places in use are the queue's entries and the chunk stage. A table asks
+for a read when the head of its read queue may be made apart from room,
+that is, when no held entry of another half stands in its way. A read is
+made only when a place is left for it. When both tables ask in one cycle,
+the table that made the bank's last read goes first, table 0 after a reset.
+A table that loses the turn holds its issue and empties its pipeline, so
+passing the turn at every cycle would cost both tables cycles. Chunks of one table keep their
+order, because reads are made in queue order. The chunk stage masks no
+place. The queue keeps the place flags of each chunk and sends the places
+above ``last`` as zeros.
 
-A hold delays the first append of a later primitive in the same table by at
-most two cycles, so the append latency of section 2 stays within 12 edges
-while the input FIFO and the append FIFOs are empty. It stays exactly 10
-when no append of the table has filled a half in the two cycles before.
+With one table sending a chunk in each cycle, a read finds one place in
+the chunk stage and one chunk at the queue's head, so the third place takes
+it. With ``chunk_ready`` low the queue fills with three entries (chunks, or
+chunks and the marker), reads wait, and the tables then issue nothing
+until an entry leaves.
 
-The two tables of a bank share one chunk queue of four entries. Each step
-holds one place in it from its issue, through the update stage, the close
-stage, the read queue and the chunk stage, until its chunk is written or it
-is known to send none. A table pops its append FIFO, or sweeps a row, only
-when its step can have a place. When one place is left and both tables ask,
-they take it in turn, table 0 first after a reset. Both tables' chunks can
-enter at one edge, table 0's first. Chunks of one table keep their order.
-With ``chunk_ready`` low a bank's queue therefore fills with four entries
-(chunks, or chunks and the marker), and its tables then pop nothing until
-an entry leaves.
+The buffers of the list port and their bounds are given in the following
+table.
+
+=======================  =====  ==============================================
+Buffer                   Depth  Why no stream overflows it
+=======================  =====  ==============================================
+held write register,     1      written in the cycle after its close, see above
+per table
+read queue, per table    3      issue held while a read waits, two steps
+                                behind it
+chunk stage, per bank    1      one read in a cycle
+chunk queue, per bank    3      a read is made only with a place left
+append FIFO, per table   16     one credit per place (section 5.4)
+=======================  =====  ==============================================
 
 5.4 Credits and back-pressure
 -----------------------------
@@ -364,9 +416,10 @@ of a flush returns when the bank's marker is queued (section 5.5). The bank
 drives ``credit_return`` from registers, and ``bin_issue`` registers it
 again at its input before counting.
 
-When the chunk queue is short of room, a table stops popping its FIFO, so
-credits stop returning, ``bin_issue`` holds, the lanes and the walker hold,
-and ``prim_ready`` falls once the input FIFO is full. Nothing is dropped.
+When a half read waits for room in the chunk queue, its table stops
+popping its FIFO (section 5.3), so credits stop returning, ``bin_issue``
+holds, the lanes and the walker hold, and ``prim_ready`` falls once the
+input FIFO is full. Nothing is dropped.
 
 5.5 Flush sweep and bank marker
 -------------------------------
@@ -380,13 +433,13 @@ When a table pops the token it sweeps its 128 rows. For each row it reads
 the state, closes an open run by writing its entry, sends the current half
 as a chunk if it holds any entry, and writes the cleared word. The unused
 places of that half are sent as all zeros, with the valid bit low. The sweep
-stalls while the chunk queue has no room or a half read would wait
-(section 5.3).
+stalls while a half read waits (section 5.3).
 
 A table has ended its sweep when its last row has been issued. When both
-tables have ended their sweeps, and no step of either table still holds a
-place in the chunk queue (section 5.3), the bank queues one marker (``chunk_marker`` with zero
-data) behind all chunks of both sweeps. A table
+tables have ended their sweeps, and neither table has a step in its update
+stage, a half read in its close stage, its read queue or its chunk stage,
+the bank queues one marker (``chunk_marker`` with zero data) behind all
+chunks of both sweeps, when the chunk queue has an entry free. A table
 that has ended its sweep pops nothing more until the marker is queued.
 Without that rule a table with little to sweep would pop the next frame's
 appends and queue their chunks ahead of the marker, while the other table
@@ -402,7 +455,11 @@ append FIFOs and are binned into the next frame.
 The merge chain has one stage under each column, chained from west to east.
 Each stage has three inputs: the stream from the stage to its west and the
 two banks of its column (bank c and bank c + 4). The westmost stage has no
-west input. A stage that has taken a marker on one input takes nothing more
+west input. A stage takes one chunk or marker in a cycle while its east
+buffer has room, and it raises the ready of the input that it takes in the
+same cycle, so a bank that is the only input with a chunk, in its stage and
+in every stage east of it, is taken at every edge while ``chunk_ready`` is
+high. A stage that has taken a marker on one input takes nothing more
 from that input until each of its inputs has given one. It then sends a
 single marker east and starts the next frame. Between inputs the stage
 arbitrates round robin, and the chunks of one input keep their order.
@@ -838,6 +895,10 @@ sustained workload    several frames of a stated mix averaging under four tiles,
 latency               single primitives alone in the pipe, covering all 16
                       tables and window positions
 review cases          each covering test of the *Neverset-BIN design review*
+list port             closing appends in one tile, back-to-back half fills and
+                      a fill wave over all 128 rows of a table at one primitive
+                      per cycle and with ``chunk_ready`` held low, latency
+                      behind half fills
 resets                each reset alone and in mid-traffic at its minimum
                       length, both together and overlapping, from a random
                       start state, the fabric reset in each cycle of a
@@ -856,7 +917,10 @@ cycle over its steady window, and gives the activity for power. The latency
 run takes L from ``perf_append`` as the interface specification defines it
 in section 5, and prints ``FIGURE append_latency`` (the largest L) and
 ``FIGURE append_latency_spread`` (largest less smallest over the 16 tables).
-Their limits are given in sections 1.3 and 2.
+Their limits are given in sections 1.3 and 2. The list port cases print
+``FIGURE closing_prims_per_cycle``, ``FIGURE fill_prims_per_cycle`` and
+``FIGURE wave_prims_per_cycle``, each at least 1.0, and ``FIGURE
+append_latency_after_fill``, which must be 10 in every table (section 5.3).
 
 12.2 Reference model
 --------------------
