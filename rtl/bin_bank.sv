@@ -32,17 +32,20 @@ module bin_bank
   logic [2*LANES-1:0]     lane_hit_q;
   logic                   lane_flush_q;
 
-  logic [1:0]             issue_request;
-  logic [1:0]             issue_grant;
+  logic [1:0]             read_request;
+  logic [1:0]             read_grant;
   logic [1:0]             read_pending;
   logic [1:0]             close_pending;
   logic [1:0]             list_hold;
-  logic [3:0]             list_reads;
+  logic [1:0]             list_busy;
   logic [1:0]             sweep_done;
   logic                   marker_queued;
 
   logic [1:0]             table_chunk_valid;
   logic [2*CHUNK_W-1:0]   table_chunk_data;
+  logic [7:0]             table_chunk_places;
+  logic [7:0]             table_chunk_forward;
+  logic [2*ENTRY_W-1:0]   table_held_entry;
   logic [2*(ROW_W+1)-1:0] table_chunk_row;
 
   logic                   rst_n;
@@ -109,8 +112,6 @@ module bin_bank
       .head_ref      (head_ref),
       .pop           (pop),
       .list_hold     (list_hold[t]),
-      .issue_request (issue_request[t]),
-      .issue_grant   (issue_grant[t]),
       .read_pending  (read_pending[t]),
       .sweep_done    (sweep_done[t]),
       .marker_queued (marker_queued),
@@ -126,19 +127,23 @@ module bin_bank
     bin_list #(
       .TABLE (1'(t))
     ) u_list (
-      .clk         (core_clk),
-      .rst_n       (rst_n),
-      .close_valid (close_valid),
-      .close_chunk (close_pending[t]),
-      .close_tail  (close_tail),
-      .close_row   (close_row),
-      .close_run   (close_run),
-      .update_busy (read_pending[t]),
-      .list_hold   (list_hold[t]),
-      .list_reads  (list_reads[2*t +: 2]),
-      .chunk_valid (table_chunk_valid[t]),
-      .chunk_data  (table_chunk_data[t*CHUNK_W +: CHUNK_W]),
-      .chunk_row   (table_chunk_row[t*(ROW_W+1) +: ROW_W+1])
+      .clk           (core_clk),
+      .rst_n         (rst_n),
+      .close_valid   (close_valid),
+      .close_chunk   (close_pending[t]),
+      .close_tail    (close_tail),
+      .close_row     (close_row),
+      .close_run     (close_run),
+      .read_request  (read_request[t]),
+      .read_grant    (read_grant[t]),
+      .list_hold     (list_hold[t]),
+      .list_busy     (list_busy[t]),
+      .chunk_valid   (table_chunk_valid[t]),
+      .chunk_data    (table_chunk_data[t*CHUNK_W +: CHUNK_W]),
+      .chunk_places  (table_chunk_places[4*t +: 4]),
+      .chunk_forward (table_chunk_forward[4*t +: 4]),
+      .chunk_row     (table_chunk_row[t*(ROW_W+1) +: ROW_W+1]),
+      .held_entry    (table_held_entry[t*ENTRY_W +: ENTRY_W])
     );
   end
 
@@ -147,23 +152,26 @@ module bin_bank
   // --------------------------------------------------------------------------
 
   bin_chunk_queue u_chunk_queue (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .issue_request     (issue_request),
-    .issue_grant       (issue_grant),
-    .read_pending      (read_pending),
-    .list_reads        (list_reads),
-    .sweep_done        (sweep_done),
-    .marker_queued     (marker_queued),
-    .table_chunk_valid (table_chunk_valid),
-    .table_chunk_data  (table_chunk_data),
-    .table_chunk_row   (table_chunk_row),
-    .chunk_valid       (chunk_valid),
-    .chunk_ready       (chunk_ready),
-    .chunk_data        (chunk_data),
-    .chunk_row         (chunk_row),
-    .chunk_marker      (chunk_marker)
+    .clk                 (core_clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .read_request        (read_request),
+    .read_grant          (read_grant),
+    .read_pending        (read_pending),
+    .list_busy           (list_busy),
+    .sweep_done          (sweep_done),
+    .marker_queued       (marker_queued),
+    .table_chunk_valid   (table_chunk_valid),
+    .table_chunk_data    (table_chunk_data),
+    .table_chunk_places  (table_chunk_places),
+    .table_chunk_forward (table_chunk_forward),
+    .table_chunk_row     (table_chunk_row),
+    .table_held_entry    (table_held_entry),
+    .chunk_valid         (chunk_valid),
+    .chunk_ready         (chunk_ready),
+    .chunk_data          (chunk_data),
+    .chunk_row           (chunk_row),
+    .chunk_marker        (chunk_marker)
   );
 
 endmodule

@@ -15,8 +15,6 @@ module bin_tile_state
   output logic                              pop,
 
   input  logic                              list_hold,
-  output logic                              issue_request,
-  input  logic                              issue_grant,
   output logic                              read_pending,
   output logic                              sweep_done,
   input  logic                              marker_queued,
@@ -105,9 +103,8 @@ module bin_tile_state
 
   assign run_append    = (phase_q == RUN) && head_valid && !head_flush;
   assign flush_pop     = (phase_q == RUN) && head_valid && head_flush;
-  assign issue_request = (run_append || (phase_q == SWEEP)) && !list_hold;
-  assign append_issue  = run_append && issue_grant;
-  assign sweep_issue   = (phase_q == SWEEP) && issue_grant;
+  assign append_issue  = run_append && !list_hold;
+  assign sweep_issue   = (phase_q == SWEEP) && !list_hold;
   assign clear_issue   = (phase_q == CLEAR);
   assign read_issue    = append_issue || sweep_issue;
   assign pop           = append_issue || flush_pop;
