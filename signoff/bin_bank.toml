@@ -67,3 +67,26 @@ load_ff = 4.0
 what   = "constant_output"
 names  = ["chunk_data[60]", "chunk_data[61]", "chunk_data[62]", "chunk_data[124]", "chunk_data[125]", "chunk_data[126]", "chunk_data[188]", "chunk_data[189]", "chunk_data[190]", "chunk_data[252]", "chunk_data[253]", "chunk_data[254]"]
 reason = "bits 62 to 60 of every list entry are reserved and driven as zero, as the interface specification, section 4.1, gives"
+
+# ----------------------------------------------------------------------------
+# List port rates and latency, design specification section 5.3
+# ----------------------------------------------------------------------------
+
+# One closing append per table per cycle: closes in one tile, half fills in
+# different tiles, and a fill wave over every row
+[[goal]]
+figure = "bench_min_closing_prims_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_min_fill_prims_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_min_wave_prims_per_cycle"
+min    = 1.0
+
+# Append latency of every table after half fills
+[[goal]]
+figure = "bench_max_append_latency_after_fill"
+max    = 10

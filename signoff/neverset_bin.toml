@@ -108,3 +108,26 @@ reason = "the only writable register, SCREEN, has fields in bits 5 to 0 and 12 t
 what   = "unread_input"
 names  = ["prim_data[245]", "prim_data[246]", "prim_data[247]", "prim_data[248]", "prim_data[249]", "prim_data[250]", "prim_data[251]", "prim_data[252]", "prim_data[253]", "prim_data[254]"]
 reason = "bits 254 to 245 of the primitive word are reserved (interface specification, section 3.2)"
+
+# ----------------------------------------------------------------------------
+# List port rates and latency, design specification section 5.3
+# ----------------------------------------------------------------------------
+
+# One closing append per table per cycle: closes in one tile, half fills in
+# different tiles, and a fill wave over every row
+[[goal]]
+figure = "bench_min_closing_prims_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_min_fill_prims_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_min_wave_prims_per_cycle"
+min    = 1.0
+
+# Append latency of every table after half fills
+[[goal]]
+figure = "bench_max_append_latency_after_fill"
+max    = 10

@@ -200,6 +200,8 @@ module neverset_bin_tb;
   bit          logging          = 1'b0;
   transfer_t   port_log[$];
   longint      take_edges[$];
+  int          log_table        = -1;
+  longint      event_edges[$];
 
   // ==========================================================================
   // Failures and the end of a run
@@ -404,6 +406,8 @@ module neverset_bin_tb;
     for (int t = 0; t < TABLE_COUNT; t++)
       if (perf_append[t] === 1'b1) begin
         events[t]++;
+        if (logging && t == log_table)
+          event_edges.push_back(core_edge);
         if (quiet)
           fail($sformatf("append event on table %0d after the core reset before any word was taken", t));
         if (lat_active) begin
@@ -1432,10 +1436,15 @@ module neverset_bin_tb;
 
   // Many tiles of one table get three closed entries and an open run, then
   // complete their halves on consecutive words, first and second halves,
-  // and then in patterns that make a half read wait behind entry writes.
+  // and then in patterns that put an entry into the held write register
+  // behind another half's read (CW, CWC) or forward it into its own half's
+  // read (CC). With the writer slowed, reads wait and hold the issue with
+  // entries of the next steps in flight. With the writer always ready the
+  // table must take every word on consecutive edges.
   task automatic list_back_to_back(ready_mode_t mode);
     int picks[$];
-    string patterns[6] = '{"CW", "CWW", "CE", "CEW", "CCW", "WCWWC"};
+    int words;
+    string patterns[8] = '{"CW", "CC", "CWC", "CCW", "CWW", "CCCW", "CE", "WCWWC"};
 
     ready_mode    = mode;
     ready_period  = 2;
@@ -1443,6 +1452,7 @@ module neverset_bin_tb;
     traffic.skip_percent = 0;
     list_clear();
     list_table_tiles(test_rng.below(TABLE_COUNT), 24, picks);
+    log_start();
 
     // Three entries and an open run in every tile
     for (int round = 0; round < 4; round++)
@@ -1464,8 +1474,14 @@ module neverset_bin_tb;
         list_new_run(picks[i]);
     foreach (patterns[p])
       list_mix(picks, patterns[p], 24);
+    words = send_queue.size();
     send_flush();
     wait_idle();
+    logging = 1'b0;
+    if (mode == READY_ALWAYS) begin
+      void'(take_edges.pop_back());
+      expect_back_to_back("half fills and patterns in one table", words);
+    end
     traffic.skip_percent = 8;
     ready_mode = READY_ALWAYS;
   endtask
@@ -1567,10 +1583,12 @@ module neverset_bin_tb;
 
   // With chunk_ready low, tile A of one bank closes a new run in every
   // round, tile B in the bank's other table in every third round, and tile
-  // C of another bank in every round. The bank queue holds four chunks and
-  // B completes one half at most, so A closes at least 12 runs and fills
-  // both halves while its first chunk waits, and C closes at least 16 and
-  // writes its first half again while earlier chunks wait.
+  // C of another bank in every round. The bank's chunk queue has three
+  // places and B completes one half at most, so the reads of A's first two
+  // halves are made and A still closes its twelfth entry, filling a half
+  // while its first chunk waits. C has all three places, so it closes at
+  // least its sixteenth entry, filling a fourth half while earlier chunks
+  // wait.
   task automatic list_halves_waiting();
     int     tiles[$];
     int     picks[3];
@@ -1653,18 +1671,14 @@ module neverset_bin_tb;
 
   // The steps of the pattern go to the table back to back, and a 4 x 4
   // window in row 7, clear of the tiles that the steps use, follows at
-  // once. Only the steps' table may see a fill before the window's append,
-  // whose latency in that table is returned.
+  // once. The window's append must have the latency of an idle pipe in
+  // every table, also behind a half fill, and its latency in the steps'
+  // table is returned.
   task automatic fill_measure(int table_number, int tiles[$], string pattern, output int latency);
-    bit filled;
     int value;
 
     wait_idle();
     latency = -1;
-    filled  = 1'b0;
-    foreach (pattern[k])
-      if (pattern[k] == "C")
-        filled = 1'b1;
 
     lat_skip  = pattern.len();
     lat_armed = 1'b1;
@@ -1690,13 +1704,10 @@ module neverset_bin_tb;
       end
       if (t == table_number)
         latency = lat_value[t];
-      if (t == table_number && filled) begin
-        if (lat_value[t] < APPEND_LATENCY || lat_value[t] > LATENCY_LIMIT)
-          fail($sformatf("pattern %s, table %0d: append latency %0d behind a half fill, %0d to %0d expected",
-                         pattern, t, lat_value[t], APPEND_LATENCY, LATENCY_LIMIT));
-      end else if (lat_value[t] != APPEND_LATENCY)
-        fail($sformatf("pattern %s, table %0d: append latency %0d with no half filled before, %0d expected",
-                       pattern, t, lat_value[t], APPEND_LATENCY));
+      if (lat_value[t] != APPEND_LATENCY)
+        fail($sformatf("pattern %s, table %0d (bank %0d table %0d): append latency %0d%s, %0d expected",
+                       pattern, t, t / 2, t % 2, lat_value[t],
+                       (t == table_number) ? " behind the pattern" : "", APPEND_LATENCY));
     end
   endtask
 
@@ -1705,11 +1716,12 @@ module neverset_bin_tb;
   // takes the patterns marked, and four tables take all of them.
   task automatic list_fill_latency();
     string patterns[7] = '{"C", "C-", "CE", "CW", "CC", "CC-", "WW"};
-    bit    every[7]    = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
+    bit    every[7]    = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1};
     int    tiles[TABLE_COUNT][$];
     string values[7];
     int    largest;
     int    first;
+    bit    behind_fill[TABLE_COUNT];
 
     traffic.skip_percent = 0;
     list_clear();
@@ -1735,6 +1747,8 @@ module neverset_bin_tb;
         values[p] = $sformatf("%s %0d:%0d", values[p], t, latency);
         if (latency > largest)
           largest = latency;
+        if (latency >= 0 && patterns[p][0] == "C")
+          behind_fill[t] = 1'b1;
       end
     send_flush();
     wait_idle();
@@ -1742,58 +1756,241 @@ module neverset_bin_tb;
     foreach (patterns[p])
       $display("append latency behind %s by table:%s", patterns[p], values[p]);
     $display("FIGURE append_latency_after_fill %0d", largest);
-    if (largest < 0)
-      fail("bench: no append latency measured behind a half fill");
+    foreach (behind_fill[t])
+      if (!behind_fill[t])
+        fail($sformatf("bench: table %0d was not measured behind a half fill", t));
+    if (largest != APPEND_LATENCY)
+      fail($sformatf("append latency behind half fills up to %0d, exactly %0d expected", largest, APPEND_LATENCY));
     traffic.skip_percent = 8;
   endtask
 
   // ==========================================================================
-  // Rate of closing appends in one tile
+  // Rates of the list port
   // ==========================================================================
 
-  // Every word skips one index, so every append closes a run and every
-  // fourth fills a half. The window opens once the input has backed up
-  // and the FIFOs are full.
-  task automatic list_closing_rate();
-    localparam int WINDOW = 400;
-    int     x, y, cycle;
-    longint start_words, taken;
-    real    rate;
+  // Words to one tile, each skipping an index, so that every append closes
+  // a run and every fourth fills a half
+  function automatic void send_closing(int tile, int count);
+    int x, y;
+    x = tile % SCREEN_COLS;
+    y = tile / SCREEN_COLS;
+    repeat (count) begin
+      traffic.index = (traffic.index + 27'd1) & INDEX_MASK;
+      send(traffic.tile(x, y));
+    end
+  endfunction
+
+  // Rounds of new runs over the tiles until each has three closed entries
+  // and an open run, then one round of half fills, for each half in turn.
+  // The position in the stream of each round of fills is returned.
+  function automatic void send_fill_rounds(int tiles[$], ref int fill_words[$]);
+    int sent;
+    sent = 0;
+    fill_words.delete();
+    for (int half = 0; half < 2; half++) begin
+      repeat ((half == 0) ? 4 : 3)
+        foreach (tiles[i])
+          list_new_run(tiles[i]);
+      sent += tiles.size() * ((half == 0) ? 4 : 3);
+      fill_words.push_back(sent);
+      foreach (tiles[i]) begin
+        if (!list_completes(tiles[i]))
+          fail($sformatf("bench: tile %0d does not complete a half", tiles[i]));
+        list_new_run(tiles[i]);
+      end
+      sent += tiles.size();
+    end
+  endfunction
+
+  // The lower of the input's rate and the table's append rate over count
+  // logged words from the first given
+  function automatic real logged_rate(int first, int count);
+    real taken, written;
+    taken   = edge_rate(take_edges, first, count);
+    written = edge_rate(event_edges, first, count);
+    return (taken < written) ? taken : written;
+  endfunction
+
+  // Closing appends in one tile of the table with the source always
+  // valid. The window opens after a warm-up in which a lower rate would
+  // have filled the FIFOs and backed up the input.
+  task automatic list_closing_rate(int table_number);
+    localparam int WARM_UP = 300;
+    localparam int WINDOW  = 400;
+    int  tiles[$];
+    real rate;
 
     traffic.skip_percent = 0;
-    x = test_rng.below(SCREEN_COLS);
-    y = test_rng.below(SCREEN_ROWS);
+    list_table_tiles(table_number, 1, tiles);
     traffic.new_draw();
-
-    for (cycle = 0; cycle < 2000 && ready_low_run == 0; cycle++) begin
-      while (send_queue.size() < 4) begin
-        traffic.index = (traffic.index + 27'd1) & INDEX_MASK;
-        send(traffic.tile(x, y));
-      end
+    window_cycles = 0;
+    window_prims  = 0;
+    for (int cycle = 0; cycle < WARM_UP + WINDOW; cycle++) begin
+      if (cycle == WARM_UP)
+        window_open = 1'b1;
+      if (send_queue.size() < 4)
+        send_closing(tiles[0], 4);
       core_tick();
     end
-    if (ready_low_run == 0)
-      fail("bench: closing appends in one tile never backed up to prim_ready");
+    window_open = 1'b0;
+    rate = real'(window_prims) / real'(window_cycles);
 
-    for (cycle = 0; cycle < 20 + WINDOW; cycle++) begin
-      if (cycle == 20)
-        start_words = words_taken;
-      while (send_queue.size() < 4) begin
-        traffic.index = (traffic.index + 27'd1) & INDEX_MASK;
-        send(traffic.tile(x, y));
-      end
-      core_tick();
-    end
-    taken = words_taken - start_words;
-    rate  = real'(taken) / real'(WINDOW);
-
-    // Two words are allowed for where the window cuts the pattern of five.
-    $display("closing appends in tile (%0d, %0d): %0d words in %0d cycles", x, y, taken, WINDOW);
+    $display("closing appends in tile (%0d, %0d): %0d words in %0d cycles",
+             tiles[0] % SCREEN_COLS, tiles[0] / SCREEN_COLS, window_prims, window_cycles);
     $display("FIGURE closing_prims_per_cycle %0.4f", rate);
-    if (5 * taken < 4 * WINDOW - 10)
-      fail($sformatf("closing appends in one tile taken at %0.4f per cycle, four in five expected", rate));
+    if (window_prims < window_cycles)
+      fail($sformatf("closing appends in one tile taken at %0.4f per cycle, one expected", rate));
+    drop_unoffered();
     send_flush();
     wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
+  // Tiles of one table get three closed entries and an open run, and once
+  // the table is idle they complete their halves on consecutive words,
+  // first halves and then second halves. Each round of fills must be
+  // taken and written at one word per cycle.
+  task automatic list_fill_rate(int table_number);
+    localparam int TILES = 48;
+    int  tiles[$];
+    real rate, lowest;
+
+    traffic.skip_percent = 0;
+    list_clear();
+    list_table_tiles(table_number, TILES, tiles);
+    lowest = 2.0;
+    for (int half = 0; half < 2; half++) begin
+      repeat ((half == 0) ? 4 : 3)
+        foreach (tiles[i])
+          list_new_run(tiles[i]);
+      wait_idle();
+
+      log_start(table_number);
+      foreach (tiles[i])
+        list_new_run(tiles[i]);
+      wait_idle();
+      logging = 1'b0;
+      expect_back_to_back($sformatf("fills of half %0d in %0d tiles", half, TILES), TILES);
+      if (event_edges.size() != TILES)
+        fail($sformatf("fills of half %0d: %0d appends logged, %0d expected", half, event_edges.size(), TILES));
+      rate = logged_rate(0, TILES);
+      $display("fills of half %0d in %0d tiles of table %0d: %0d words over %0d edges, %0d appends over %0d edges",
+               half, TILES, table_number, take_edges.size(), edge_span(take_edges),
+               event_edges.size(), edge_span(event_edges));
+      if (rate < lowest)
+        lowest = rate;
+    end
+
+    $display("FIGURE fill_prims_per_cycle %0.4f", lowest);
+    if (lowest < 1.0)
+      fail($sformatf("half fills in different tiles taken at %0.4f per cycle, one expected", lowest));
+    send_flush();
+    wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
+  // Every row of one table gets three closed entries and an open run, and
+  // all 128 rows then complete their first halves on consecutive words,
+  // and after three more runs their second halves. The words go in as one
+  // stream, which must be taken on consecutive edges.
+  task automatic list_fill_wave(int table_number);
+    int  tiles[$];
+    int  fill_words[$];
+    int  words;
+    real rate, lowest;
+
+    traffic.skip_percent = 0;
+    list_clear();
+    list_table_tiles(table_number, 128, tiles);
+    if (tiles.size() != 128)
+      fail($sformatf("bench: table %0d has %0d tiles", table_number, tiles.size()));
+    log_start(table_number);
+    send_fill_rounds(tiles, fill_words);
+    words = send_queue.size();
+    wait_idle();
+    logging = 1'b0;
+    expect_back_to_back("fill wave over 128 rows", words);
+    if (event_edges.size() != words)
+      fail($sformatf("fill wave: %0d appends logged, %0d expected", event_edges.size(), words));
+
+    lowest = 2.0;
+    foreach (fill_words[half]) begin
+      rate = logged_rate(fill_words[half], tiles.size());
+      $display("fill wave of half %0d over 128 rows of table %0d: %0.4f per cycle", half, table_number, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE wave_prims_per_cycle %0.4f", lowest);
+    if (lowest < 1.0)
+      fail($sformatf("fill wave taken at %0.4f per cycle, one expected", lowest));
+    send_flush();
+    wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
+  // Waits for the input to back up with chunk_ready low, then checks that
+  // it stays backed up and that the table writes nothing more, because its
+  // reads wait for places that no chunk leaves. The writer is then
+  // released.
+  task automatic list_hold_and_release(string what, int table_number);
+    localparam int HOLD = 200;
+    longint first, written;
+    int     cycle;
+
+    first = events[table_number];
+    for (cycle = 0; cycle < 4000 && ready_low_run < 20; cycle++)
+      core_tick();
+    if (ready_low_run < 20)
+      fail($sformatf("%s: the input did not back up with chunk_ready low", what));
+    else begin
+      written = events[table_number];
+      core_cycles(HOLD);
+      if (ready_low_run < HOLD + 20)
+        fail($sformatf("%s: prim_ready rose with chunk_ready low (%0d cycles low)", what, ready_low_run));
+      if (events[table_number] != written)
+        fail($sformatf("%s: table %0d wrote %0d appends after the input had backed up", what, table_number,
+                       events[table_number] - written));
+      if (!chunk_waiting)
+        fail($sformatf("bench: %s: no chunk waiting at the port with chunk_ready low", what));
+      $display("%s with chunk_ready low: input backed up after %0d cycles, %0d appends written in table %0d",
+               what, cycle, written - first, table_number);
+    end
+    ready_mode = READY_ALWAYS;
+    wait_sent();
+  endtask
+
+  // The three streams above with chunk_ready held low from their start,
+  // over the rows that the streams used in earlier frames, so that stale
+  // entries lie in every list SRAM that they read.
+  task automatic list_streams_stalled(int table_number);
+    int tiles[$];
+    int fill_words[$];
+
+    traffic.skip_percent = 0;
+    for (int stream = 0; stream < 3; stream++) begin
+      list_clear();
+      ready_mode = READY_NEVER;
+      case (stream)
+        0: begin
+          list_table_tiles(table_number, 1, tiles);
+          traffic.new_draw();
+          send_closing(tiles[0], 200);
+          list_hold_and_release("closing appends in one tile", table_number);
+        end
+        1: begin
+          list_table_tiles(table_number, 48, tiles);
+          send_fill_rounds(tiles, fill_words);
+          list_hold_and_release("half fills in 48 tiles", table_number);
+        end
+        default: begin
+          list_table_tiles(table_number, 128, tiles);
+          send_fill_rounds(tiles, fill_words);
+          list_hold_and_release("fill wave over 128 rows", table_number);
+        end
+      endcase
+      send_flush();
+      wait_idle();
+    end
     traffic.skip_percent = 8;
   endtask
 
@@ -1801,10 +1998,12 @@ module neverset_bin_tb;
   // List port and marker cases of the pipeline model
   // ==========================================================================
 
-  function automatic void log_start();
+  function automatic void log_start(int table_number = -1);
     port_log.delete();
     take_edges.delete();
-    logging = 1'b1;
+    event_edges.delete();
+    log_table = table_number;
+    logging   = 1'b1;
   endfunction
 
   // Single-tile primitives of two draws in turn, each a run of its own
@@ -1868,16 +2067,30 @@ module neverset_bin_tb;
       end
   endfunction
 
-  // The logged words were taken on consecutive edges
+  // The logged words were taken on consecutive edges. One failure names
+  // the first gap, so that a long stream does not use up the error limit.
   function automatic void expect_back_to_back(string what, int count);
     if (take_edges.size() != count) begin
       fail($sformatf("%s: %0d words taken, %0d expected", what, take_edges.size(), count));
       return;
     end
     foreach (take_edges[k])
-      if (take_edges[k] != take_edges[0] + k)
-        fail($sformatf("%s: word %0d taken %0d edges after the first, not on consecutive edges",
-                       what, k, take_edges[k] - take_edges[0]));
+      if (take_edges[k] != take_edges[0] + k) begin
+        fail($sformatf("%s: word %0d taken %0d edges after the first, not on consecutive edges (%0d words over %0d edges)",
+                       what, k, take_edges[k] - take_edges[0], count, take_edges[count - 1] - take_edges[0] + 1));
+        return;
+      end
+  endfunction
+
+  function automatic longint edge_span(longint edges[$]);
+    return (edges.size() == 0) ? 0 : edges[edges.size() - 1] - edges[0] + 1;
+  endfunction
+
+  // Entries per cycle over count logged edges from the first given
+  function automatic real edge_rate(longint edges[$], int first, int count);
+    if (count <= 0 || first + count > edges.size())
+      return 0.0;
+    return real'(count) / real'(edges[first + count - 1] - edges[first] + 1);
   endfunction
 
   // Ten runs closed in tile (0, 0) on consecutive edges: the read of each
@@ -2032,6 +2245,8 @@ module neverset_bin_tb;
   endtask
 
   task automatic test_review();
+    int list_table;
+
     start_up(1'b0);
     review_fewer_ones();
     review_same_row();
@@ -2046,7 +2261,11 @@ module neverset_bin_tb;
     list_stale_rows();
     list_halves_waiting();
     list_fill_latency();
-    list_closing_rate();
+    list_table = test_rng.below(TABLE_COUNT);
+    list_closing_rate(list_table);
+    list_fill_rate(list_table);
+    list_fill_wave(list_table);
+    list_streams_stalled(list_table);
     list_reads_behind_closes();
     list_read_beside_write();
     list_read_order();
@@ -2380,15 +2599,19 @@ module neverset_bin_tb;
   // its 128 rows. Merge stage 0 takes bank 0's marker and then nothing more
   // from bank 0 until bank 4's marker, so the chunks of frame N+1 that bank
   // 0 makes stay in its own queue. One tile of bank 0 table 0 closes a new
-  // run with every word of frame N+1: words 5, 9, 13 and 17 complete a
-  // half, the four chunks fill the queue, and word 18 is not popped. Table 0
-  // of bank 0 therefore writes exactly 17 appends before bank 4's marker.
-  // With chunk_ready high in one cycle of four, half of bank 4's chunks
-  // reach the port 512 cycles or more after the flush, while bank 0 is
-  // done with its sweep and its appends well before that.
+  // run with every word of frame N+1, so word 4k + 1 fills half k. The
+  // reads of halves 1 to 3 take the queue's three places. The read of half
+  // 4 (word 17) then waits, the two words issued behind it (18 and 19) are
+  // still written, and the issue holds from the first cycle in which the
+  // read waits. Table 0 of bank 0 therefore writes exactly 19 appends
+  // before bank 4's marker. With chunk_ready high in one cycle of four,
+  // half of bank 4's chunks reach the port 512 cycles or more after the
+  // flush, while bank 0 is done with its sweep and its appends well before
+  // that.
   task automatic flush_queue_depth();
-    localparam int QUEUE_PLACES = 4;
-    localparam int WRITTEN      = 4 * QUEUE_PLACES + 1;
+    localparam int QUEUE_PLACES = 3;
+    localparam int WAITING_FILL = 4 * (QUEUE_PLACES + 1) + 1;
+    localparam int WRITTEN      = WAITING_FILL + 2;
     longint first_events, first_chunks;
     int     limit, x, y;
 
