@@ -120,6 +120,24 @@ signoff: all
 	$(MAKE) --no-print-directory flat-timing clock-check flat-bad
 	$(MAKE) --no-print-directory targets targets-bad
 
+# The DRC deck samples the windows of a large die, so a release also runs it
+# with nine other draws at each level. Each draw writes its own folder, and
+# every one must pass.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9
+DRC_RUNS  := $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff_drc/$(level)-seed$(seed).verdict))
+
+.PHONY: drc-seeds
+drc-seeds: $(DRC_RUNS)
+	@cat $(DRC_RUNS)
+
+build/signoff_drc/%.verdict: $(PNR_DIR)/bin_bank/final.gds $(PNR_DIR)/neverset_bin/final.gds
+	@mkdir -p $(@D)
+	level=$$(echo $* | sed 's/-seed.*//'); seed=$$(echo $* | sed 's/.*-seed//'); \
+	$(SIGNOFF) run signoff/$$level.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_drc/$* > build/signoff_drc/$*.log 2>&1; \
+	echo "$$level seed $$seed: $$(tail -1 build/signoff_drc/$*.log)" > $@.new; \
+	grep -q "SIGNOFF PARTIAL" $@.new && mv $@.new $@ || { cat $@.new; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
