@@ -2261,10 +2261,12 @@ module neverset_bin_tb;
     list_stale_rows();
     list_halves_waiting();
     list_fill_latency();
+    // Fills and the wave run in both tables of bank 0, the partition that
+    // the sign-off command mutates, and the other streams in a random table.
     list_table = test_rng.below(TABLE_COUNT);
     list_closing_rate(list_table);
-    list_fill_rate(list_table);
-    list_fill_wave(list_table);
+    list_fill_rate(1);
+    list_fill_wave(0);
     list_streams_stalled(list_table);
     list_reads_behind_closes();
     list_read_beside_write();
