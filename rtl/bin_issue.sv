@@ -217,4 +217,11 @@ module bin_issue
     credit_in_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit[t] <= CREDIT_W'(16));
   end
 
+  // Every table returns its initial credits in the same cycles, so no single
+  // counter decides when they are all back
+  for (genvar t = 1; t < TABLES; t++) begin : g_step
+    credits_in_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !credits_ready |-> credit[t] == credit[0]);
+  end
+
 endmodule

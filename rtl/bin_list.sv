@@ -230,6 +230,14 @@ module bin_list
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     held_valid_q |-> !read_use[held_place_q]);
 
+  // An SRAM that a read takes is not written. The macro would return the
+  // old word on a write, so only the entry written at the read's address
+  // would show the fault.
+  for (genvar j = 0; j < PLACES; j++) begin : g_port
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(read_use[j] && ram_write[j]));
+  end
+
   // A forwarded entry is the newest of the half being read
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     forward |-> (held_place_q == read_head[1:0]));

@@ -252,4 +252,13 @@ module bin_tile_state
 
   assign read_pending = update_append_q || update_sweep_q;
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // A row without an open run holds the cleared word, whose run fields reach
+  // no output
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (update_append_q || update_sweep_q) && !current_open |-> current == '0);
+
 endmodule
