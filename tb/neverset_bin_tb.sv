@@ -899,9 +899,12 @@ module neverset_bin_tb;
   task automatic start_up(bit random_start);
     status_t status;
 
-    // The design's own assertions hold only after a reset, so they are off
-    // until the core reset has acted.
-    $assertoff;
+    // The design's own assertions and unique-case checks hold only after a
+    // reset, so they are off until the core reset has acted. Until the bank
+    // reset arrives at the fifth edge, the tile-state phase register and the
+    // bank reset come from registers without a reset, and no port is judged.
+    // $assertoff would leave the unique-case checks on.
+    $assertcontrol(4);
 
     if (random_start) begin
       // Unreset design, random inputs
@@ -926,7 +929,7 @@ module neverset_bin_tb;
       reset_left = FABRIC_RESET_MIN + 2;
       core_cycles(CORE_RESET_MIN + 4);
     end
-    $asserton;
+    $assertcontrol(3);
     at_random_phase();
     core_rst_n      = 1'b1;
     core_release_ns = $realtime;
@@ -2572,6 +2575,109 @@ module neverset_bin_tb;
   endtask
 
   // ==========================================================================
+  // Mutant cases
+  // ==========================================================================
+
+  // When both tables of a bank ask for a half read, the table that made the
+  // bank's last read goes first. The partner bank in the same column fills
+  // the merge chain while the writer is stalled, so the tested bank's chunk
+  // queue takes exactly three reads, all of the holder table. The holder
+  // then has two more reads waiting and the other table two, and once the
+  // writer is ready all five chunks of the holder must leave first.
+  task automatic turn_keeps(int tested_row, int holder);
+    int        filler_tiles [BANKS][$];
+    int        holder_tiles [BANKS][$];
+    int        other_tiles  [BANKS][$];
+    int        order        [BANKS][$];
+    int        picks        [$];
+    int        want         [$];
+    bit        seen         [int];
+    string     got_text;
+    string     want_text;
+
+    core_reset(random_phase(), CORE_RESET_MIN);
+    wait_core_ready(core_release_ns);
+    traffic.skip_percent = 0;
+    list_clear();
+    ready_mode = READY_NEVER;
+
+    for (int bank = 0; bank < BANKS; bank++)
+      if (bank / 4 == tested_row) begin
+        list_table_tiles(2 * (bank ^ 4), 16, picks);
+        filler_tiles[bank] = picks;
+        list_table_tiles(2 * bank + holder, 5, picks);
+        holder_tiles[bank] = picks;
+        list_table_tiles(2 * bank + 1 - holder, 2, picks);
+        other_tiles[bank] = picks;
+      end
+
+    // Three closed entries and an open run in every tile
+    for (int run = 0; run < 4; run++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        foreach (filler_tiles[bank][i])
+          list_new_run(filler_tiles[bank][i]);
+        foreach (holder_tiles[bank][i])
+          list_new_run(holder_tiles[bank][i]);
+        foreach (other_tiles[bank][i])
+          list_new_run(other_tiles[bank][i]);
+      end
+
+    // Half fills, partners first
+    for (int i = 0; i < 16; i++)
+      for (int bank = 0; bank < BANKS; bank++)
+        if (filler_tiles[bank].size() != 0)
+          list_new_run(filler_tiles[bank][i]);
+    for (int i = 0; i < 5; i++)
+      for (int bank = 0; bank < BANKS; bank++)
+        if (holder_tiles[bank].size() != 0)
+          list_new_run(holder_tiles[bank][i]);
+    for (int i = 0; i < 2; i++)
+      for (int bank = 0; bank < BANKS; bank++)
+        if (other_tiles[bank].size() != 0)
+          list_new_run(other_tiles[bank][i]);
+    send_flush();
+    wait_sent();
+    core_cycles(60);
+
+    log_start();
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    logging = 1'b0;
+    traffic.skip_percent = 8;
+
+    // First chunk of each tile, which holds its full half
+    foreach (port_log[k]) begin
+      int tile;
+      if (port_log[k].last || seen.exists(int'(port_log[k].tile)))
+        continue;
+      tile = int'(port_log[k].tile);
+      seen[tile] = 1'b1;
+      order[table_of_tile(tile) / 2].push_back(tile);
+    end
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank / 4 != tested_row)
+        continue;
+      want = {holder_tiles[bank], other_tiles[bank]};
+      got_text  = "";
+      want_text = "";
+      foreach (order[bank][k])
+        got_text = {got_text, $sformatf(" %0d", table_of_tile(order[bank][k]) % 2)};
+      foreach (want[k])
+        want_text = {want_text, $sformatf(" %0d", table_of_tile(want[k]) % 2)};
+      if (order[bank] != want)
+        fail($sformatf("bank %0d, table %0d with the last read: full halves of tables%s, expected%s",
+                       bank, holder, got_text, want_text));
+    end
+  endtask
+
+  task automatic mutant_cases();
+    for (int tested_row = 0; tested_row < 2; tested_row++)
+      for (int holder = 0; holder < 2; holder++)
+        turn_keeps(tested_row, holder);
+  endtask
+
+  // ==========================================================================
   // Flushes
   // ==========================================================================
 
@@ -2746,6 +2852,7 @@ module neverset_bin_tb;
     flush_queue_contest();
     flush_queue_depth();
     flush_one_table_full();
+    mutant_cases();
   endtask
 
   // ==========================================================================

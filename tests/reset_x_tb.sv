@@ -273,6 +273,9 @@ module reset_x_tb;
   // chunk_ready is held low over every core reset and until prim_ready rises,
   // so that an output register which only clears through a transfer shows.
   initial begin
+    // The design's unique-case checks see the unknown state until the first
+    // reset has acted, so they are off until then.
+    $assertcontrol(4);
     repeat (8) @(posedge core_clk);
 
     // Idle controls, data left unknown
@@ -303,6 +306,7 @@ module reset_x_tb;
       end
     join
     wait_for_ready();
+    $assertcontrol(3);
     chunk_ready = 1'b1;
 
     // Core reset alone, in a flush sweep
