@@ -22,12 +22,21 @@ DEADLOCK_bin_state_pipe := off
 # Runs at other sizes
 # ----------------------------------------------------------------------------
 
-# The pipeline model runs with two draw IDs and one index value as written,
-# and again with one draw ID and two index values. Both at once do not end
-# within the limit.
-SIZES    := bin_state_pipe_index
+# The pipeline model runs with two rows, one draw ID and one index value as
+# written. Two rows never hold three reads, so two runs with three rows
+# reach a full read queue, one with the other table at two FIFO places and
+# one with the chunk port alone at three. The rate runs have no
+# back-pressure. Larger sizes do not end within the limit.
+SIZES    := bin_state_pipe_draws bin_state_pipe_index \
+            bin_state_pipe_rows bin_state_pipe_stall \
+            bin_state_pipe_rate bin_state_pipe_rate_rows
 
-SIZE_bin_state_pipe_index    := bin_state_pipe DRAWS 1 INDEXES 2
+SIZE_bin_state_pipe_draws     := bin_state_pipe ROWS 1 DRAWS 2
+SIZE_bin_state_pipe_index     := bin_state_pipe ROWS 1 INDEXES 2
+SIZE_bin_state_pipe_rows      := bin_state_pipe ROWS 3 MAX_COUNT 1 FIFO_DEPTH 2
+SIZE_bin_state_pipe_stall     := bin_state_pipe ROWS 3 MAX_COUNT 1 OTHER_READS false
+SIZE_bin_state_pipe_rate      := bin_state_pipe DRAWS 2 BACK_PRESSURE false
+SIZE_bin_state_pipe_rate_rows := bin_state_pipe ROWS 3 BACK_PRESSURE false
 
 # ----------------------------------------------------------------------------
 # Variants with one design rule turned off
@@ -35,46 +44,66 @@ SIZE_bin_state_pipe_index    := bin_state_pipe DRAWS 1 INDEXES 2
 
 # Each must end with the error that its rule prevents.
 VARIANTS := early_pop unaligned_merge \
-            room_for_known_chunks late_state_write \
-            no_issue_hold hold_behind_update read_beside_write \
-            reads_out_of_order unmasked_places marker_before_reads \
-            room_for_sent_chunks
+            late_state_write no_forwarding no_held_register \
+            write_bus_per_sram read_beside_held no_issue_hold \
+            read_queue_two no_room_rule two_reads_per_cycle \
+            alternating_turn unmasked_places marker_before_reads \
+            reads_out_of_order chunk_queue_two
 
-VARIANT_early_pop              := bin_messages   MARKER_HOLD        false
-EXPECT_early_pop               := chunk of the next frame before chunk_last
+VARIANT_early_pop           := bin_messages   MARKER_HOLD        false
+EXPECT_early_pop            := chunk of the next frame before chunk_last
 
-VARIANT_unaligned_merge        := bin_messages   MERGE_ALIGN        false
-EXPECT_unaligned_merge         := chunk of the next frame before chunk_last
+VARIANT_unaligned_merge     := bin_messages   MERGE_ALIGN        false
+EXPECT_unaligned_merge      := chunk of the next frame before chunk_last
 
-VARIANT_room_for_known_chunks  := bin_state_pipe ROOM_FOR_READ      false
-EXPECT_room_for_known_chunks   := chunk queue overflow
+VARIANT_late_state_write    := bin_state_pipe LATE_WRITE         true
+EXPECT_late_state_write     := stale tile state read
 
-VARIANT_late_state_write       := bin_state_pipe LATE_WRITE         true
-EXPECT_late_state_write        := stale tile state read
+VARIANT_no_forwarding       := bin_state_pipe FORWARD            false
+EXPECT_no_forwarding        := stale list word read
 
-# Without the hold a read can both overflow the read queue and wait until
-# its half is written again. Four read queue places leave only the second,
-# because the chunk queue room allows at most three reads in flight.
-VARIANT_no_issue_hold          := bin_state_pipe ISSUE_HOLD         false READ_DEPTH 4
-EXPECT_no_issue_hold           := entry written into a half whose read waits
+VARIANT_no_held_register    := bin_state_pipe HELD_REGISTER      false
+EXPECT_no_held_register     := list SRAM takes two operations in one cycle
 
-VARIANT_hold_behind_update     := bin_state_pipe HOLD_BEHIND_UPDATE false READ_DEPTH 4
-EXPECT_hold_behind_update      := entry written into a half whose read waits
+VARIANT_write_bus_per_sram  := bin_state_pipe SHARED_WRITE_BUS   false \
+                               MAX_COUNT 1
+EXPECT_write_bus_per_sram   := list write bus takes two entries in one cycle
 
-VARIANT_read_beside_write      := bin_state_pipe READ_AFTER_WRITE   false
-EXPECT_read_beside_write       := list SRAM takes two operations in one cycle
+# It takes four closing appends in a row over three rows, so it runs at the
+# size of the stall run.
+VARIANT_read_beside_held    := bin_state_pipe HELD_HALF_ONLY     false \
+                               ROWS 3 MAX_COUNT 1 OTHER_READS false
+EXPECT_read_beside_held     := held write register overflow
 
-VARIANT_reads_out_of_order     := bin_state_pipe READ_ORDER         false
-EXPECT_reads_out_of_order      := chunk out of order
+VARIANT_no_issue_hold       := bin_state_pipe ISSUE_HOLD         false
+EXPECT_no_issue_hold        := entry written into a half whose read waits
 
-VARIANT_unmasked_places        := bin_state_pipe MASK_UNUSED        false
-EXPECT_unmasked_places         := read of undefined value in t.list_ram
+VARIANT_read_queue_two      := bin_state_pipe READ_DEPTH         2 \
+                               ROWS 3 MAX_COUNT 1 FIFO_DEPTH 2
+EXPECT_read_queue_two       := read queue overflow
 
-VARIANT_marker_before_reads    := bin_state_pipe MARKER_AFTER_READS false
-EXPECT_marker_before_reads     := marker before a chunk of its frame
+VARIANT_no_room_rule        := bin_state_pipe ROOM_RULE          false
+EXPECT_no_room_rule         := chunk queue overflow
 
-VARIANT_room_for_sent_chunks   := bin_state_pipe ROOM_FOR_WAITING   false
-EXPECT_room_for_sent_chunks    := chunk queue overflow
+VARIANT_two_reads_per_cycle := bin_state_pipe ONE_READ           false
+EXPECT_two_reads_per_cycle  := bank makes two half reads in one cycle
+
+VARIANT_alternating_turn    := bin_state_pipe LAST_READER_FIRST  false
+EXPECT_alternating_turn     := half read against the turn
+
+VARIANT_unmasked_places     := bin_state_pipe MASK_UNUSED        false
+EXPECT_unmasked_places      := stale list word read
+
+VARIANT_marker_before_reads := bin_state_pipe MARKER_AFTER_READS false
+EXPECT_marker_before_reads  := marker before a chunk of its frame
+
+VARIANT_reads_out_of_order  := bin_state_pipe READ_ORDER         false
+EXPECT_reads_out_of_order   := chunk out of order
+
+# Two places serve one chunk per cycle only for two reads in a row.
+VARIANT_chunk_queue_two     := bin_state_pipe QUEUE_DEPTH        2 \
+                               ROWS 3 BACK_PRESSURE false
+EXPECT_chunk_queue_two      := issue held without back-pressure
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -124,7 +153,7 @@ $(OUT)/%.fail: $$(firstword $$(VARIANT_$$*)).m Makefile
 	$(CC) $(CFLAGS) -o $(OUT)/$* $(OUT)/$*.c -lpthread
 	! timeout $(LIMIT) $(OUT)/$* > $(OUT)/$*.log 2>&1
 	grep -q "$(EXPECT_$*)" $(OUT)/$*.log
-	echo "$* failed as expected: $(EXPECT_$*)" | tee $@
+	echo "$* failed as expected: $(EXPECT_$*):$$(grep -h 'states,' $(OUT)/$*.log | tail -1 | tr -s ' \t' ' ')" | tee $@
 
 clean:
 	rm -f $(foreach name,$(MODELS) $(SIZES) $(VARIANTS),$(OUT)/$(name) $(OUT)/$(name).c $(OUT)/$(name).log \

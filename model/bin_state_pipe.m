@@ -1,6 +1,6 @@
 -- ============================================================================
 -- bin_state_pipe.m
--- Tile-state pipeline of one table, cycle by cycle
+-- Tile-state pipeline and list port of one table
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
@@ -10,50 +10,73 @@
 const
   ROWS               : 2;
   HALF               : 2;
-  DRAWS              : 2;
+  DRAWS              : 1;
   INDEXES            : 1;
   MAX_COUNT          : 2;
   FIFO_DEPTH         : 3;
   QUEUE_DEPTH        : 3;
-  READ_DEPTH         : 2;
+  READ_DEPTH         : 3;
 
-  -- The table pops only while the chunk queue has a place for every
-  -- operation that can still send a chunk, the one in the read stage too.
-  ROOM_FOR_READ      : true;
+  -- The chunk port may stall and the other table may take places. Set to
+  -- false, the run checks that no read then waits.
+  BACK_PRESSURE      : true;
 
-  -- Reads in the read queue keep their place in the chunk queue.
-  ROOM_FOR_WAITING   : true;
+  -- The other table of the bank may ask for half reads.
+  OTHER_READS        : true;
+
+  -- Cycles that a read may wait at the head of the read queue while a
+  -- chunk queue place is left and the other table makes no read.
+  WAIT_LIMIT         : 2;
 
   -- The state macro is written from the write register one edge after the
   -- update, instead of at the same edge.
   LATE_WRITE         : false;
 
+  -- A close entry whose SRAM is busy goes into the held write register.
+  -- Set to false, it is written anyway.
+  HELD_REGISTER      : true;
+
+  -- The four SRAMs share one write bus, so the close entry is also held
+  -- while the held entry is written. Set to false, each SRAM has its own.
+  SHARED_WRITE_BUS   : true;
+
+  -- A read of the held entry's own half takes that entry from the register.
+  -- Set to false, it reads the place from its SRAM like the others.
+  FORWARD            : true;
+
+  -- The head of the read queue is not made while the held entry belongs to
+  -- another half.
+  HELD_HALF_ONLY     : true;
+
   -- The table issues no append and no sweep row in a cycle after which a
-  -- half read would still wait, unless the update stage is empty.
+  -- read still waits.
   ISSUE_HOLD         : true;
 
-  -- A single read left waiting holds the issue while the update stage holds
-  -- a step. Set to false, only two waiting reads hold it.
-  HOLD_BEHIND_UPDATE : true;
+  -- A read is made only when a chunk queue place is left for it.
+  ROOM_RULE          : true;
 
-  -- A half read waits for a cycle in which the close stage writes no entry.
-  READ_AFTER_WRITE   : true;
+  -- The bank makes one half read in a cycle for both tables. Set to false,
+  -- both tables read in one cycle when two places are left.
+  ONE_READ           : true;
 
-  -- Half reads are served in the order of their entry writes. Set to false,
-  -- a read that has just waited for its write goes ahead of older reads.
-  READ_ORDER         : true;
+  -- When both tables ask, the one that made the bank's last read goes
+  -- first. Set to false, the turn passes to the loser of every contest.
+  LAST_READER_FIRST  : true;
 
-  -- Places at and above the half's entry count are sent invalid, whatever
-  -- the list SRAMs hold.
+  -- Places above last are sent as zeros and their SRAMs are not read.
   MASK_UNUSED        : true;
 
-  -- The marker also waits until no half read is in the read queue.
+  -- The marker also waits until the read queue is empty.
   MARKER_AFTER_READS : true;
+
+  -- A new read joins the read queue at its tail. Set to false, it goes
+  -- ahead of the reads that wait.
+  READ_ORDER         : true;
 
   SLOTS              : 2 * HALF;
   ADDRESSES          : 2 * ROWS;
   AHEAD              : FIFO_DEPTH + QUEUE_DEPTH + 2;
-  EXPECT_DEPTH       : QUEUE_DEPTH + ROWS;
+  EXPECT_DEPTH       : READ_DEPTH + ROWS + 2;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -63,7 +86,6 @@ type
   RowId          : 0..ROWS-1;
   SlotId         : 0..SLOTS-1;
   PlaceId        : 0..HALF-1;
-  PlaceCount     : 0..HALF;
   HalfId         : 0..1;
   Address        : 0..ADDRESSES-1;
   DrawId         : scalarset(DRAWS);
@@ -74,8 +96,9 @@ type
   ReadCount      : 0..READ_DEPTH;
   ExpectCount    : 0..EXPECT_DEPTH;
   FrameAhead     : 0..AHEAD;
+  WaitCount      : 0..WAIT_LIMIT;
   Potential      : 0..255;
-  PortUse        : array [0..HALF-1] of 0..2;
+  PortUse        : array [PlaceId] of 0..1;
 
   -- Tile-state word. The run fields are undefined while no run is open.
   StateWord : record
@@ -124,7 +147,7 @@ type
   HalfRead : record
     row          : RowId;
     half         : HalfId;
-    used         : PlaceCount;
+    last         : PlaceId;
   end;
 
   -- One record of the close stage: an entry write, a half read behind it,
@@ -137,7 +160,16 @@ type
     entry        : Entry;
     read         : boolean;
     half         : HalfId;
-    used         : PlaceCount;
+    last         : PlaceId;
+  end;
+
+  -- with_read marks an entry whose own close also queued a half read.
+  HeldWrite : record
+    valid        : boolean;
+    place        : PlaceId;
+    address      : Address;
+    entry        : Entry;
+    with_read    : boolean;
   end;
 
   ChunkStage : record
@@ -147,8 +179,10 @@ type
     frame        : FrameAhead;
   end;
 
+  Owner : enum { OWN, OTHER, MARKER };
+
   QueueItem : record
-    marker       : boolean;
+    owner        : Owner;
     frame        : FrameAhead;
   end;
 
@@ -178,13 +212,19 @@ type
     read         : ReadStage;
     write        : WriteRegister;
     close        : CloseStage;
+    held         : HeldWrite;
     read_count   : ReadCount;
     read_queue   : array [0..READ_DEPTH-1] of HalfRead;
     chunk        : ChunkStage;
-    queue_count  : QueueCount;
-    queue        : array [0..QUEUE_DEPTH-1] of QueueItem;
     owed         : FifoCount;
     credits      : FifoCount;
+
+    -- Bank: turn, chunk queue, and the chunk stage when it holds the
+    -- other table's read
+    our_turn     : boolean;
+    other_chunk  : boolean;
+    queue_count  : QueueCount;
+    queue        : array [0..QUEUE_DEPTH-1] of QueueItem;
 
     -- Macros
     state_ram    : array [RowId] of StateWord;
@@ -196,9 +236,18 @@ type
     expect_count : ExpectCount;
     expect       : array [0..EXPECT_DEPTH-1] of Expected;
     frame        : FrameAhead;
+
+    -- The checks keep their own record of the bank's last reader, apart
+    -- from the turn flag of the design.
+    made_last    : boolean;
+    waited       : WaitCount;
   end;
 
   InputKind : enum { NONE, FLUSH, APPEND_WORD };
+
+  -- The other table of the bank: quiet, asking for a half read, or swept
+  -- with nothing in flight.
+  OtherTable : enum { QUIET, ASKS, DONE };
 
   Input : record
     kind         : InputKind;
@@ -206,7 +255,7 @@ type
     draw         : DrawId;
     index        : IndexValue;
     ready        : boolean;
-    marker_ready : boolean;
+    other        : OtherTable;
   end;
 
 var
@@ -267,17 +316,42 @@ begin
   return true;
 end;
 
+function places_left(t : Table) : 0..QUEUE_DEPTH;
+var used : 0..QUEUE_DEPTH+2;
+begin
+  used := t.queue_count + (t.chunk.valid ? 1 : 0) + (t.other_chunk ? 1 : 0);
+  if used >= QUEUE_DEPTH then
+    return 0;
+  endif;
+  return QUEUE_DEPTH - used;
+end;
+
+-- The head read may be made as far as the held write register goes.
+function head_clear(t : Table) : boolean;
+begin
+  if t.read_count = 0 then
+    return false;
+  endif;
+  return !t.held.valid
+       | !HELD_HALF_ONLY
+       | t.held.address = address_of(t.read_queue[0].row, t.read_queue[0].half);
+end;
+
 function pipeline_empty(t : Table) : boolean;
 begin
-  return !t.read.valid & !t.close.valid & t.read_count = 0 & !t.chunk.valid;
+  return !t.read.valid & !t.close.valid & !t.held.valid
+       & t.read_count = 0 & !t.chunk.valid;
 end;
 
 function marker_allowed(t : Table) : boolean;
 begin
-  if MARKER_AFTER_READS then
-    return pipeline_empty(t);
-  endif;
-  return !t.read.valid & !t.close.valid & !t.chunk.valid;
+  return t.mode = SWEPT
+       & !t.read.valid
+       & !(t.close.valid & t.close.read)
+       & (t.read_count = 0 | !MARKER_AFTER_READS)
+       & !t.chunk.valid
+       & !t.other_chunk
+       & t.queue_count < QUEUE_DEPTH;
 end;
 
 function drained(t : Table) : boolean;
@@ -285,12 +359,13 @@ begin
   return t.mode = NORMAL
        & t.fifo_count = 0
        & pipeline_empty(t)
+       & !t.other_chunk
        & t.queue_count = 0
        & t.owed = 0
        & t.credits = FIFO_DEPTH;
 end;
 
-procedure reset_table(var t : Table);
+procedure reset_table(var t : Table; first_turn : boolean);
 begin
   undefine t;
   t.mode := CLEARING;
@@ -299,17 +374,22 @@ begin
   t.read.valid := false;
   t.write.valid := false;
   t.close.valid := false;
+  t.held.valid := false;
   t.read_count := 0;
   t.chunk.valid := false;
-  t.queue_count := 0;
   t.owed := 0;
   t.credits := 0;
+  t.our_turn := first_turn;
+  t.other_chunk := false;
+  t.queue_count := 0;
   for r : RowId do
     t.reference[r].open := false;
     t.reference[r].pending := 0;
   end;
   t.expect_count := 0;
   t.frame := 0;
+  t.made_last := first_turn;
+  t.waited := 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -437,7 +517,10 @@ end;
 
 procedure check_output(var t : Table; item : QueueItem);
 begin
-  if !item.marker then
+  if item.owner = OTHER then
+    return;
+  endif;
+  if item.owner = OWN then
     assert item.frame = 0 "chunk of the next frame before the marker";
     return;
   endif;
@@ -454,7 +537,7 @@ begin
     t.chunk.frame := t.chunk.frame - 1;
   endif;
   for k : 1..QUEUE_DEPTH-1 do
-    if k < t.queue_count & !t.queue[k].marker then
+    if k < t.queue_count & t.queue[k].owner = OWN then
       assert t.queue[k].frame > 0 "marker before a chunk of its frame";
       t.queue[k].frame := t.queue[k].frame - 1;
     endif;
@@ -462,43 +545,68 @@ begin
   t.frame := t.frame - 1;
 end;
 
+-- An entry may reach a half whose read waits only as that read's own
+-- newest entry, held in the cycle after the close that queued the read.
+procedure check_entry_write(var t : Table; address : Address; own_read : boolean);
+var newest : 0..READ_DEPTH;
+begin
+  newest := READ_DEPTH;
+  if own_read then
+    newest := READ_ORDER ? t.read_count - 1 : 0;
+  endif;
+  for k : 0..READ_DEPTH-1 do
+    if k < t.read_count & k != newest then
+      if address_of(t.read_queue[k].row, t.read_queue[k].half) = address then
+        error "entry written into a half whose read waits";
+      endif;
+    endif;
+  end;
+end;
+
 -- ----------------------------------------------------------------------------
--- List port
+-- List SRAMs
 -- ----------------------------------------------------------------------------
 
--- A half read takes all list SRAMs at one address. Its chunk is built from
--- the read data alone.
+procedure take_sram(var ops : PortUse; place : PlaceId);
+begin
+  if ops[place] > 0 then
+    error "list SRAM takes two operations in one cycle";
+  endif;
+  ops[place] := ops[place] + 1;
+end;
+
+procedure read_place(var t : Table; var ops : PortUse; place : PlaceId;
+                     address : Address; var target : Place);
+begin
+  take_sram(ops, place);
+  if isundefined(t.list_ram[place][address].draw) then
+    error "stale list word read";
+  endif;
+  target.valid := true;
+  target.entry := t.list_ram[place][address];
+end;
+
+-- Places up to last come from their SRAMs, except the held entry of the
+-- same half, which is taken from the register.
 procedure read_half(var t : Table; var ops : PortUse; request : HalfRead;
                     var chunk : ChunkStage);
 var address : Address;
 begin
-  for p : PlaceId do
-    if ops[p] > 0 then
-      error "list SRAM takes two operations in one cycle";
-    endif;
-    ops[p] := ops[p] + 1;
-  end;
-
   address := address_of(request.row, request.half);
   chunk.valid := true;
   chunk.row := request.row;
   for p : PlaceId do
-    if MASK_UNUSED & p >= request.used then
+    if p > request.last & MASK_UNUSED then
       chunk.place[p].valid := false;
-    else
+    elsif FORWARD & t.held.valid & t.held.address = address & t.held.place = p
+        & p <= request.last then
       chunk.place[p].valid := true;
-      chunk.place[p].entry.draw := t.list_ram[p][address].draw;
-      chunk.place[p].entry.first := t.list_ram[p][address].first;
-      chunk.place[p].entry.count := t.list_ram[p][address].count;
+      chunk.place[p].entry := t.held.entry;
+    else
+      read_place(t, ops, p, address, chunk.place[p]);
     endif;
   end;
   check_chunk(t, chunk);
-
-  -- A half that has left is never read again, so its words are dropped
-  -- from the state. A later read of them is an error.
-  for p : PlaceId do
-    undefine t.list_ram[p][address];
-  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -508,12 +616,17 @@ end;
 procedure step(var t : Table; input : Input);
 var
   old_ram        : array [RowId] of StateWord;
-  waiting        : 0..READ_DEPTH+1;
-  port_free      : boolean;
-  left           : 0..READ_DEPTH+1;
-  hold           : boolean;
-  reserved       : 0..READ_DEPTH+3;
+  left           : 0..QUEUE_DEPTH;
+  own_asks       : boolean;
+  other_asks     : boolean;
   room           : boolean;
+  both           : boolean;
+  own_first      : boolean;
+  own_made       : boolean;
+  other_made     : boolean;
+  held_written   : boolean;
+  waits          : boolean;
+  hold           : boolean;
   pop            : boolean;
   load_sweep     : boolean;
   send_marker    : boolean;
@@ -523,18 +636,17 @@ var
   updated        : StateWord;
   closes         : boolean;
   sends          : boolean;
-  queue_before   : QueueCount;
   closed         : Entry;
   slot           : SlotId;
-  used           : PlaceCount;
   next_read      : ReadStage;
   next_write     : WriteRegister;
   next_close     : CloseStage;
   next_chunk     : ChunkStage;
   ops            : PortUse;
-  close_served   : boolean;
   request        : HalfRead;
+  read_address   : Address;
   address        : Address;
+  place          : PlaceId;
   word           : Word;
 begin
   -- Read-old macro: a read captured at this edge sees no write of this edge
@@ -549,40 +661,69 @@ begin
   next_close.valid := false;
   next_chunk.valid := false;
 
-  -- Issue hold
-  -- The port serves one read in this cycle if the close stage writes no
-  -- entry. A single read left waiting is served in the next cycle when the
-  -- update stage is empty now, because the close stage then writes nothing.
-  waiting := t.read_count + (t.close.valid & t.close.read ? 1 : 0);
-  port_free := !(t.close.valid & t.close.write);
-  left := waiting - (port_free & waiting > 0 ? 1 : 0);
-  hold := ISSUE_HOLD & (left > 1 | (left = 1 & t.read.valid & HOLD_BEHIND_UPDATE));
+  -- Bank read
+  -- A chunk that leaves in this cycle frees its place only at the next
+  -- edge, so the count is taken at the start of the cycle.
+  left := places_left(t);
+  own_asks := head_clear(t);
+  other_asks := input.other = ASKS;
+  room := left > 0 | !ROOM_RULE;
+  both := !ONE_READ & left >= 2;
+  own_first := own_asks & (!other_asks | t.our_turn);
+  own_made := room & own_asks & (own_first | both);
+  other_made := room & other_asks & (!own_first | both);
 
-  -- Chunk queue room, for every step that can still send a chunk
-  reserved := (t.close.valid & t.close.read ? 1 : 0)
-            + (ROOM_FOR_WAITING ? t.read_count : 0)
-            + (t.chunk.valid ? 1 : 0);
-  if ROOM_FOR_READ & t.read.valid then
-    reserved := reserved + 1;
+  -- Turn
+  if LAST_READER_FIRST then
+    if own_made | other_made then
+      t.our_turn := own_made;
+    endif;
+  elsif own_asks & other_asks & (own_made | other_made) then
+    t.our_turn := !own_made;
   endif;
-  room := t.queue_count + reserved < QUEUE_DEPTH;
 
-  -- A flush token is popped without an issue, so neither the hold nor the
-  -- room applies to it.
+  -- Turn check
+  if own_made & other_made then
+    error "bank makes two half reads in one cycle";
+  endif;
+  if own_asks & left > 0 & (!other_asks | t.made_last) != own_made then
+    error "half read against the turn";
+  endif;
+  if own_made | other_made then
+    t.made_last := own_made;
+  endif;
+
+  -- Issue hold
+  waits := t.read_count > (own_made ? 1 : 0);
+  hold := ISSUE_HOLD & waits;
+
+  -- Rate without back-pressure
+  if (waits | hold) & !BACK_PRESSURE then
+    error "issue held without back-pressure";
+  endif;
+
+  -- Waits with a place left and the bank idle
+  if t.read_count > 0 & !own_made & !other_made & left > 0 then
+    if t.waited = WAIT_LIMIT then
+      error "read waits with the bank idle";
+    endif;
+    t.waited := t.waited + 1;
+  elsif own_made | t.read_count = 0 then
+    t.waited := 0;
+  endif;
+
+  -- A flush token is popped without an issue, so the hold does not apply
+  -- to it.
   if t.mode = NORMAL & t.fifo_count > 0 then
-    pop := t.fifo[0].flush | (room & !hold);
+    pop := t.fifo[0].flush | !hold;
   else
     pop := false;
   endif;
-  load_sweep := t.mode = SWEEPING & room & !hold;
-  send_marker := t.mode = SWEPT
-               & marker_allowed(t)
-               & input.marker_ready
-               & t.queue_count < QUEUE_DEPTH;
+  load_sweep := t.mode = SWEEPING & !hold;
+  send_marker := marker_allowed(t) & input.other = DONE;
   owed_next := t.owed;
 
   -- Chunk output
-  queue_before := t.queue_count;
   if input.ready & t.queue_count > 0 then
     head := t.queue[0];
     check_output(t, head);
@@ -593,68 +734,101 @@ begin
     t.queue_count := t.queue_count - 1;
   endif;
 
-  -- Chunk into the queue
+  -- Chunk stage into the queue
   if t.chunk.valid then
-    if queue_before = QUEUE_DEPTH then
+    if t.queue_count = QUEUE_DEPTH then
       error "chunk queue overflow";
     endif;
-    t.queue[t.queue_count].marker := false;
+    t.queue[t.queue_count].owner := OWN;
     t.queue[t.queue_count].frame := t.chunk.frame;
     t.queue_count := t.queue_count + 1;
   endif;
+  if t.other_chunk then
+    if t.queue_count = QUEUE_DEPTH then
+      error "chunk queue overflow";
+    endif;
+    t.queue[t.queue_count].owner := OTHER;
+    undefine t.queue[t.queue_count].frame;
+    t.queue_count := t.queue_count + 1;
+  endif;
+  t.other_chunk := other_made;
 
-  -- List port: entry write of the close stage
+  -- List SRAMs: half read
   for p : PlaceId do
     ops[p] := 0;
   end;
-  close_served := false;
-  if t.close.valid then
-    alias cs : t.close do
-      if cs.write then
-        if cs.read then
-          assert cs.slot / HALF = cs.half "entry written outside its half";
-        endif;
-        for k : 0..READ_DEPTH-1 do
-          if k < t.read_count then
-            if t.read_queue[k].row = cs.row & t.read_queue[k].half = cs.slot / HALF then
-              error "entry written into a half whose read waits";
-            endif;
-          endif;
-        end;
-        address := address_of(cs.row, cs.slot / HALF);
-        t.list_ram[cs.slot % HALF][address] := cs.entry;
-        ops[cs.slot % HALF] := ops[cs.slot % HALF] + 1;
+  if own_made then
+    request := t.read_queue[0];
+    read_address := address_of(request.row, request.half);
+    read_half(t, ops, request, next_chunk);
+  endif;
+
+  -- List SRAMs: held write
+  held_written := false;
+  if t.held.valid then
+    alias hw : t.held do
+      if ops[hw.place] = 0 then
+        held_written := true;
+        check_entry_write(t, hw.address, hw.with_read);
+        t.list_ram[hw.place][hw.address] := hw.entry;
+        take_sram(ops, hw.place);
+        undefine hw;
+        hw.valid := false;
       endif;
     end;
   endif;
 
-  -- List port: half read
-  if port_free | !READ_AFTER_WRITE then
-    if t.read_count > 0 then
-      request := t.read_queue[0];
-      for k : 0..READ_DEPTH-2 do
-        t.read_queue[k] := t.read_queue[k+1];
-      end;
-      undefine t.read_queue[READ_DEPTH-1];
-      t.read_count := t.read_count - 1;
-      read_half(t, ops, request, next_chunk);
-    elsif t.close.valid & t.close.read then
-      request.row := t.close.row;
-      request.half := t.close.half;
-      request.used := t.close.used;
-      close_served := true;
-      read_half(t, ops, request, next_chunk);
-    endif;
+  -- List SRAMs: entry write of the close stage
+  if t.close.valid & t.close.write then
+    alias cs : t.close do
+      if cs.read then
+        assert cs.slot / HALF = cs.half "entry written outside its half";
+      endif;
+      place := cs.slot % HALF;
+      address := address_of(cs.row, cs.slot / HALF);
+      check_entry_write(t, address, false);
+      if (ops[place] = 0 & !(held_written & SHARED_WRITE_BUS)) | !HELD_REGISTER then
+        if held_written then
+          error "list write bus takes two entries in one cycle";
+        endif;
+        t.list_ram[place][address] := cs.entry;
+        take_sram(ops, place);
+      else
+        if t.held.valid then
+          error "held write register overflow";
+        endif;
+        t.held.valid := true;
+        t.held.place := place;
+        t.held.address := address;
+        t.held.entry := cs.entry;
+        t.held.with_read := cs.read;
+      endif;
+    end;
+  endif;
+
+  -- A half that has been read is never read again, so its words are
+  -- dropped from the state. A later read of them is an error.
+  if own_made then
+    for p : PlaceId do
+      undefine t.list_ram[p][read_address];
+    end;
   endif;
 
   -- Read queue
-  if t.close.valid & t.close.read & !close_served then
+  if own_made then
+    for k : 0..READ_DEPTH-2 do
+      t.read_queue[k] := t.read_queue[k+1];
+    end;
+    undefine t.read_queue[READ_DEPTH-1];
+    t.read_count := t.read_count - 1;
+  endif;
+  if t.close.valid & t.close.read then
     if t.read_count = READ_DEPTH then
       error "read queue overflow";
     endif;
     request.row := t.close.row;
     request.half := t.close.half;
-    request.used := t.close.used;
+    request.last := t.close.last;
     if READ_ORDER then
       t.read_queue[t.read_count] := request;
     else
@@ -715,9 +889,8 @@ begin
 
       -- Close stage
       slot := current.tail;
-      used := slot % HALF + (closes ? 1 : 0);
       sends := (rd.kind = APPEND & closes & slot % HALF = HALF - 1)
-             | (rd.kind = SWEEP & used > 0);
+             | (rd.kind = SWEEP & (closes | slot % HALF > 0));
       if closes | sends then
         next_close.valid := true;
         next_close.row := rd.row;
@@ -729,7 +902,7 @@ begin
         next_close.read := sends;
         if sends then
           next_close.half := slot / HALF;
-          next_close.used := used;
+          next_close.last := closes ? slot % HALF : slot % HALF - 1;
         endif;
       endif;
       if rd.kind = APPEND & closes then
@@ -803,7 +976,8 @@ begin
 
   -- Bank marker
   if send_marker then
-    t.queue[t.queue_count].marker := true;
+    t.queue[t.queue_count].owner := MARKER;
+    undefine t.queue[t.queue_count].frame;
     t.queue_count := t.queue_count + 1;
     t.mode := NORMAL;
     owed_next := owed_next + 1;
@@ -858,61 +1032,80 @@ begin
   t.write := next_write;
   t.close := next_close;
   t.chunk := next_chunk;
+
+  if t.read_count = 0 then
+    t.waited := 0;
+  endif;
 end;
 
--- Holding the output or the marker back only makes a different cycle when
--- there is something to hold.
-function holds_matter(ready : boolean; marker_ready : boolean) : boolean;
+-- An input that changes nothing in this state is left out: a low ready bit
+-- with an empty queue, a request with no place left, or the other table's
+-- end of sweep while the marker cannot go.
+function input_matters(ready : boolean; other : OtherTable) : boolean;
 begin
-  return (ready | table.queue_count > 0)
-       & (marker_ready | (table.mode = SWEPT & marker_allowed(table)));
+  if !BACK_PRESSURE & (!ready | other = ASKS) then
+    return false;
+  endif;
+  if !ready & table.queue_count = 0 then
+    return false;
+  endif;
+  switch other
+  case ASKS:
+    return OTHER_READS & table.mode != CLEARING & places_left(table) > 0;
+  case DONE:
+    return marker_allowed(table);
+  else
+    return true;
+  endswitch;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Reset and clock
 -- ----------------------------------------------------------------------------
 
-startstate "core reset"
-begin
-  reset_table(table);
+ruleset first_turn : boolean do
+  startstate "core reset"
+  begin
+    reset_table(table, first_turn);
+  end;
+
+  rule "core reset in traffic"
+    table.mode != CLEARING | table.clear_row != 0
+  ==>
+  begin
+    reset_table(table, first_turn);
+  end;
 end;
 
-rule "core reset in traffic"
-  table.mode != CLEARING | table.clear_row != 0
-==>
-begin
-  reset_table(table);
-end;
-
-ruleset ready : boolean; marker_ready : boolean do
+ruleset ready : boolean; other : OtherTable do
   rule "cycle, no word"
-    holds_matter(ready, marker_ready)
+    input_matters(ready, other)
   ==>
   var input : Input;
   begin
     undefine input;
     input.kind := NONE;
     input.ready := ready;
-    input.marker_ready := marker_ready;
+    input.other := other;
     step(table, input);
   end;
 
   rule "cycle, flush"
-    table.credits > 0 & holds_matter(ready, marker_ready)
+    table.credits > 0 & input_matters(ready, other)
   ==>
   var input : Input;
   begin
     undefine input;
     input.kind := FLUSH;
     input.ready := ready;
-    input.marker_ready := marker_ready;
+    input.other := other;
     step(table, input);
   end;
 end;
 
-ruleset ready : boolean; marker_ready : boolean; row : RowId; draw : DrawId; index : IndexValue do
+ruleset ready : boolean; other : OtherTable; row : RowId; draw : DrawId; index : IndexValue do
   rule "cycle, append"
-    table.credits > 0 & holds_matter(ready, marker_ready)
+    table.credits > 0 & input_matters(ready, other)
   ==>
   var input : Input;
   begin
@@ -921,7 +1114,7 @@ ruleset ready : boolean; marker_ready : boolean; row : RowId; draw : DrawId; ind
     input.draw := draw;
     input.index := index;
     input.ready := ready;
-    input.marker_ready := marker_ready;
+    input.other := other;
     step(table, input);
   end;
 end;
@@ -931,7 +1124,8 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Work left, weighted by the steps that each item still has to take. With
--- no new word and the output and marker allowed, every cycle must lower it.
+-- no new word, the output ready and the other table done, every cycle must
+-- lower it.
 function work_left(t : Table) : Potential;
 var work : Potential;
 begin
@@ -939,22 +1133,28 @@ begin
   if t.chunk.valid then
     work := work + 2;
   endif;
+  if t.other_chunk then
+    work := work + 2;
+  endif;
+  if t.held.valid then
+    work := work + 1;
+  endif;
   if t.close.valid then
-    work := work + (t.close.read ? 4 : 0) + (t.close.write ? 1 : 0);
+    work := work + (t.close.read ? 4 : 0) + (t.close.write ? 2 : 0);
   endif;
   if t.read.valid then
-    work := work + 6;
+    work := work + 7;
   endif;
   for k : 0..FIFO_DEPTH-1 do
     if k < t.fifo_count then
-      work := work + (t.fifo[k].flush ? 7 * ROWS + 4 : 8);
+      work := work + (t.fifo[k].flush ? 8 * ROWS + 4 : 9);
     endif;
   end;
   switch t.mode
   case CLEARING:
     work := work + ROWS - t.clear_row + FIFO_DEPTH + 1;
   case SWEEPING:
-    work := work + 7 * (ROWS - t.sweep_row) + 3;
+    work := work + 8 * (ROWS - t.sweep_row) + 3;
   case SWEPT:
     work := work + 3;
   else
@@ -974,14 +1174,14 @@ begin
   undefine idle;
   idle.kind := NONE;
   idle.ready := true;
-  idle.marker_ready := true;
+  idle.other := DONE;
   step(copy, idle);
   return work_left(copy) < work_left(table);
 end;
 
 invariant "clearing sweep sends nothing"
   table.mode = CLEARING
-    -> table.queue_count = 0 & pipeline_empty(table);
+    -> table.queue_count = 0 & pipeline_empty(table) & !table.close.valid;
 
 -- Once no step is left in the read stage, the close stage or the read
 -- queue, every chunk that the reference expects has been read.
