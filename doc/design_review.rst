@@ -264,8 +264,8 @@ concern the port of release 1.0 and are superseded by this one.
      up to 12), against exactly 10 in                or filled halves, and defines the     at most 10 in both sign-off
      section 5.3, and its condition was              absence of contention at the ports:   configurations.
      not visible at the ports. With the              earlier appends written, no other
-     other table of the bank running a               table sending chunks, ``chunk_ready``
-     fill wave, a lone append reached                high.
+     other table of the bank running a               table sending chunks, and
+     fill wave, a lone append reached                ``chunk_ready`` high.
      L = 15 under that wording.
 26   A read that has room waits while a    medium    The bank makes one half read in a     Bench cases of the fill streams with
      held entry of another half is                   cycle, and the table that made the    ``chunk_ready`` held low and then
@@ -314,11 +314,18 @@ concern the port of release 1.0 and are superseded by this one.
 6. Status
 =========
 
-The bench cases of findings 1 to 7, 11 to 13, 15, 16, 18, 19 and 24 are in
-the testbench and pass (``make bench``), and the four-state reset check
-covers finding 1. The whole sign-off runs of run 008 cover findings 2
-(gate-level simulation at both levels), 9 and 10 (port registers' skew and
-the clock tree), 14 (each partition counted with its own run's power at the
-top's IR drop), 15 (the partition's rtl check passes with all ten macros
-read) and 17. Findings 20 to 22 are covered by the pipeline model of the
-list port (``make model``).
+The bench cases of findings 1 to 7, 11 to 13, 15, 16, 19 and 24 are in the
+testbench and pass (``make bench``), and the four-state reset check covers
+finding 1. The whole sign-off runs of run 008 cover findings 2 (gate-level
+simulation at both levels), 9 and 10 (port registers' skew and the clock
+tree), 14 (each partition counted with its own run's power at the top's IR
+drop), 15 (the partition's rtl check passes with all ten macros read) and
+17. Findings 18 and 20 to 23 concern the list port of release 1.0, which
+release 1.1 replaced.
+
+The bench cases of findings 25, 27, 28, 29 and 31 pass in release run 011
+at both levels, with the rates of the one-tile, fill and wave streams at
+1.000 and the latency after fills at 10 in every table. The rate after a
+stall named in finding 26 is not measured. Findings 30 and 31 are also
+covered by the pipeline model (``make model``), whose results are in the
+model's notes.

@@ -66,7 +66,7 @@ handshake pins, whose inside budget is short.
 .. figure:: images/bin_bank_final.png
    :width: 35%
 
-   Routed partition of run 008: list SRAMs flush with the west and east
+   Routed partition of run 011: list SRAMs flush with the west and east
    edges, the state tables beside them, rows without fill, the clock nets
    highlighted and the pins along the south edge. Signal wires and power
    straps are not drawn.
@@ -89,7 +89,7 @@ hold soft blockages, so that only buffers are placed there.
 .. figure:: images/neverset_bin_final.png
    :width: 70%
 
-   Routed top level of run 009: eight partitions in two rows around the
+   Routed top level of run 011: eight partitions in two rows around the
    spine.
 
 4. Power grid
@@ -143,27 +143,26 @@ The top crosses the partitions on M7.
 6. Measured figures
 ===================
 
-The figures measured on the layouts are given in the following table. The
-partition's figures come from its whole sign-off run 008 and the top's
-from run 009. The clock figures come from the clock check on the flat
-routed design of release run 010, so the insertion delay is that of every
-register of both levels. The SRAMs have typical timing views only, so
-their paths and power are estimates.
+The figures measured on the layouts are given in the following table. They
+come from release run 011 of both levels, and the clock figures from the
+clock check on the flat routed design of that run, so the insertion delay
+is that of every register of both levels. The SRAMs have typical timing
+views only, so their paths and power are estimates.
 
-=================================  ==================  ==================  =========
-Figure                             Partition           Top                 Run
-=================================  ==================  ==================  =========
-utilization                        62.4%               --                  008
-die aspect, widest channel         --                  1.065, 12.0 um      010
-setup slack at SS                  +24.1 ps            +28.4 ps            008, 009
-hold slack at FF                   +12.2 ps            +11.8 ps            008, 009
-IR drop, VDD and VSS               0.635%, 0.638%      1.20%, 1.21%        008, 009
-insertion delay at SS (FF)         --                  553 ps (354 ps)               010
-clock skew at SS                   24.5 ps               81.0 ps               010
-port register skew at SS           15.6 ps             13.0 ps             008, 009
-overflow at the last global route  0                   0                   008, 009
-router violations                  0                   0                   008, 009
-power on the workload, TT          55.4 mW             468.3 mW            008, 009
-=================================  ==================  ==================  =========
+=================================  ==================  ==================
+Figure                             Partition           Top
+=================================  ==================  ==================
+utilization                        62.5%               --
+die aspect, widest channel         --                  1.065, 12.0 um
+setup slack at SS                  +39.9 ps            +20.1 ps
+hold slack at FF                   +12.6 ps            +7.1 ps (shift)
+IR drop, VDD and VSS               0.635%, 0.637%      1.21%, 1.22%
+insertion delay at SS (FF)         --                  517 ps (331 ps)
+clock skew at SS                   13.3 ps             50.1 ps
+port register skew at SS           8.0 ps              11.9 ps
+overflow at the last global route  0                   0
+router violations                  0                   0
+power on the workload, TT          55.9 mW             471.0 mW
+=================================  ==================  ==================
 
-The partition's drop and the top's add to 1.85% of the 3% allowed.
+The partition's drop and the top's add to 1.86% of the 3% allowed.

@@ -54,12 +54,12 @@ that the target check holds the layout to, within a tenth. The sizes are
 given in the following table, as placed logic cells without taps and fill.
 
 ===========================  ==========  ============  ==================
-Item                         Estimate    Planned       Measured (run 008)
+Item                         Estimate    Planned       Measured (run 011)
 ===========================  ==========  ============  ==================
 ``LANES``                    8           8             8
-cells in one partition       31,000      15,700        15,703
-cells in the top             38,000      70,900        70,944
-cells in all                 286,000     196,500       196,568
+cells in one partition       31,000      15,700        15,771
+cells in the top             38,000      70,900        69,983
+cells in all                 286,000     196,500       196,151
 SRAM macros                  80          80            80
 ===========================  ==========  ============  ==================
 
@@ -943,8 +943,10 @@ chunks, bank markers and marker alignment, and treats any message that a
 state does not expect as an error. It shows the early pop of section 5.5
 failing without the rule and passing with it. The state pipeline model runs
 one table cycle by cycle, with its append FIFO, forwarding, list writes,
-chunk reads and both sweeps, and only the stalls and bypasses that this
-document states. Both check ownership, data, order and deadlock.
+the held write register, chunk reads and both sweeps, and only the stalls
+and bypasses that this document states. The bank's other table stands
+beside it as an environment that asks for the bank's read and takes chunk
+queue places. Both check ownership, data, order and deadlock.
 ``make model`` runs them outside CI, each within five minutes. Their sizes,
 what they leave out and what they found are recorded with the models, and
 each counterexample becomes a bench case.
@@ -1009,5 +1011,3 @@ first synthesis will be filled in then.
 * Whether synchronizer stages are scanned is left to the stitching, within
   the rule of section 7.
 * No memory test is planned. The macros are not on the scan chains.
-* The protocol models have not been run yet. Their findings and the
-  choices made in writing them are added to section 5 when they are.

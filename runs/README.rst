@@ -34,6 +34,10 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 009    4f1a8d2   neverset_bin    sign-off      +28.4      0            +11.8     0         0      11,009
 010    a3cb702   bin_bank        release       +24.1      0            +12.2     0         0      2,657
 010    a3cb702   neverset_bin    release       +28.4      0            +11.8     0         0      11,009
+011a   0e4b712   bin_bank        sign-off      +39.9      0            +12.6     0         0      2,679
+011a   0e4b712   neverset_bin    sign-off      +20.1      0            +7.1      0         0      10,737
+011    73b81e1   bin_bank        release       +39.9      0            +12.6     0         0      2,679
+011    73b81e1   neverset_bin    release       +20.1      0            +7.1      0         0      10,737
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -63,3 +67,9 @@ Run 009 judged the top at the raised repair price with ``--record``. Run
 010 is the release run of release 1.0, with the release bars, on a clean
 checkout: SIGNOFF PASS at both levels, and the flat timing, clock and
 target checks passing (record 010).
+
+Runs 011a and 011 are the recording run and the release run of release
+1.1, whose list port takes one closing append per table per cycle (record
+011). Both gave SIGNOFF PASS at both levels with the same layouts, and the
+flat timing, clock and target checks passed. The top's hold figure is that
+of the shift mode; in the functional mode it is +13.3 ps.
