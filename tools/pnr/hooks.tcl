@@ -63,3 +63,20 @@ proc hook_route {} {
 
   detailed_route -check_only -output_drc $out_dir/reports/5_route_drc.rpt
 }
+
+# ----------------------------------------------------------------------------
+# After the functional change is routed
+# ----------------------------------------------------------------------------
+
+# The start cells are dont_touch by then, so the repair can size and buffer
+# only the change's own cells and nets, and mends the routes round them.
+proc hook_eco_route {} {
+  global out_dir rc_rules route_bottom route_top hold_margin
+  repair_routed_timing \
+    -all_gains \
+    -setup_margin 3 \
+    -hold_margin  $hold_margin \
+    -extract_args "-ext_model_file $rc_rules" \
+    -route_args   "-bottom_routing_layer $route_bottom -top_routing_layer $route_top"
+  detailed_route -check_only -output_drc $out_dir/reports/7_eco_drc.rpt
+}
