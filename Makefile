@@ -34,6 +34,7 @@ include scripts/checks.mk
 include scripts/targets.mk
 include scripts/flat.mk
 include scripts/pinplan.mk
+include scripts/eco.mk
 
 LEVELS       := bin_bank neverset_bin
 SIGNOFF      := signoff
@@ -114,23 +115,39 @@ layout-equivalence:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: all
+# Release 1.2: the partition of release 1.1, and its top with the change.
+# The flat, clock and target checks read the changed top.
+ECO_CHECKS := FLAT_TOP_NETLIST=build/signoff/neverset_bin_eco/layout/final.v \
+              FLAT_TOP_PARASITICS=build/signoff/neverset_bin_eco/parasitics \
+              TARGET_DB_neverset_bin=$(ECO_PNR)/7_eco.odb
+
+signoff: all eco
 	$(SIGNOFF) run signoff/bin_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/neverset_bin_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory flat-timing clock-check flat-bad $(ECO_CHECKS)
+	$(MAKE) --no-print-directory targets targets-bad $(ECO_CHECKS)
+
+# Release 1.1's top on its own
+.PHONY: signoff-base
+signoff-base: all
 	$(SIGNOFF) run signoff/neverset_bin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory flat-timing clock-check flat-bad
 	$(MAKE) --no-print-directory targets targets-bad
 
 # The DRC deck samples the windows of a large die, so a release also runs it
-# with nine other draws at each level. Each draw writes its own folder, and
-# every one must pass.
-DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9
-DRC_RUNS  := $(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff_drc/$(level)-seed$(seed).verdict))
+# with nine other draws. Each draw writes its own folder, and every one must
+# pass. Release 1.2 draws the changed top; the partition's GDS is that of
+# release 1.1, whose draws stand while it stays the same to the byte
+# (DRC_LEVELS="bin_bank neverset_bin_eco" draws both).
+DRC_SEEDS  ?= 1 2 3 4 5 6 7 8 9
+DRC_LEVELS ?= neverset_bin_eco
+DRC_RUNS   := $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff_drc/$(level)-seed$(seed).verdict))
 
 .PHONY: drc-seeds
 drc-seeds: $(DRC_RUNS)
 	@cat $(DRC_RUNS)
 
-build/signoff_drc/%.verdict: $(PNR_DIR)/bin_bank/final.gds $(PNR_DIR)/neverset_bin/final.gds
+build/signoff_drc/%.verdict: $(PNR_DIR)/bin_bank/final.gds $(ECO_PNR)/final.gds
 	@mkdir -p $(@D)
 	level=$$(echo $* | sed 's/-seed.*//'); seed=$$(echo $* | sed 's/.*-seed//'); \
 	$(SIGNOFF) run signoff/$$level.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \

@@ -15,6 +15,12 @@ HANDOFF_CORNERS      := SS TT FF
 HANDOFF_SPEF_CORNERS := SS FF
 HANDOFF_MODES        := func shift
 
+# Final database of each level. The top is the one that the functional
+# change leaves; HANDOFF_PNR_neverset_bin=$(PNR_DIR)/neverset_bin gives the
+# views of release 1.1.
+HANDOFF_PNR_bin_bank     ?= $(PNR_DIR)/bin_bank
+HANDOFF_PNR_neverset_bin ?= build/eco/pnr
+
 $(eval $(call stamp_rule,handoff,$(sort $(wildcard flow/handoff/*.tcl)) \
   flow/neverset_bin/abstract.tcl $(sort $(wildcard constraints/*))))
 HANDOFF_STAMP := $(STAMP_DIR)/handoff.sha
@@ -28,7 +34,7 @@ handoff_spef_files = $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_DIR)/$(1
 # Layout session of a level, reading the routed database: $(1) level,
 # $(2) script, $(3) corners, $(4) more environment, $(5) log name
 handoff_run = mkdir -p $(HANDOFF_LOGS) && \
-              $(call flow_env,$(1),$(3)) $(4) $(PNR) $(2) > $(HANDOFF_LOGS)/$(1)_$(5).log 2>&1 || \
+              $(call flow_env,$(1),$(3)) PNR_OUT=$(HANDOFF_PNR_$(1)) $(4) $(PNR) $(2) > $(HANDOFF_LOGS)/$(1)_$(5).log 2>&1 || \
               (tail -40 $(HANDOFF_LOGS)/$(1)_$(5).log; exit 1)
 
 # Environment of the sessions: $(1) level, then the committed SDC and the
@@ -56,28 +62,28 @@ handoff-views: $(HANDOFF_FILES)
 # ----------------------------------------------------------------------------
 
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(PNR_DIR)/$(1)/final.gds
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_PNR_$(1))/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).def: $(PNR_DIR)/$(1)/6_final.def
+$(HANDOFF_DIR)/$(1)/$(1).def: $(HANDOFF_PNR_$(1))/6_final.def
 	mkdir -p $$(@D)
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v $(call handoff_spef_files,$(1)) &: \
-    $(PNR_DIR)/$(1)/6_final.odb $(HANDOFF_STAMP)
+    $(HANDOFF_PNR_$(1))/6_final.odb $(HANDOFF_STAMP)
 	$$(call handoff_run,$(1),flow/handoff/netlist.tcl,SS,$$(call netlist_env,$(1)),netlist)
 
 # The reference registers of the port budgets are picked in a session of
 # the slow corner alone, as sign-off picks them there. The constraints are
 # then written in a session of all three corners, which gives their
 # arrivals.
-$(HANDOFF_WORK)/$(1)_%.reference: constraints/$(1)_%.sdc $(PNR_DIR)/$(1)/6_final.odb \
+$(HANDOFF_WORK)/$(1)_%.reference: constraints/$(1)_%.sdc $(HANDOFF_PNR_$(1))/6_final.odb \
     $(call handoff_spef,$(1),SS) $(HANDOFF_STAMP)
 	$$(call handoff_run,$(1),flow/handoff/reference.tcl,SS,$$(call reference_env,$(1),$$<,$$@),reference_$$*)
 
 $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(HANDOFF_WORK)/$(1)_%.reference \
-    $(PNR_DIR)/$(1)/6_final.odb $(call handoff_spef_files,$(1)) $(HANDOFF_STAMP)
+    $(HANDOFF_PNR_$(1))/6_final.odb $(call handoff_spef_files,$(1)) $(HANDOFF_STAMP)
 	$$(call handoff_run,$(1),flow/handoff/sdc.tcl,$(HANDOFF_CORNERS),$$(call sdc_env,$(1),$$*,$$<,$$@),sdc_$$*)
 
 handoff-check-$(1): $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/$(1).v \
@@ -110,11 +116,11 @@ $(HANDOFF_DIR)/bin_bank/bin_bank_%.lib: $(VIEWS_DIR)/bin_bank_%.lib $(HANDOFF_ST
 TOP_WORK := $(HANDOFF_WORK)/neverset_bin
 
 $(TOP_WORK)/neverset_bin.lef $(TOP_WORK)/neverset_bin_SS.lib &: \
-    $(PNR_DIR)/neverset_bin/6_final.odb $(call handoff_spef,neverset_bin,SS) $(BANK_VIEWS) $(HANDOFF_STAMP)
+    $(HANDOFF_PNR_neverset_bin)/6_final.odb $(call handoff_spef,neverset_bin,SS) $(BANK_VIEWS) $(HANDOFF_STAMP)
 	$(call handoff_run,neverset_bin,flow/neverset_bin/abstract.tcl,SS,$(call abstract_env,SS),abstract_SS)
 
 $(TOP_WORK)/neverset_bin_TT.lib $(TOP_WORK)/neverset_bin_FF.lib: $(TOP_WORK)/neverset_bin_%.lib: \
-    $(PNR_DIR)/neverset_bin/6_final.odb $(HANDOFF_DIR)/neverset_bin/neverset_bin_SS.spef \
+    $(HANDOFF_PNR_neverset_bin)/6_final.odb $(HANDOFF_DIR)/neverset_bin/neverset_bin_SS.spef \
     $(HANDOFF_DIR)/neverset_bin/neverset_bin_FF.spef $(BANK_VIEWS) $(HANDOFF_STAMP)
 	$(call handoff_run,neverset_bin,flow/neverset_bin/abstract.tcl,$*,$(call abstract_env,$*),abstract_$*)
 

@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.mk
+# Release 1.2 change, made on a copy of the released sources
+# ============================================================================
+
+ECO_DIR       := build/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCHES   := eco/rtl.patch eco/tb.patch
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_TB_FILES  := $(addprefix $(ECO_SRC)/,$(wildcard tb/*.sv))
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# rtl/ and tb/ stay as released. The copy is made again whenever the content
+# of a source or a patch changes, and a patch that does not apply cleanly
+# stops the build.
+$(eval $(call stamp_rule,eco-src,$(RTL_FILES) $(wildcard tb/*.sv) $(ECO_PATCHES)))
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(STAMP_DIR)/eco-src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	! find $(ECO_SRC) -name '*.rej' | grep .
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SRC)/applied
+
+# ----------------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------------
+
+# Registers whose logic the RTL patch changes besides the new ones: the read
+# data register of the bus, which takes the new word and the ID version.
+ECO_CHANGED := u_regs.read_data[*]
+ECO_PATCH   := $(ECO_DIR)/patch/patch.tcl
+ECO_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,\
+                 asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                 asap7sc7p5t_28_SL_1x_220121a.lef) $(VIEWS_DIR)/bin_bank.lef
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): build/synth/neverset_bin/synth.v build/eco/synth/neverset_bin/synth.v \
+              scripts/eco_patch.py $(VIEWS_DIR)/bin_bank.lef
+	mkdir -p $(@D)
+	python3 scripts/eco_patch.py \
+	  --old build/synth/neverset_bin/synth.v \
+	  --new build/eco/synth/neverset_bin/synth.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) \
+	  $(addprefix --changed ,$(ECO_CHANGED)) \
+	  --patch $@ --report $(@D)/report.txt
+
+# ----------------------------------------------------------------------------
+# Layout of the change
+# ----------------------------------------------------------------------------
+
+# The routed top of release 1.1, as its stages rebuild it, is the start.
+ECO_PNR   := $(ECO_DIR)/pnr
+ECO_START := $(PNR_DIR)/neverset_bin/5_route.odb
+
+eco_env = LEVEL=neverset_bin CORNER=SS CORNERS="$(REPAIR_CORNERS)" \
+          PNR_OUT=$(ECO_PNR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) \
+          FLOW_SDC=constraints/neverset_bin_func.sdc VIEWS_DIR=$(VIEWS_DIR) \
+          FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=$(PNR_HOOKS)
+
+eco_stage = mkdir -p $(ECO_PNR)/logs && \
+            $(eco_env) $(PNR) $(1) > $(ECO_PNR)/logs/$(2).log 2>&1 || \
+            (tail -40 $(ECO_PNR)/logs/$(2).log; exit 1)
+
+$(eval $(call stamp_rule,eco-place,flow/neverset_bin/eco_place.tcl $(FLOW_COMMON) $(LATE_COMMON) \
+  flow/settings/neverset_bin.tcl flow/settings/neverset_bin_eco.tcl constraints/neverset_bin_func.sdc \
+  constraints/neverset_bin_common.tcl))
+
+.PHONY: eco-place
+eco-place: $(ECO_PNR)/7_eco_place.odb
+
+$(ECO_PNR)/7_eco_place.odb $(ECO_PNR)/7_eco_place.def: $(ECO_START) $(ECO_PATCH) $(STAMP_DIR)/eco-place.sha $(BANK_VIEWS)
+	$(call eco_stage,flow/neverset_bin/eco_place.tcl,7_eco_place)
+
+$(eval $(call stamp_rule,eco-route,flow/neverset_bin/eco_route.tcl $(PNR_HOOKS)))
+
+.PHONY: eco-route eco
+eco-route: $(ECO_PNR)/7_eco.odb
+eco: $(ECO_PNR)/final.gds
+
+$(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.def $(ECO_PNR)/final.v: \
+    $(ECO_PNR)/7_eco_place.odb $(STAMP_DIR)/eco-route.sha
+	$(call eco_stage,flow/neverset_bin/eco_route.tcl,7_eco)
+
+# The changed top's GDS holds the partition's GDS of release 1.1.
+$(ECO_PNR)/final.gds: $(ECO_PNR)/7_eco.def $(PNR_DIR)/bin_bank/final.gds $(STAMP_DIR)/final-neverset_bin.sha
+	ln -f $(ECO_PNR)/7_eco.def $(ECO_PNR)/final.def
+	LEVEL=neverset_bin GDS_DEF=$(ECO_PNR)/final.def GDS_OUT=$@ VIEWS_DIR=$(VIEWS_DIR) \
+	GDS_BLOCKS="$(PNR_DIR)/bin_bank/final.gds" \
+	$(GDS_PYTHON) flow/common/gds.py > $(ECO_PNR)/logs/gds.log 2>&1 || \
+	(tail -20 $(ECO_PNR)/logs/gds.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_PNR)/7_eco_place.png $(ECO_PNR)/7_eco.png
+
+$(ECO_PNR)/%.png: $(ECO_PNR)/%.def flow/neverset_bin/eco_picture.tcl
+	LEVEL=neverset_bin VIEWS_DIR=$(VIEWS_DIR) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) \
+	PICTURE_ADDED=$(ECO_PNR)/reports/eco_added.txt PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/neverset_bin/eco_picture.tcl > $(@:.png=.picture.log) 2>&1 || \
+	(tail -20 $(@:.png=.picture.log); exit 1)
