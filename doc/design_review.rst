@@ -311,7 +311,176 @@ concern the port of release 1.0 and are superseded by this one.
                                                      an environment.
 ===  ====================================  ========  ====================================  ====================================
 
-6. Status
+6. Review of the stall counts
+=============================
+
+Release 1.2 adds the read-only register ``STALLS`` at 0x00C, which counts
+the stalled edges of both stream ports, and moves ``ID`` to version 2. The
+change was reviewed against the requirements, the specifications of release
+1.1 and the change to the specifications and the RTL alone, without the
+rest of the RTL or the testbench. The cases were worked cycle by cycle and
+then run in a small event model of the crossing. The model takes the
+counters, the holding register and the fabric copy from the patch, and the
+handshake, the reset synchronizer and the ``CORE_RESET`` level from the
+design specification, because the patch does not show them. It was run with
+0 to 909 ps on each crossing, with and without missed synchronizer stages,
+and with the status acknowledge either free or held low by the fabric
+reset. No read returned fields of two samples, the first copy after every
+core release held zero, and away from the fabric reset the lag stayed
+within the stated bound. The findings are listed in the following table.
+
+===  ====================================  ========  ====================================  ====================================
+#    Failing case                          Severity  Fix or reason for none                Test or run that covers it
+===  ====================================  ========  ====================================  ====================================
+32   No copy is taken while the fabric     high      No fault in the RTL. The status       Bench cases of the fabric reset at 4
+     reset holds the status acknowledge              acknowledge is the output of the      and 40 cycles with ``chunk_ready``
+     low, as section 6.3 of the design               request's synchronizer, which takes   held low, and of both resets with
+     specification has it (the fabric                no reset, and ``status_stalls``       the fabric reset released last, each
+     side of both crossings to idle), yet            takes none either, so copies go on    with a ``STALLS`` read in every one
+     section 8.2 of the interface                    through a fabric reset and a read in  of the first 12 cycles after the
+     specification says that the first               the first cycle after it returns the  release, checked against the model.
+     read after the release returns the              running count with its usual lag.     The four-state run of the power-up
+     running count with its lag. In the              The design specification (sections    sequence with the fabric reset
+     model the first reads after a fabric            5.8 and 6.3) and the interface        released last.
+     reset of 4 cycles were up to 26.5 ns            specification (section 8.2) no
+     old, and after one of 40 cycles 111             longer say that the fabric reset
+     ns, against 24.77 ns. With both                 returns the fabric side of the
+     resets and the fabric reset released            status crossing to idle. ``FRAMES``
+     last, the read in the first cycle               reads zero after a fabric reset
+     after the release returned the count            until its first copy. After
+     from before the core reset (549) and            overlapping resets ``STALLS``
+     the next six the zero copy of the               follows the rule of the core reset
+     core release, 101 to 114 ns old.                (finding 33), and after power-up it
+     After power-up that first read is               is undefined until the first copy
+     unknown.                                        after a core release (interface
+                                                     specification, section 6.2).
+33   ``CORE_RESET`` can read 0 a fabric    high      As proposed, with the rule stated in  Bench case of a core reset alone in
+     cycle before the first copy after a             section 6.2 of the interface          mid-count with ``STATUS`` and
+     core release lands, because the                 specification for ``FRAMES`` and      ``STALLS`` read in alternate cycles
+     level and the request pass separate             ``STALLS``: they are read only once   from the reset on. Every ``STALLS``
+     synchronizers. A driver that polls              a ``STATUS`` read whose address       read after ``CORE_READY`` reads 1
+     ``STATUS`` until ``CORE_RESET`` is 0            phase follows the rise of             must hold a count since the release,
+     and then reads ``STALLS`` got the               ``core_rst_n`` returns                on the RTL and on the final netlist
+     count from before the reset (538                ``CORE_READY`` at 1. The RTL ensures  with its delays.
+     where 0 was due) in 2 of 300 random             it. The first copy is loaded at the
+     core resets with 0 to 150 ps on each            first edge out of reset and is in
+     crossing, and in 17 of 300 with up              place within about 12 ns of the
+     to 600 ps and missed stages. The                rise, ``CORE_READY`` rises at least
+     text times the first copy only from             144 core cycles after the release,
+     the rise of ``core_rst_n``, which               and within the 16-cycle minimum
+     software cannot see.                            reset a ``CORE_READY`` of 1 from
+                                                     before the reset has fallen at the
+                                                     fabric side. ``CORE_RESET`` can read
+                                                     0 up to two fabric cycles before the
+                                                     first copy. No RTL change.
+34   The register map gives ``STALLS``     high      No reset value in the register map    Configuration case of the reset
+     the reset value 0 by the core reset,            for ``STALLS``, nor for ``STATUS``,   values, which reads ``STALLS`` once
+     but it never reads 0 at a reset. It             whose 0x0000_0001 of release 1.1 is   ``CORE_READY`` reads 1 and expects 0
+     returns the count from before the               never read either, because            with no stall offered. The scan
+     reset through the whole core reset              ``CFG_BUSY`` reads 1 during a core    shift run followed by a core reset
+     and for up to 5 fabric cycles after             reset and the status fields follow    and ``STALLS`` reads, in the
+     the rise of ``core_rst_n`` (555 in              the core. A table in section 6.2 of   four-state run and on the final
+     the model), and an unknown value                the interface specification gives     netlist.
+     after power-up until the first copy             ``FRAMES`` and ``STALLS`` at each
+     after a core release. A test that               reset. Across a core reset they
+     reads every register's reset value              return a copy from before it until
+     after both resets fails on it. In               the first copy after the release,
+     the scan rule, "the first copy that             which holds zero and is in place
+     follows a core reset" takes in the              within the lag of ``STATUS`` after
+     copies made during the reset, which             ``core_rst_n`` rises. After power-up
+     in the model still held the shifted             or scan shift they are undefined
+     value for 3 reads after the release.            until the first copy after the
+                                                     release of a core reset taken with
+                                                     ``scan_mode`` low.
+35   Section 6.2 says that a word offered  high      Write that such a word adds one at    Bench case of a stall in the first
+     from the release on adds one at                 every edge from the first edge that   cycle after a core reset, with
+     every edge before the first edge                can be counted up to the first edge   ``prim_valid`` raised before
+     with ``prim_ready`` high. That                  at which ``prim_ready`` is high,      ``core_rst_n`` rises and changed
+     counts the two edges after the rise             that edge not included. Give the      away from the clock edges, checked
+     of ``core_rst_n`` at which the core             expected count as P - 3, or P - 4     against P - 3 on the RTL and the
+     is still in reset. With                         when the first stage misses the       netlists.
+     ``prim_valid`` high throughout and              release, where P is that edge
+     ``prim_ready`` high from the 150th              counted from the rise.
+     edge after the rise, the patch
+     counts 147 (edges 3 to 149), as the
+     sentences before it give, while this
+     sentence gives 149.
+36   ``FRAMES`` reads zero after either    medium    The RTL settles it the other way.     Bench case of a core reset alone in
+     reset until the first update, while             ``status_frames`` is cleared by the   mid-count with ``STATUS`` and
+     ``STALLS``, which the text says                 fabric reset only, so across a core   ``STALLS`` read in alternate cycles
+     crosses in the same transfer, keeps             reset ``FRAMES`` keeps its last copy  through the reset and after it.
+     the count from before a core reset              as ``STALLS`` does, and the
+     until the first copy after the                  ``FRAMES`` row of release 1.1 ("zero
+     release. A ``STATUS`` and a                     after either reset") was wrong. That
+     ``STALLS`` read during a core reset             row is corrected, a table in section
+     then return values of two different             6.2 of the interface specification
+     times, or one of the two rows is                gives both fields at each reset, and
+     wrong. The patch does not show the              section 9 adds ``STATUS`` and
+     reset of ``status_hold`` that                   ``STALLS`` read one after the other,
+     decides it.                                     each returning the copy in place at
+                                                     its own address phase.
+37   ``input_stall`` and ``writer_stall``  medium    Section 5.8 of the design             Flat timing of the changed top in
+     sample ``prim_valid`` and                       specification states that the two     both modes, with the paths from
+     ``chunk_ready`` at the ports, so                flags are port registers, as          ``prim_valid`` to ``input_stall``
+     they are new port registers. The                ``marker_sent`` already is, under     and from ``chunk_ready`` to
+     paths from the west and east pins               the port budgets of section 8.3 and   ``writer_stall``, and the clock tree
+     end at them under 410 and 455 ps of             the spread of port registers of       check's spread of the port registers
+     input delay, and they join the 30 ps            section 9, and section 9 names them.  with the two flags included.
+     spread of the port registers (design            Their places are not prescribed. The
+     specification, section 9). Nothing              ECO stage puts each new cell at the
+     in the change places them, and a                mean of the cells and pins that it
+     flag placed beside its counter at               connects to, and the budgets and the
+     the centre of the spine is about 190            spread are what must hold.
+     um from the west pin.
+38   The 32 paths from ``stalls_hold`` to  medium    No constraint change. Both modes set  Sign-off crossing check of the
+     ``status_stalls`` are a new clock               the maximum delay of 909 ps from      changed top, and a timing report
+     crossing, but the change does not               each clock to the other, not path by  that lists the 32 paths under the
+     give them the maximum delay of one              path, so it already takes in the 32   maximum delay.
+     core period that section 5.8 sets               paths from ``stalls_hold`` to
+     for each crossing. Unless the                   ``status_stalls``. Section 5.8 says
+     constraints name them, nothing holds            so.
+     their delay below the two fabric
+     cycles that the request takes, which
+     a whole copy relies on.
+39   The lag table counts each pass as     low       The reason that holds is given in     Bench lag case on the RTL, whose
+     two cycles of the receiving clock               section 5.8. A pass and its return    worst lag is 18.9 ns in the model,
+     and keeps one core cycle for the                take whole cycles of the clock that   and on the final netlist with its
+     delay into the first stage over five            starts them, and a later arrival      delays, both against 8 core and 7
+     passes. The crossings are timed to              never makes a later edge earlier, so  fabric cycles.
+     0.909 ns each, which allows 4.5 ns              the worst case has 909 ps on every
+     over five passes. The bound still               pass. Worked through at every phase
+     held in the model (18.9 ns at zero              at the functional periods, it puts
+     delay, at most 24.1 ns with 0 to 909            the copy 24.32 ns after the stall,
+     ps on each crossing and missed                  0.45 ns inside the bound. The 180 ps
+     stages, against 24.77 ns), because              limits were not set, and section 5.8
+     the phases of the five passes are               notes that the margin holds only at
+     linked, and not for the stated                  the stated periods.
+     reason.
+40   The model check "between the model's  low       As proposed, with each model count    Bench wrap case with ``chunk_ready``
+     count at the lag before the read and            starting at the first edge that can   held low for 65,600 cycles and a
+     its count at the read, modulo 2^16"             be counted after a core reset, and    ``STALLS`` read in every fabric
+     has no defined result across the                reads around a core reset checked     cycle across the wrap of both
+     wrap (a read of 0xFFFE against model            against the reset outcomes instead.   fields.
+     counts of 0xFFF0 and 0x0003), nor               The driver's rule is for reads less
+     for a stalled edge at exactly the               than 65,500 core cycles (59.5 us)
+     lag before the read, which the two              apart, because their copies can lie
+     clock periods can bring within 1 ps             up to the lag further apart than the
+     of a fabric edge every 10 ns.                   reads.
+41   The stall count cases of section      medium    Add these cases to the stall counts   The added bench cases, and the scan
+     12.1 leave out cases that the                   row of section 12.1, with the         shift run at the new chain lengths
+     requirements ask of every reset.                outcomes that findings 32 to 35 fix.  followed by a core reset.
+     These are a ``STALLS`` read in the
+     first cycle after each reset ends,
+     both resets together and overlapping
+     at their minimum lengths from a
+     random start state, a core reset in
+     each cycle of the status transfer, a
+     stall in the first cycle after a
+     fabric reset, and scan shift
+     followed by a core reset.
+===  ====================================  ========  ====================================  ====================================
+
+7. Status
 =========
 
 The bench cases of findings 1 to 7, 11 to 13, 15, 16, 19 and 24 are in the
@@ -329,3 +498,19 @@ at both levels, with the rates of the one-tile, fill and wave streams at
 stall named in finding 26 is not measured. Findings 30 and 31 are also
 covered by the pipeline model (``make model``), whose results are in the
 model's notes.
+
+The findings of section 6 were settled against the released RTL and its
+patched copy, and none of them needs an RTL change. Findings 37, 38 and 39
+are settled by the text. The two flags are port registers under the existing
+budgets and spread, the maximum delay between the clocks already covers the
+new crossing paths, and the lag bound is now derived with the delays of the
+crossings. They are checked by the flat timing, crossing and clock checks of
+the changed top, and the bound also by ``stalls_lag``. Findings 32 to 36, 40
+and 41 changed the text and need the bench cases that section 12.1 of the
+design specification names: ``stalls_fabric_reset`` and
+``stalls_both_resets`` (32 and 36), ``stalls_core_reset`` and
+``stalls_status_cycle`` (33 and 36), ``stalls_reset_value`` and
+``stalls_scan`` (34), ``stalls_core_release`` (35), ``stalls_wrap`` and
+``stalls_lag`` (40), and all of these with ``stalls_copy`` for 41. The cases
+of the change itself are ``stalls_writer_hold``, ``stalls_input_hold``,
+``stalls_idle`` and ``id_version``. None of these cases has been run yet.

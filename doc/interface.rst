@@ -27,15 +27,15 @@ must be written as zero.
 
 The constants used below are the following.
 
-=================  =====  ===============================================
-Name               Value  Meaning
-=================  =====  ===============================================
-``LANES``          8      tile-test lanes, windows tested per cycle
-``BANKS``          8      bank partitions
-``TABLES``         16     tile-state tables, two in each bank
-``SCAN_CHAINS``    19     top-level scan chains
-``MAX_COUNT``      131071 largest count of one run (17 bits)
-=================  =====  ===============================================
+=================  =======  ===============================================
+Name               Value    Meaning
+=================  =======  ===============================================
+``LANES``          8        tile-test lanes, windows tested per cycle
+``BANKS``          8        bank partitions
+``TABLES``         16       tile-state tables, two in each bank
+``SCAN_CHAINS``    19       top-level scan chains
+``MAX_COUNT``      131071   largest count of one run (17 bits)
+=================  =======  ===============================================
 
 2. Ports
 ========
@@ -251,22 +251,31 @@ zero and ignore writes. Bits [11:0] of the address are decoded.
 
 The registers are the following.
 
-=======  ==========  ======  ============  =====================================
-Offset   Name        Access  Reset         Contents
-=======  ==========  ======  ============  =====================================
-0x000    ``ID``      RO      0x4E42_0108   [31:16] 0x4E42, [15:8] version 1,
-                                           [7:0] ``LANES``
-0x004    ``SCREEN``  RW      0x0000_1F3F   [5:0] ``WIDTH_M1``, [12:8]
-                                           ``HEIGHT_M1``, others reserved
-0x008    ``STATUS``  RO      0x0000_0001   [0] ``CORE_RESET``, [1] ``CFG_BUSY``,
-                                           [2] ``CORE_READY``, [31:16] ``FRAMES``
-=======  ==========  ======  ============  =====================================
+=======  ==========  ======  ===========  =====================================
+Offset   Name        Access  Reset        Contents
+=======  ==========  ======  ===========  =====================================
+0x000    ``ID``      RO      0x4E42_0208  [31:16] 0x4E42, [15:8] version 2,
+                                          [7:0] ``LANES``
+0x004    ``SCREEN``  RW      0x0000_1F3F  [5:0] ``WIDTH_M1``, [12:8]
+                                          ``HEIGHT_M1``, others reserved
+0x008    ``STATUS``  RO      none         [0] ``CORE_RESET``, [1] ``CFG_BUSY``,
+                                          [2] ``CORE_READY``, [31:16] ``FRAMES``
+0x00C    ``STALLS``  RO      none         [15:0] ``INPUT_STALLS``,
+                                          [31:16] ``WRITER_STALLS``
+=======  ==========  ======  ===========  =====================================
+
+``STATUS`` and ``STALLS`` follow the core and have no reset value of their
+own. ``CORE_RESET``, ``CFG_BUSY`` and ``CORE_READY`` read as their rows
+below state, and ``FRAMES`` and ``STALLS`` at each reset as the last table
+of this section gives.
 
 The screen is ``WIDTH_M1 + 1`` tiles wide (1 to 64) and ``HEIGHT_M1 + 1``
 tiles high (1 to 32).
 
 The ``STATUS`` fields are the following. Each is a copy taken across the
-clock crossing and may lag the core by up to 8 core and 7 fabric cycles.
+clock crossing and may lag the core by up to 8 core and 7 fabric cycles,
+counted from the core edge of a change to the fabric edge that samples the
+read's address phase.
 
 ==============  ============================================================
 Field           Meaning
@@ -276,8 +285,84 @@ Field           Meaning
                 after a core reset) and is not yet in force in the core
 ``CORE_READY``  the core has left reset and finished its initialization
 ``FRAMES``      markers sent at the chunk port since the core reset, modulo
-                2^16; zero after either reset until the first update
+                2^16
 ==============  ============================================================
+
+``STALLS`` counts the cycles in which each stream port is held. Its fields
+are the following, and each counts modulo 2^16.
+
+=================  =========================================================
+Field              Meaning
+=================  =========================================================
+``INPUT_STALLS``   ``core_clk`` edges at which ``prim_valid`` is high and
+                   ``prim_ready`` is low, since the core reset
+``WRITER_STALLS``  ``core_clk`` edges at which ``chunk_valid`` is high and
+                   ``chunk_ready`` is low, since the core reset
+=================  =========================================================
+
+Both fields are sampled at one core edge and cross in the same transfer as
+``FRAMES``, so ``STALLS`` has the lag of ``STATUS``, counted from the
+stalled edge. A read never returns one field from one sample and the other
+from the next.
+
+The difference of two reads, modulo 2^16, is the number of stalled edges
+between their copies when the reads are less than 65,500 core cycles
+(59.5 us) apart.
+
+Only the core reset clears the counts, and edges at which the core is held
+in reset are not counted. The first edge that can be counted is the third
+``core_clk`` edge after ``core_rst_n`` rises, or the fourth when the first
+synchronizer stage misses the release. It is the first edge at which the
+core logic is out of reset. ``prim_ready`` is low from the reset until the
+core has finished its initialization (section 8.1). A word offered from the
+release on therefore adds one to ``INPUT_STALLS`` at every edge from the
+first edge that can be counted up to the first edge at which ``prim_ready``
+is high, that edge not included. If that is edge P, counted from the rise of
+``core_rst_n``, the word adds P - 3, or P - 4 when the first stage misses
+the release. ``chunk_valid`` stays low over that time, and
+``WRITER_STALLS`` does not count.
+
+What ``FRAMES`` and ``STALLS`` return at each reset is given in the
+following table. Each copy reaches the bus with the lag of ``STATUS``.
+
+============================================  =============================  =============================
+Interval                                      ``FRAMES``                     ``STALLS``
+============================================  =============================  =============================
+from a core reset to the first copy after it  a copy taken before the reset  a copy taken before the reset
+first copy after a core reset                 zero                           zero
+later copies                                  the count since the core       the count since the core
+                                              reset                          reset
+during a fabric reset                         no access is taken             no access is taken
+after a fabric reset, to the first copy       zero                           the running count
+later copies                                  the count since the core       the count since the core
+                                              reset                          reset
+after power-up or scan shift                  undefined until the first      undefined until the first
+                                              copy after a core reset        copy after a core reset
+                                              taken with ``scan_mode`` low   taken with ``scan_mode`` low
+============================================  =============================  =============================
+
+The first copy after a core release is sampled at the first edge that can be
+counted, so it holds zero in every field. It is in place for a read whose
+address phase is sampled later than the lag of ``STATUS`` after
+``core_rst_n`` rises. ``CORE_RESET`` crosses in a synchronizer of its own
+and can read 0 up to two ``fabric_clk`` cycles before that copy is in place.
+After a core reset, software therefore reads ``FRAMES`` and ``STALLS`` only
+once a ``STATUS`` read whose address phase follows the rise of
+``core_rst_n`` returns ``CORE_READY`` at 1. ``CORE_READY`` reads 0 from the
+release until the core has finished its initialization, at least 144 core
+cycles later (section 8.1), and the first copy is in place long before that.
+
+The fabric reset changes neither the counts nor the ``STALLS`` copy. The
+status transfers go on through it, because the synchronizers of the
+crossing take no reset. From the first read after the release, whose
+address phase may be in the first cycle after ``ahb_hresetn`` rises,
+``STALLS`` returns the running count with its usual lag. The first copy
+into ``FRAMES`` after the release is in place within the lag of ``STATUS``
+after ``ahb_hresetn`` rises.
+
+When the two resets overlap, ``STALLS`` follows the rows of the core reset.
+``FRAMES`` then reads a copy taken before the core reset or zero until the
+first copy after both releases.
 
 6.3 When a configuration takes effect
 -------------------------------------
@@ -328,7 +413,9 @@ A core reset alone clears the input FIFO, the walker, the lanes, the banks,
 the chunk path and the core side of the clock crossings. Every primitive,
 append, chunk and marker in flight is discarded, and the lists start empty.
 Nothing is sent at the chunk port and no event is raised because of the
-reset. The registers keep their values; ``STATUS.CORE_RESET`` reads 1.
+reset. The registers keep their values, ``STATUS.CORE_RESET`` reads 1, and
+``FRAMES`` and ``STALLS`` count again from zero after the release (section
+6.2).
 
 After the release every tile-state table clears its 128 rows, the banks
 return their append credits, and the core requests the configuration again.
@@ -342,13 +429,16 @@ waits for ``prim_ready``.
 ----------------
 
 ``ahb_hresetn`` is synchronous to ``fabric_clk``, as AHB-Lite requires. Its
-minimum length is 4 ``fabric_clk`` cycles. It returns the registers to their
-reset values and the fabric side of the crossings to idle. Binning goes on
-with the configuration that the core last received. If the reset meets a
-``SCREEN`` value that is not yet in force, the core either takes that value
-or keeps its previous one. No address phase is taken while ``ahb_hresetn``
-is low, and the slave serves an access whose address phase is in the first
-cycle after ``ahb_hresetn`` rises.
+minimum length is 4 ``fabric_clk`` cycles. It returns ``SCREEN`` to its
+reset value, clears ``FRAMES`` and returns the fabric side of the
+configuration crossing to idle. The status crossing takes no fabric reset,
+so ``CORE_RESET``, ``CORE_READY`` and ``STALLS`` keep following the core
+(section 6.2). Binning goes on with the configuration that the core last
+received. If the reset meets a ``SCREEN`` value that is not yet in force,
+the core either takes that value or keeps its previous one. No address
+phase is taken while ``ahb_hresetn`` is low, ``ahb_hrdata`` is zero from
+the first edge of the reset, and the slave serves an access whose address
+phase is in the first cycle after ``ahb_hresetn`` rises.
 
 8.3 Both resets
 ---------------
@@ -386,6 +476,11 @@ AHB access during a core reset             served; a ``SCREEN`` write is in
 core reset during a chunk transfer         the transfer completes if it is at
                                            an edge before ``chunk_valid``
                                            falls; nothing after it
+``STALLS`` read while a copy crosses       the whole earlier copy or the
+                                           whole new one
+``STATUS`` and ``STALLS`` read in turn     each returns the copy in place at
+                                           its own address phase, and a copy
+                                           can land between the two
 =========================================  ===================================
 
 10. Performance

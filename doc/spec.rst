@@ -490,9 +490,10 @@ mid-traffic. When it ends, the table returns its 16 initial credits on
 The register map and its fields are those of the interface specification,
 section 6.2. The screen size crosses from the fabric clock to the core clock
 in a four-phase handshake, and the status crosses back in a second one.
-Either side's reset returns its own side to idle. The synchronizer stages
-take no reset, so that they keep tracking the far side while their own side
-is in reset.
+The core reset returns the core side of both handshakes to idle, and the
+fabric reset the fabric side of the configuration handshake. The
+synchronizer stages take no reset, so that they keep tracking the far side
+while their own side is in reset.
 
 The fabric side of the configuration crossing has a dirty flag (set by a
 write to the ``SCREEN`` fields, cleared by the fabric reset), a holding
@@ -523,17 +524,87 @@ value is in force in the core.
 The status handshake carries the marker count. A core holding register loads
 it while the handshake is idle, and the fabric side captures it into
 ``STATUS.FRAMES``. ``CORE_RESET`` and ``CORE_READY`` cross as levels through
-synchronizers, each taken from a single core register.
+synchronizers, each taken from a single core register. On the fabric side
+the handshake has only the request's synchronizer, whose output is the
+acknowledge, and the two copies, so the transfers go on through a fabric
+reset. Only the fabric reset clears ``FRAMES``. Across a core reset it keeps
+the last copy from before the reset until the first copy after the release,
+which holds zero.
+
+The same transfer carries the two stall counts of ``STALLS``. The top
+registers each stalled edge in a one-bit flag (``input_stall``,
+``writer_stall``) and counts it at the next edge in a 16-bit counter
+(``input_stalls``, ``writer_stalls``), as ``marker_sent`` does for the
+marker count, so the counters' adders stay off the port paths. The
+flags and counters are cleared by ``core_rst_sync_n`` and by nothing else.
+A 32-bit core holding register (``stalls_hold``) loads at the same edges as
+``status_hold``. The fabric copy (``status_stalls``) loads in every cycle in
+which the synchronized request is high, as ``status_frames`` does, but it
+takes no reset, so the fabric reset leaves ``STALLS`` as it is. The holding
+register keeps its value while the core is in reset. Its first load after
+the release is at the first edge out of reset and takes the cleared counts,
+because at the minimum reset length the acknowledge has fallen on the core
+side by then. It falls within about 8.7 ns of the first edge in reset,
+which is at least 15 core cycles (13.6 ns) before the first edge out of it.
+
+``input_stall`` samples ``prim_valid`` and ``writer_stall`` samples
+``chunk_ready``, so the two flags are port registers of the west and east
+edges, as ``marker_sent`` already is at the east edge. Their paths from the
+pins come under the port budgets of section 8.3, and their clock arrivals
+under the spread of port registers of section 9. The counters and the
+holding register are ordinary core registers.
+
+The lag of the counts is derived in the following table for the worst
+case, in which the load at E + 1 just misses a stall at edge E. The table
+takes no delay on the crossings, so each synchronizer passes a change
+within two cycles of its receiving clock.
+
+================================================  ====  ======
+Step                                              Core  Fabric
+================================================  ====  ======
+load at E + 1, the last to miss a stall at E      1
+that load's request seen on the fabric side             2
+acknowledge seen on the core side, request falls  3
+fall seen on the fabric side                            2
+acknowledge's fall seen, next load                3
+new request seen on the fabric side                     2
+copy taken into ``status_stalls``                       1
+total                                             7     7
+================================================  ====  ======
+
+A read whose address phase is sampled at the copy's edge or before it still
+misses the stall. The flag adds no cycle to the figure of ``FRAMES``,
+because ``marker_sent`` registers the marker in the same way.
+
+The bound of 8 core and 7 fabric cycles (24.77 ns) in the interface
+specification does not come from adding a delay to each pass. Each of the
+five passes can take up to 909 ps, the maximum delay of the crossings, and
+added pass by pass that would be 4.5 ns against the one core cycle that the
+bound keeps over the table. The bound holds because the passes are not
+independent. Each starts on an edge of the clock that received the one
+before it, so a pass and its return together take a whole number of cycles
+of the clock that starts them, and each wait for a receiving edge is set by
+the phase between the clocks, which does not move within a transfer. A later
+arrival never makes a later edge earlier, so the worst case has 909 ps on
+every pass. Worked through at every phase of the two clocks at their
+functional periods, that case takes the copy 24.32 ns after the stalled
+edge, 0.45 ns inside the bound. A first stage that misses a change at its
+edge takes it at the next one, as if the change had arrived just after that
+edge, so a miss adds only the width of that window. The margin rests on the
+stated periods. With ``fabric_clk`` at 2.2 ns or 2.8 ns the same case
+exceeds 8 core and 7 fabric cycles.
 
 The core is ready when every table has returned its 16 initial credits and a
 configuration has been applied since the core reset. ``prim_ready`` rises
 only then. The clearing sweep and the replay run side by side.
 
 Each crossing, and the asynchronous ``core_rst_n`` input, is timed with a
-maximum delay of one core period (0.909 ns) and no hold check. A holding
-register is sampled only after its request has passed two synchronizer
-stages, more than one receiving cycle after launch, so data held to that
-bound has settled by then.
+maximum delay of one core period (0.909 ns) and no hold check. The
+constraints set it from each clock to the other in both modes, so it takes
+in every path between the clocks, the 32 paths from ``stalls_hold`` to
+``status_stalls`` among them. A holding register is sampled only after its
+request has passed two synchronizer stages, more than one receiving cycle
+after launch, so data held to that bound has settled by then.
 
 6. Clocks, resets and modes
 ===========================
@@ -571,8 +642,10 @@ A core reset alone clears the input FIFO, walker, lanes, credits, banks,
 merge chain and the core side of both crossings. Everything in flight is
 discarded, and nothing is sent and no event is raised because of the reset.
 The AHB registers keep their values, and ``STATUS.CORE_RESET`` reads 1.
-After the release the tables clear their rows, the credits return, the
-configuration is replayed, and ``prim_ready`` rises (section 5.8).
+``FRAMES`` and ``STALLS`` keep a copy from before the reset until the first
+copy after the release (section 5.8). After the release the tables clear
+their rows, the credits return, the configuration is replayed, and
+``prim_ready`` rises (section 5.8).
 
 The minimum length is 16 core cycles with the clock running. The
 synchronizer and the bank pipeline take four edges, after which one edge in
@@ -587,12 +660,15 @@ sees ``STATUS.CORE_RESET``.
 ``bin_regs`` takes it directly as a synchronous reset. An address phase
 while it is low is not taken. The first access after its release is served.
 
-A fabric reset alone returns the registers to their reset values and the
-fabric side of both crossings to idle. Binning goes on with the
-configuration that the core last applied. A value that the core has captured
-but not applied when the request falls is dropped. Note that ``SCREEN`` then
-reads its reset value while the core may use another, with ``CFG_BUSY`` low,
-until software writes it again.
+A fabric reset alone returns ``SCREEN`` to its reset value, clears
+``FRAMES`` and returns the fabric side of the configuration crossing to
+idle. The status crossing has no fabric-side state apart from its
+synchronizers and copies, so its transfers go on through the reset, and
+``CORE_RESET``, ``CORE_READY`` and ``STALLS`` keep following the core.
+Binning goes on with the configuration that the core last applied. A value
+that the core has captured but not applied when the request falls is
+dropped. Note that ``SCREEN`` then reads its reset value while the core may
+use another, with ``CFG_BUSY`` low, until software writes it again.
 
 The minimum length is 4 fabric cycles. One edge clears the register block.
 The whole reset, 10 ns, keeps the request low for far longer than the two
@@ -785,7 +861,9 @@ The top's tree balances its own registers against the internal latency of
 each partition. Port budgets count from the mean clock arrival at the port
 registers, so insertion delay does not enter them. The west and east port
 registers are about 400 um apart, and their spread about that mean is what
-the last limit holds.
+the last limit holds. The stall flags ``input_stall`` and ``writer_stall``
+(section 5.8) are port registers of the west and east edges and count in
+that spread.
 
 Hold is exposed between neighbours of different tree depth, chiefly the lane
 bus from a launch register to a bank's port registers and the chunk path
@@ -910,7 +988,61 @@ random                random traffic with random ``chunk_ready``
                       back-pressure, at two seeds
 configuration         the registers, byte writes, unmapped addresses, smaller
                       screens, boxes at and beyond the screen edge, empty boxes
+stall counts          the cases of the following table
 ====================  =========================================================
+
+The stall count cases are listed in the following table. Each ``STALLS``
+read is checked against the reference model (section 12.2) and against the
+reset outcomes of the interface specification, section 6.2.
+
+=======================  ===================================================
+Case                     Stimulus and check
+=======================  ===================================================
+``stalls_writer_hold``   ``chunk_ready`` held low for N = 1, 4, 16 and 1,000
+                         cycles with a chunk offered: ``WRITER_STALLS`` adds
+                         exactly N
+``stalls_input_hold``    a hold of ``prim_ready`` with a word offered:
+                         ``INPUT_STALLS`` adds exactly the held edges
+``stalls_idle``          each port held with its valid low: neither count
+                         moves
+``stalls_wrap``          ``chunk_ready`` held low with a word offered in
+                         every cycle until both fields have wrapped, with a
+                         read in every fabric cycle across each wrap
+``stalls_copy``          a read in every fabric cycle while both counts
+                         move: no read mixes two copies
+``stalls_lag``           every read of the other cases held to the lag
+                         bound, on the RTL and on the final netlist with its
+                         delays
+``stalls_core_reset``    a core reset alone in mid-count, with ``STATUS``
+                         and ``STALLS`` read in alternate cycles from the
+                         reset on: a copy from before the reset until the
+                         first copy after the release, and every read after
+                         ``CORE_READY`` reads 1 a count since the release
+``stalls_core_release``  ``prim_valid`` raised before ``core_rst_n`` rises,
+                         with ``core_rst_n`` changed away from the clock
+                         edges: ``INPUT_STALLS`` adds P - 3 (interface
+                         specification, section 6.2)
+``stalls_fabric_reset``  fabric resets of 4 and 40 cycles with
+                         ``chunk_ready`` held low and a stall in the first
+                         cycle after the release: ``STALLS`` read in each of
+                         the first 12 cycles after the release returns the
+                         running count, and ``FRAMES`` zero until its first
+                         copy
+``stalls_both_resets``   both resets together and overlapping at their
+                         minimum lengths from a random start state, each
+                         released last in turn, with ``STALLS`` read in each
+                         of the first 12 cycles after the later release
+``stalls_status_cycle``  a core reset asserted in each core cycle of one
+                         status transfer, each checked as in
+                         ``stalls_core_reset``
+``stalls_reset_value``   both resets with no word offered: ``STALLS`` reads
+                         zero once ``CORE_READY`` reads 1
+``stalls_scan``          a scan shift of random data, then a core reset with
+                         ``scan_mode`` low and no word offered: ``STALLS``
+                         reads zero from the first copy after the release,
+                         also in the four-state simulator
+``id_version``           ``ID`` reads 0x4E42_0208
+=======================  ===================================================
 
 The workload run prints ``FIGURE prims_per_cycle``, the primitives taken per
 cycle over its steady window, and gives the activity for power. The latency
@@ -933,6 +1065,17 @@ tile, every chunk of a frame before its marker and after the previous one,
 one marker per flush, and the ``perf_append`` counts. After a core reset in
 mid-traffic the model drops its state, and the bench checks only that
 nothing appears from the reset and that later traffic is binned correctly.
+
+The model also counts the stalled edges at both stream ports by the rule of
+the interface specification, section 6.2, and restarts both counts at the
+first edge that can be counted after each core reset. Let C(t) be the
+model's count of one field over the stalled edges before time t since that
+edge (zero before it), R the time of the edge that samples a read's address
+phase, and D the lag of 8 core and 7 fabric cycles. A value V read from
+that field must satisfy (C(R) - V) mod 2^16 <= (C(R) - C(R - D)) mod 2^16.
+A read with R between the fall of ``core_rst_n`` and D after its rise may
+also return a copy taken before the reset, as the interface specification
+gives in section 6.2.
 
 12.3 Protocol models
 --------------------
