@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Reset X check and scan shift simulations
+# Reset X, scan shift and read queue checks
 # ============================================================================
 
 ifndef SIM_RUN
@@ -145,11 +145,38 @@ scan-shift-bin_bank scan-shift-neverset_bin: scan-shift-%: \
 	$(call run_check,$(CHECK_DIR)/scan_$*,$(call SIM_RUN_GATE,$(CHECK_DIR)/scan_$*/files.f,scan_shift_tb),SCAN PASS)
 
 # ----------------------------------------------------------------------------
+# Read queue bound of the list ports
+# ----------------------------------------------------------------------------
+
+# The released RTL is frozen and the sign-off bench sees only the ports, so
+# the read queue bound is attached to every list port by a bind, in a run of
+# its own. It takes the top bench through two cases that fill the queues.
+LIST_QUEUE_BIND  := tests/list_queue_bind.sv
+LIST_QUEUE_BENCH := tb/bin_ref_model.sv tb/bin_tb_traffic.sv tb/neverset_bin_tb.sv
+LIST_QUEUE_TESTS := review flush
+
+# File list of the bench with the bind: $(1) list, $(2) RTL files
+list_queue_files = printf '%s\n' $(2) $(MACRO_MODELS) sim/icg_cell.sv $(LIST_QUEUE_BENCH) $(LIST_QUEUE_BIND) > $(1)
+
+# A run passes with its own PASS line and the bench's.
+list_queue_run = $(call run_check,$(1),$(call SIM_RUN,$(1)/files.f,neverset_bin_tb) +test=$(2),LIST QUEUE PASS); \
+                 grep '^LIST QUEUE' $(1)/run.log; \
+                 grep -q '^BENCH PASS' $(1)/run.log || { echo "FAIL: no BENCH PASS, log $(1)/run.log"; exit 1; }
+
+.PHONY: list-queue-check $(addprefix list-queue-,$(LIST_QUEUE_TESTS))
+list-queue-check: $(addprefix list-queue-,$(LIST_QUEUE_TESTS))
+
+$(addprefix list-queue-,$(LIST_QUEUE_TESTS)): list-queue-%: $(RTL_FILES) $(LIST_QUEUE_BENCH) $(LIST_QUEUE_BIND)
+	mkdir -p $(CHECK_DIR)/list_queue/$*
+	$(call list_queue_files,$(CHECK_DIR)/list_queue/$*/files.f,$(RTL_FILES))
+	$(call list_queue_run,$(CHECK_DIR)/list_queue/$*,$*)
+
+# ----------------------------------------------------------------------------
 # Broken inputs
 # ----------------------------------------------------------------------------
 
-.PHONY: checks-bad xcheck-bad scan-shift-bad
-checks-bad: xcheck-bad scan-shift-bad
+.PHONY: checks-bad xcheck-bad scan-shift-bad list-queue-check-bad
+checks-bad: xcheck-bad scan-shift-bad list-queue-check-bad
 
 # Chunk merge stage whose output valid has lost its reset
 xcheck-bad: $(RTL_FILES) $(XCHECK_BENCH) tests/cases/reset_x_bad/drop_reset.tcl
@@ -166,3 +193,27 @@ scan-shift-bad: $(CHECK_DIR)/bin_bank/layout.v tests/scan_shift.tcl tests/cases/
 	$(call scan_bench,$(CHECK_DIR)/scan_bad,bin_bank,$(CHECK_DIR)/scan_bad/layout.v)
 	$(call gate_list,$(CHECK_DIR)/scan_bad/layout.v,$(CHECK_DIR)/scan_bad/files.f,$(CHECK_DIR)/scan_bad/scan_shift_tb.sv)
 	$(call expect_failure,$(CHECK_DIR)/scan_bad,$(call SIM_RUN_GATE,$(CHECK_DIR)/scan_bad/files.f,scan_shift_tb),SCAN FAIL)
+
+# Mutant 106 of the list port inverts the load of the last queue place when
+# a read and a push meet. It can only change a result when the push meets a
+# full queue, which the table's hold never allows, so the bound stays silent
+# on it and the bench passes. The bound is then shown to fire on the same
+# mutant with the hold one place late, which lets a full queue be pushed.
+# That copy loses the port's own bound, so that only the bound in the bind
+# can report the fault.
+LIST_QUEUE_MUTANT  := s/if (queue_push && (32'(queue_count_q) == i + 1))/if (queue_push \&\& ((i == QUEUE - 1) ? !(32'(queue_count_q) == i + 1) : (32'(queue_count_q) == i + 1)))/
+LIST_QUEUE_LATE    := s/FILL_W'(1)/FILL_W'(2)/g
+LIST_QUEUE_UNBOUND := /Read queue bound/,/QUEUE)));/d
+
+list-queue-check-bad: $(RTL_FILES) $(LIST_QUEUE_BENCH) $(LIST_QUEUE_BIND)
+	mkdir -p $(CHECK_DIR)/list_queue_mutant $(CHECK_DIR)/list_queue_bad
+	sed -e "$(LIST_QUEUE_MUTANT)" rtl/bin_list.sv > $(CHECK_DIR)/list_queue_mutant/bin_list.sv
+	grep -q 'i == QUEUE - 1' $(CHECK_DIR)/list_queue_mutant/bin_list.sv || { echo "FAIL: mutant 106 not made"; exit 1; }
+	sed -e "$(LIST_QUEUE_LATE)" -e "$(LIST_QUEUE_UNBOUND)" $(CHECK_DIR)/list_queue_mutant/bin_list.sv > $(CHECK_DIR)/list_queue_bad/bin_list.sv
+	grep -q "queue_count_q > FILL_W'(2)" $(CHECK_DIR)/list_queue_bad/bin_list.sv || { echo "FAIL: late hold not made"; exit 1; }
+	! grep -q 'Read queue bound' $(CHECK_DIR)/list_queue_bad/bin_list.sv || { echo "FAIL: port bound not removed"; exit 1; }
+	$(call list_queue_files,$(CHECK_DIR)/list_queue_mutant/files.f,$(patsubst rtl/bin_list.sv,$(CHECK_DIR)/list_queue_mutant/bin_list.sv,$(RTL_FILES)))
+	$(call list_queue_files,$(CHECK_DIR)/list_queue_bad/files.f,$(patsubst rtl/bin_list.sv,$(CHECK_DIR)/list_queue_bad/bin_list.sv,$(RTL_FILES)))
+	$(call list_queue_run,$(CHECK_DIR)/list_queue_mutant,review)
+	$(call expect_failure,$(CHECK_DIR)/list_queue_bad,$(call SIM_RUN,$(CHECK_DIR)/list_queue_bad/files.f,neverset_bin_tb) +test=review,.*LIST QUEUE FAIL: push into a full read queue)
+	grep -m 1 'LIST QUEUE FAIL: push' $(CHECK_DIR)/list_queue_bad/run.log
