@@ -94,8 +94,12 @@ eco: $(ECO_PNR)/final.gds
 $(ECO_PNR)/7_eco.odb $(ECO_PNR)/7_eco.def $(ECO_PNR)/final.v: \
     $(ECO_PNR)/7_eco_place.odb $(STAMP_DIR)/eco-route.sha
 	$(call eco_stage,flow/neverset_bin/eco_route.tcl,7_eco)
+	ln -f $(ECO_PNR)/7_eco.odb $(ECO_PNR)/6_final.odb
+	ln -f $(ECO_PNR)/7_eco.def $(ECO_PNR)/6_final.def
 
-# The changed top's GDS holds the partition's GDS of release 1.1.
+# The final database and DEF also stand under the final stage's name, which
+# the hand-off and survey scripts open. The changed top's GDS holds the
+# partition's GDS of release 1.1.
 $(ECO_PNR)/final.gds: $(ECO_PNR)/7_eco.def $(PNR_DIR)/bin_bank/final.gds $(STAMP_DIR)/final-neverset_bin.sha
 	ln -f $(ECO_PNR)/7_eco.def $(ECO_PNR)/final.def
 	LEVEL=neverset_bin GDS_DEF=$(ECO_PNR)/final.def GDS_OUT=$@ VIEWS_DIR=$(VIEWS_DIR) \
@@ -115,3 +119,23 @@ $(ECO_PNR)/%.png: $(ECO_PNR)/%.def flow/neverset_bin/eco_picture.tcl
 	PICTURE_ADDED=$(ECO_PNR)/reports/eco_added.txt PICTURE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/neverset_bin/eco_picture.tcl > $(@:.png=.picture.log) 2>&1 || \
 	(tail -20 $(@:.png=.picture.log); exit 1)
+
+# ----------------------------------------------------------------------------
+# Checks of the change
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-bench eco-mutants eco-scan-shift
+
+eco-bench: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/neverset_bin_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_bench/neverset_bin_eco
+
+eco-mutants: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/neverset_bin_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_mutants/neverset_bin_eco
+
+# The scan shift bench of the changed top, its chains traced anew from its
+# netlist, in a check folder of its own
+eco-scan-shift: $(ECO_PNR)/7_eco.def
+	$(MAKE) --no-print-directory scan-shift-neverset_bin \
+	  CHECK_DIR=build/checks_eco LAYOUT_DEF_neverset_bin=$(ECO_PNR)/7_eco.def

@@ -147,12 +147,25 @@ max    = 10
 # Change made on the routed top of release 1.1
 # ----------------------------------------------------------------------------
 
-# The start is the routed top as its stages rebuild it, before fill.
+# The start is the routed top as its stages rebuild it, before fill. The
+# cells under except are the gates of the bus read data's old input logic,
+# which the change replaces and sweeps; the list is the one that the
+# change's placement stage writes to its removed-cells report.
 [frozen]
 start  = "build/pnr/neverset_bin/5_route.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the stall counts, their crossing and the read word are added as a functional change; no start cell moves"
+except = [
+  '_064711_', '_064946_', '_064953_', '_064954_', '_066293_', '_066294_',
+  '_074271_', '_074272_', '_074274_', '_074275_', '_074276_', '_074277_',
+  '_074278_', '_074279_', '_074280_', '_074281_', '_074282_', '_074283_',
+  '_074284_', '_074285_', '_074286_', '_074287_', '_074288_', '_074317_',
+  '_074318_', '_074319_', '_074320_', '_074321_', '_074322_', '_074323_',
+  '_074324_', '_074325_', '_074326_', '_074327_', '_074328_', 'rebuffer4087',
+  'rebuffer7659', 'rebuffer9155', 'rebuffer9156', 'rebuffer9158', 'u_regs.read_data\[14\]$_DFF_P__11598', 'u_regs.read_data\[7\]$_DFF_P__11599',
+  'u_regs.read_data\[15\]$_DFF_P__11600', 'u_regs.read_data\[13\]$_DFF_P__11601', 'u_regs.read_data\[6\]$_DFF_P__11602', 'load_slew11799', 'remap16680', 'remap16681',
+  'remap16935', 'remap16936', 'remap17324', 'rebuffer25541', 'rebuffer25542', 'rebuffer25543',
+]
+reason = "the stall counts, their crossing and the read word are added as a functional change; no start cell moves, and the only start cells removed are the 54 gates of the read data's old input logic, which nothing reads after the change"
 
 [[goal]]
 figure = "cells_moved"

@@ -48,6 +48,33 @@ proc release_start_cells {} {
 # Nets of the patch
 # ----------------------------------------------------------------------------
 
+# The database keeps the netlist's names with their brackets escaped, and
+# the views written from it are read by that rule, so new registers are
+# named the same way.
+proc db_name {name} {
+  return [string map {\\\[ \\\[ \\\] \\\] [ \\\[ ] \\\]} $name]
+}
+
+# Every input port meets a buffer before any logic. New logic on a port is
+# hung on the output of a buffer that the port already drives, or of a new
+# one where the port drives none.
+proc port_buffer_net {net} {
+  global block db eco_port_buffer
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  set name eco_port_buffer_[$net getName]
+  set inst [odb::dbInst_create $block [$db findMaster $eco_port_buffer] [string map {[ _ ] _} $name]]
+  set out [odb::dbNet_create $block [string map {[ _ ] _} $name]_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  lappend ::added_cells $inst
+  return $out
+}
+
 # A patch endpoint names where its net lies in this database: a new net, an
 # existing register's output, a port, a partition pin or a constant.
 array set new_net {}
@@ -65,7 +92,7 @@ proc endpoint_net {kind args} {
     }
     reg - newreg - block {
       lassign $args cell pin
-      set inst [$block findInst $cell]
+      set inst [$block findInst [db_name $cell]]
       if {$inst eq "NULL"} {
         error "eco: no cell $cell in the start database"
       }
@@ -85,7 +112,7 @@ proc endpoint_net {kind args} {
       if {$bterm eq "NULL"} {
         error "eco: no port [lindex $args 0]"
       }
-      return [$bterm getNet]
+      return [port_buffer_net [$bterm getNet]]
     }
     const {
       set tie [expr {[lindex $args 0] ? $tie_hi : $tie_lo}]
@@ -109,7 +136,7 @@ set added_cells {}
 set added_flops {}
 foreach entry $eco_registers {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $scan_twin($master)] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_twin($master)] [db_name $name]]
   lappend added_cells $inst
   lappend added_flops [list $inst [lindex [lsearch -inline -index 0 $pins CLK] 2]]
 }
@@ -129,7 +156,7 @@ foreach entry $eco_gates {
 
 foreach entry $eco_registers {
   lassign $entry name master pins
-  set inst [$block findInst $name]
+  set inst [$block findInst [db_name $name]]
   foreach pin $pins {
     lassign $pin pin_name direction kind
     if {$direction eq "clock"} {
@@ -144,7 +171,7 @@ foreach entry $eco_registers {
 set touched_names {}
 foreach entry $eco_changed {
   lassign $entry name pin kind
-  set iterm [[$block findInst $name] findITerm $pin]
+  set iterm [[$block findInst [db_name $name]] findITerm $pin]
   set old_net [$iterm getNet]
   $iterm disconnect
   $iterm connect [endpoint_net $kind {*}[lrange $entry 3 end]]
@@ -327,7 +354,34 @@ release_start_cells
 
 # A new flop takes the leaf clock net and the scan enable net of the
 # nearest start flop on its clock, and each clock's new flops are spliced
-# into that flop's chain right behind it.
+# into a chain of that clock. Only flops whose clock comes through buffers
+# and inverters alone serve, since the nearest one may sit behind a clock
+# gate.
+proc free_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 array set domain_flops {}
 foreach inst $start_names {
   set inst [$block findInst $inst]
@@ -337,7 +391,7 @@ foreach inst $start_names {
   if {[[$inst findITerm SI] getNet] eq "NULL"} {
     continue
   }
-  set root [clock_root [$inst findITerm CLK]]
+  set root [free_clock_root [$inst findITerm CLK]]
   if {$root ne ""} {
     lappend domain_flops($root) $inst
   }
@@ -379,7 +433,22 @@ foreach clock [array names new_flops] {
     incr x [[$flop getBBox] xCenter]
     incr y [[$flop getBBox] yCenter]
   }
-  set head [nearest_flop [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] $domain_flops($clock)]
+  # The chain must run straight from the head's output to the next scan
+  # input, so a head whose chain link passes a buffer is not taken.
+  set heads {}
+  foreach flop $domain_flops($clock) {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend heads $flop
+        break
+      }
+    }
+  }
+  set head [nearest_flop [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] $heads]
 
   set head_net [[$head findITerm QN] getNet]
   lappend touched_names [$head_net getName]
@@ -408,6 +477,9 @@ foreach clock [array names new_flops] {
     set net [[$flop findITerm QN] getNet]
     lappend spliced_nets $net
   }
+  if {[llength $followers] + [llength $outputs] != 1} {
+    error "eco: the chain behind [$head getName] goes on to [llength $followers] scan inputs and [llength $outputs] ports"
+  }
   foreach iterm $followers {
     $iterm disconnect
     $iterm connect $net
@@ -433,7 +505,7 @@ foreach inst $added_cells {
 # give the repair its estimates of the new wires.
 global_route
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
