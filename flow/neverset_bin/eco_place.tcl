@@ -506,6 +506,7 @@ foreach inst $added_cells {
 global_route
 estimate_parasitics -global_routing
 repair_design -slew_margin $eco_slew_margin
+repair_scan_enable $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
