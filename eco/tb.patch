@@ -1,6 +1,6 @@
 --- a/tb/bin_ref_model.sv
 +++ b/tb/bin_ref_model.sv
-@@ -445,4 +445,141 @@
+@@ -445,4 +445,159 @@
  
    endclass
  
@@ -139,6 +139,24 @@
 +      return 0;
 +    endfunction
 +
++    // INPUT_STALLS over a span, where the model held one value for all of it
++    function bit input_over(real from_ns, real until_ns, output bit [15:0] count);
++      bit found;
++      found = 1'b0;
++      count = '0;
++      for (int k = history.size() - 1; k >= 0; k--) begin
++        if (history[k].from_ns > until_ns)
++          continue;
++        if (found && history[k].value[15:0] != count)
++          return 0;
++        count = history[k].value[15:0];
++        found = 1'b1;
++        if (history[k].from_ns <= from_ns)
++          return 1;
++      end
++      return 0;
++    endfunction
++
 +  endclass
 +
  endpackage
@@ -188,7 +206,36 @@
    bit          chunk_waiting    = 1'b0;
  
    // Append latency
-@@ -182,6 +189,11 @@
+@@ -175,6 +182,28 @@
+   real         window_first_ns  = -1.0;
+   real         window_last_ns   = 0.0;
+ 
++  // INPUT_STALLS across each steady window, from reads whose whole lag the
++  // model held at one count
++  typedef struct {
++    bit [15:0] value;
++    bit [15:0] count;
++    real       read_ns;
++  } input_read_t;
++
++  bit          window_reads     = 1'b0;
++  bit          window_counting  = 1'b0;
++  bit          window_after_due = 1'b0;
++  bit          input_read_seen  = 1'b0;
++  input_read_t input_read;
++  input_read_t window_before;
++  bit [15:0]   window_start_count;
++  bit [15:0]   window_end_count;
++  real         window_end_ns    = 0.0;
++  int          windows_opened   = 0;
++  int          windows_judged   = 0;
++  longint      window_port_stalls     = 0;
++  longint      window_register_stalls = 0;
++
+   // Resets and the register copy
+   real         core_release_ns  = 0.0;
+   word_t       restart_words[$];
+@@ -182,6 +211,11 @@
    bit          fabric_noise     = 1'b0;
    bit [31:0]   reg_screen       = SCREEN_RESET;
  
@@ -200,7 +247,7 @@
    // Latency per table over the run
    int          lat_max [TABLE_COUNT];
    int          lat_min [TABLE_COUNT];
-@@ -218,7 +230,16 @@
+@@ -218,7 +252,16 @@
      end
    endfunction
  
@@ -217,7 +264,7 @@
      $display("%s: %0d words taken, %0d dropped in resets, %0d chunks and %0d markers checked",
               test_name, words_total, words_dropped, chunks_total, markers_total);
      $display("FIGURE cycles %0d", core_edge);
-@@ -273,6 +294,7 @@
+@@ -273,6 +316,7 @@
          out_frame     = 0;
          words_taken   = 0;
          chunks_seen   = 0;
@@ -225,7 +272,7 @@
          for (int t = 0; t < TABLE_COUNT; t++)
            events[t] = 0;
          probe_frame   = -1;
-@@ -301,6 +323,8 @@
+@@ -301,6 +345,8 @@
        ready_low_run++;
      else
        ready_low_run = 0;
@@ -234,7 +281,25 @@
      chunk_waiting = chunk_valid === 1'b1;
    endfunction
  
-@@ -425,6 +449,14 @@
+@@ -310,11 +356,15 @@
+     taken = prim_valid && prim_ready === 1'b1;
+ 
+     if (window_open) begin
+-      if (taken && prim_data[255])
++      if (taken && prim_data[255]) begin
+         window_open = 1'b0;
+-      else begin
++        if (window_counting)
++          window_input_closed();
++      end else begin
+         if (!prim_valid)
+           fail("the source was idle inside the steady window");
++        if (window_reads && !window_counting)
++          window_input_opened();
+         window_cycles++;
+         if (taken)
+           window_prims++;
+@@ -425,6 +475,14 @@
        READY_NEVER:  return 1'b0;
        READY_RANDOM: return drive_rng.chance(ready_percent);
        READY_EVERY:  return core_edge % ready_period == 0;
@@ -249,7 +314,7 @@
        READY_BURST: begin
          if (burst_left == 0) begin
            burst_level = !burst_level;
-@@ -442,8 +474,15 @@
+@@ -442,8 +500,15 @@
      endcase
    endfunction
  
@@ -265,7 +330,7 @@
      track_core_reset();
  
      if (core_judged && !noise) begin
-@@ -539,6 +578,7 @@
+@@ -539,6 +604,7 @@
    longint       ahb_completed      = 0;
    ahb_request_t address_request    = '0;
    ahb_request_t data_request       = '0;
@@ -273,7 +338,7 @@
    bit           address_busy       = 1'b0;
    bit           data_busy          = 1'b0;
    bit           data_taken         = 1'b0;
-@@ -547,6 +587,21 @@
+@@ -547,6 +613,23 @@
    int           reset_left         = 0;
    longint       fabric_resets      = 0;
  
@@ -290,12 +355,14 @@
 +                       read_ns, stalls_text(data), why));
 +    end else if (age_ns > stalls_age_max)
 +      stalls_age_max = age_ns;
++    if (window_reads)
++      window_input_read(data[15:0], read_ns);
 +  endfunction
 +
    function automatic void update_register(bit [11:0] address, bit [2:0] size, bit [31:0] data);
      bit [3:0] lanes;
      if (address[11:2] != ADDR_SCREEN[11:2])
-@@ -578,6 +633,8 @@
+@@ -578,6 +661,8 @@
      if (data_busy) begin
        if (!data_request.write && data_taken && $isunknown(ahb_hrdata))
          fail($sformatf("unknown read data from %03h", data_request.address));
@@ -304,7 +371,7 @@
        if (data_request.write && data_taken && ahb_hresetn)
          update_register(data_request.address, data_request.size, data_request.data);
        ahb_completed++;
-@@ -587,12 +644,13 @@
+@@ -587,12 +672,13 @@
  
      // Address phase sampled at this edge
      if (address_busy) begin
@@ -324,7 +391,7 @@
      end else if (!fabric_noise)
        ahb_hwdata  <= 32'(fabric_rng.next());
  
-@@ -756,6 +814,21 @@
+@@ -756,6 +842,21 @@
                       core_reset, core_ready, frames));
    endtask
  
@@ -346,7 +413,7 @@
    function automatic bit [31:0] screen_word(int width, int height);
      return {19'b0, 5'(height - 1), 2'b0, 6'(width - 1)};
    endfunction
-@@ -941,6 +1014,7 @@
+@@ -941,6 +1042,7 @@
      read_status(status);
      if (status !== 32'h0000_0004)
        fail($sformatf("STATUS after both resets reads %08h, expected 00000004", status));
@@ -354,7 +421,7 @@
    endtask
  
    // ==========================================================================
-@@ -984,12 +1058,10 @@
+@@ -984,12 +1086,10 @@
    // Workload
    // ==========================================================================
  
@@ -368,7 +435,7 @@
      frames = 4;
      for (int frame = 0; frame < frames; frame++) begin
        traffic.scene(test_rng.range(900, 1100), words);
-@@ -1025,6 +1097,13 @@
+@@ -1025,6 +1125,13 @@
  
      rate  = (window_cycles == 0) ? 0.0 : real'(window_prims) / real'(window_cycles);
      tiles = real'(model.hit_tiles) / real'(model.primitives);
@@ -382,7 +449,7 @@
      $display("workload: %0d primitives, %0d chunks, %0d frames, %0d of %0d window cycles took a primitive",
               model.primitives, chunks_seen, out_frame, window_prims, window_cycles);
      $display("FIGURE prims_per_cycle %0.4f", rate);
-@@ -2364,6 +2443,7 @@
+@@ -2364,6 +2471,7 @@
  
    // Core reset at the given phase of a primitive transfer
    task automatic resets_core_phase(real phase_ns);
@@ -390,7 +457,7 @@
      source_gap    = test_rng.chance(50) ? 0 : 20;
      ready_mode    = READY_RANDOM;
      ready_percent = test_rng.range(30, 90);
-@@ -2376,6 +2456,7 @@
+@@ -2376,6 +2484,7 @@
      send_random(30);
      send_flush();
      wait_idle();
@@ -398,7 +465,7 @@
      source_gap = 0;
      ready_mode = READY_ALWAYS;
    endtask
-@@ -2408,6 +2489,7 @@
+@@ -2408,6 +2517,7 @@
      reg_read(ADDR_ID, data);
      if (data !== ID_VALUE)
        fail($sformatf("ID read in the first cycle after the fabric reset gives %08h", data));
@@ -406,7 +473,7 @@
      expect_register(ADDR_SCREEN, SCREEN_RESET, "SCREEN after a fabric reset");
      frames_before = out_frame;
      send_random(120);
-@@ -2483,7 +2565,8 @@
+@@ -2483,7 +2593,8 @@
  
    // Long core reset with register accesses inside it
    task automatic resets_core_long();
@@ -416,7 +483,7 @@
      send_random(100);
      fork
        core_reset(random_phase(), 120);
-@@ -2492,6 +2575,7 @@
+@@ -2492,6 +2603,7 @@
          read_status(status);
          if (!status.core_reset || status.core_ready)
            fail($sformatf("STATUS inside a core reset reads %08h", status));
@@ -424,7 +491,7 @@
          reg_write(ADDR_SCREEN, screen_word(20, 30));
          expect_register(ADDR_SCREEN, screen_word(20, 30), "SCREEN written during a core reset");
        end
-@@ -2862,7 +2946,7 @@
+@@ -2862,7 +2974,7 @@
    task automatic test_config();
      bit [31:0] data;
      int        sizes[20]   = '{10, 20, 1, 1, 64, 1, 1, 32, 3, 5, 16, 8, 33, 17, 63, 31, 64, 32, 5, 29};
@@ -433,7 +500,7 @@
  
      start_up(1'b0);
  
-@@ -2894,6 +2978,9 @@
+@@ -2894,6 +3006,9 @@
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
      reg_write(ADDR_STATUS, 32'hFFFF_0007);
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
@@ -443,7 +510,7 @@
  
      // Unmapped addresses
      foreach (unmapped[i]) begin
-@@ -2909,6 +2996,7 @@
+@@ -2909,6 +3024,7 @@
      ahb_transfer(ahb_request(1'b0, 12'h002, '0, 3'd1), data);
      if (data !== ID_VALUE)
        fail($sformatf("halfword read of ID gives %08h", data));
@@ -451,7 +518,7 @@
      ahb_transfer(ahb_request(1'b1, ADDR_SCREEN, screen_word(64, 32), 3'd2, 2'b11), data);
      expect_screen("SEQ write");
      ahb_write_read(ADDR_SCREEN, screen_word(10, 20), ADDR_SCREEN, data);
-@@ -3018,6 +3106,301 @@
+@@ -3018,6 +3134,398 @@
    endtask
  
    // ==========================================================================
@@ -466,16 +533,113 @@
 +    back_up_with(x, y);
 +  endtask
 +
++  // Window edges and STALLS reads of the stall workload. A read is used
++  // only where the model held one count over its whole lag, so that the
++  // count at the copy's sample point is known without the value read.
++  function automatic void window_input_opened();
++    real before_ns;
++    before_ns       = $realtime - core_period_ns / 2.0;
++    window_counting = 1'b1;
++    windows_opened++;
++    if (window_after_due) begin
++      window_after_due = 1'b0;
++      fail($sformatf("bench: no STALLS read with a known count between steady windows %0d and %0d",
++                     windows_opened - 2, windows_opened - 1));
++    end
++    window_before = input_read;
++    if (!input_read_seen || !stalls.input_over(before_ns, before_ns, window_start_count)) begin
++      window_before.read_ns = -1.0;
++      fail($sformatf("bench: no STALLS read with a known count before steady window %0d", windows_opened - 1));
++    end
++  endfunction
++
++  function automatic void window_input_closed();
++    real after_ns;
++    window_counting = 1'b0;
++    window_end_ns   = window_last_ns;
++    after_ns        = window_end_ns + core_period_ns / 2.0;
++    if (window_before.read_ns < 0.0)
++      return;
++    if (stalls.input_over(after_ns, after_ns, window_end_count))
++      window_after_due = 1'b1;
++    else
++      fail($sformatf("bench: the model has no count at the last edge of steady window %0d", windows_opened - 1));
++  endfunction
++
++  // The first usable read after the window's last edge closes the window.
++  // Its lag may reach back into the window, since the count is the same
++  // over all of it.
++  function automatic void window_input_read(bit [15:0] value, real read_ns);
++    bit [15:0] count;
++    bit [15:0] register_stalls;
++    bit [15:0] port_stalls;
++    bit [15:0] inside_stalls;
++    if (!stalls.input_over(read_ns - stalls_lag_ns(), read_ns, count))
++      return;
++    input_read      = '{value, count, read_ns};
++    input_read_seen = 1'b1;
++    if (!window_after_due || read_ns < window_end_ns)
++      return;
++
++    window_after_due = 1'b0;
++    register_stalls  = value - window_before.value;
++    port_stalls      = count - window_before.count;
++    inside_stalls    = window_end_count - window_start_count;
++    $display("steady window %0d: INPUT_STALLS %0d at %0.3f ns and %0d at %0.3f ns, %0d stalled cycles between the copies' sample points, %0d inside the window",
++             windows_opened - 1, window_before.value, window_before.read_ns, value, read_ns,
++             port_stalls, inside_stalls);
++    if (register_stalls != port_stalls)
++      fail($sformatf("INPUT_STALLS rose by %0d across steady window %0d, over %0d stalled cycles between the copies' sample points",
++                     register_stalls, windows_opened - 1, port_stalls));
++    window_port_stalls     += inside_stalls;
++    window_register_stalls += int'(register_stalls) - int'(port_stalls) + int'(inside_stalls);
++    windows_judged++;
++  endfunction
++
++  // STALLS read in every fabric cycle until window_reads falls
++  task automatic read_stalls_stream();
++    longint    tickets[$];
++    bit [31:0] data;
++    while (window_reads) begin
++      tickets.push_back(ahb_post(ahb_request(1'b0, ADDR_STALLS)));
++      fabric_tick();
++    end
++    foreach (tickets[i])
++      ahb_wait(tickets[i], data);
++  endtask
++
 +  // The seed's workload, repeated as the workload run makes it. Every cycle
-+  // that the source lost must be in INPUT_STALLS.
++  // that the source lost must be in INPUT_STALLS, and the count across the
++  // steady windows must equal the cycles that they lost.
 +  task automatic stalls_workload();
 +    real       rate, tiles;
 +    bit [31:0] data;
++    longint    lost;
 +
-+    run_workload(rate, tiles);
++    window_reads = 1'b1;
++    fork
++      begin
++        run_workload(rate, tiles);
++        window_reads = 1'b0;
++      end
++      read_stalls_stream();
++    join
++
++    lost = window_cycles - window_prims;
 +    $display("workload at seed %0d: %0d of %0d window cycles took a primitive, %0d cycles lost in the windows and %0d in all",
-+             seed, window_prims, window_cycles, window_cycles - window_prims, input_lost);
++             seed, window_prims, window_cycles, lost, input_lost);
 +    $display("FIGURE workload_seed%0d_prims_per_cycle %0.4f", seed, rate);
++    $display("FIGURE workload_seed%0d_lost_cycles %0d", seed, lost);
++    $display("FIGURE workload_seed%0d_window_input_stalls %0d", seed, window_register_stalls);
++    if (window_after_due || windows_opened == 0 || windows_judged != windows_opened)
++      fail($sformatf("bench: %0d of %0d steady windows had STALLS reads with known counts on both sides",
++                     windows_judged, windows_opened));
++    if (window_port_stalls != lost)
++      fail($sformatf("%0d cycles inside the steady windows had prim_valid high and prim_ready low, and the windows lost %0d",
++                     window_port_stalls, lost));
++    if (window_register_stalls != lost)
++      fail($sformatf("INPUT_STALLS counted %0d stalled cycles inside the steady windows, which lost %0d",
++                     window_register_stalls, lost));
 +    expect_stalls("STALLS after the workload", data);
 +    if (data[15:0] != 16'(input_lost))
 +      fail($sformatf("INPUT_STALLS reads %0d after the workload, which lost %0d cycles with prim_valid high and prim_ready low",
@@ -753,7 +917,7 @@
    // Main
    // ==========================================================================
  
-@@ -3035,6 +3418,7 @@
+@@ -3035,6 +3543,7 @@
        "random": watchdog_ns = 100000.0;
        "review": watchdog_ns = 60000.0;
        "flush":  watchdog_ns = 80000.0;
@@ -761,7 +925,7 @@
        default:  watchdog_ns = 30000.0;
      endcase
      period_ps    = int'(core_period_ns * 1000.0 + 0.5);
-@@ -3047,6 +3431,7 @@
+@@ -3047,6 +3556,7 @@
      traffic     = new(test_rng);
      model       = new();
      probe_model = new();
@@ -769,7 +933,7 @@
      for (int t = 0; t < TABLE_COUNT; t++) begin
        events[t]    = 0;
        lat_hits[t]  = 0;
-@@ -3077,8 +3462,10 @@
+@@ -3077,8 +3587,10 @@
        "config":   test_config();
        "random":   test_random();
        "count":    test_count();
