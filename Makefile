@@ -168,8 +168,9 @@ model:
 
 handoff: handoff-views handoff-check handoff-check-bad
 
-picture: pictures
+picture: pictures eco-pictures
 	cp $(PNR_DIR)/neverset_bin/6_final.png doc/images/neverset_bin_final.png
+	cp $(ECO_PNR)/7_eco.png doc/images/neverset_bin_eco.png
 
 clean:
 	rm -rf build/*
