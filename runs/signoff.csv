@@ -46,3 +46,33 @@ neverset_bin,setup_slack_ns,0.020117
 neverset_bin,synth_cells,53962
 neverset_bin,timed_endpoints,60062
 neverset_bin,wire_length_um,930124
+neverset_bin_eco,bench_append_latency,10
+neverset_bin_eco,bench_append_latency_after_fill,10
+neverset_bin_eco,bench_append_latency_spread,0
+neverset_bin_eco,bench_closing_prims_per_cycle,1
+neverset_bin_eco,bench_cycles,7242
+neverset_bin_eco,bench_fill_prims_per_cycle,1
+neverset_bin_eco,bench_prims_per_cycle,1
+neverset_bin_eco,bench_rate_after_stall_1,0.9219
+neverset_bin_eco,bench_rate_after_stall_16,0.8281
+neverset_bin_eco,bench_rate_after_stall_4,0.9062
+neverset_bin_eco,bench_steady_end_ns,5723.4
+neverset_bin_eco,bench_steady_start_ns,240.7
+neverset_bin_eco,bench_tiles_per_prim,3.376
+neverset_bin_eco,bench_wave_prims_per_cycle,1
+neverset_bin_eco,bench_workload_seed2_lost_cycles,3
+neverset_bin_eco,bench_workload_seed2_prims_per_cycle,0.9991
+neverset_bin_eco,bench_workload_seed2_window_input_stalls,3
+neverset_bin_eco,cell_area_um2,10808.6
+neverset_bin_eco,core_area_um2,157552
+neverset_bin_eco,die_area_um2,157849
+neverset_bin_eco,excepted_endpoints,306
+neverset_bin_eco,exceptions,18
+neverset_bin_eco,hold_slack_ns,0.0072
+neverset_bin_eco,max_delays_ns,0.909
+neverset_bin_eco,period_ns,0.909
+neverset_bin_eco,power_mw,471.176
+neverset_bin_eco,setup_slack_ns,0.01882
+neverset_bin_eco,synth_cells,53993
+neverset_bin_eco,timed_endpoints,60464
+neverset_bin_eco,wire_length_um,943554
