@@ -495,7 +495,9 @@ release 1.1 replaced.
 The bench cases of findings 25, 27, 28, 29 and 31 pass in release run 011
 at both levels, with the rates of the one-tile, fill and wave streams at
 1.000 and the latency after fills at 10 in every table. The rate after a
-stall named in finding 26 is not measured. Findings 30 and 31 are also
+stall named in finding 26 is measured since release 1.2 (0.922, 0.906
+and 0.828 appends per cycle over the 64 cycles after holds of 1, 4 and 16
+cycles, run 012a) and has no limit. Findings 30 and 31 are also
 covered by the pipeline model (``make model``), whose results are in the
 model's notes.
 
@@ -513,4 +515,16 @@ design specification names: ``stalls_fabric_reset`` and
 ``stalls_scan`` (34), ``stalls_core_release`` (35), ``stalls_wrap`` and
 ``stalls_lag`` (40), and all of these with ``stalls_copy`` for 41. The cases
 of the change itself are ``stalls_writer_hold``, ``stalls_input_hold``,
-``stalls_idle`` and ``id_version``. None of these cases has been run yet.
+``stalls_idle`` and ``id_version``.
+
+The bench of release 1.2 (runs 012a and 012, ``test=stalls +seed=2`` on the
+patched RTL and on the synthesized and routed netlists) holds every
+``STALLS`` read to the model within the lag bound (``stalls_lag``), and
+runs ``stalls_writer_hold``, ``stalls_input_hold``, ``stalls_wrap`` with
+fabric resets in mid-count, ``stalls_core_reset`` and ``id_version``, and
+the read of zero after both resets in ``test=resets``. It runs
+``stalls_idle`` at the chunk port only, and ``stalls_copy`` and
+``stalls_fabric_reset`` only in part, inside ``stalls_wrap``.
+``stalls_core_release``, ``stalls_both_resets``, ``stalls_status_cycle``
+and ``stalls_scan`` are not in that bench, so findings 32 to 36 rest on the
+text and on the partial cases until they are.

@@ -54,12 +54,12 @@ that the target check holds the layout to, within a tenth. The sizes are
 given in the following table, as placed logic cells without taps and fill.
 
 ===========================  ==========  ============  ==================
-Item                         Estimate    Planned       Measured (run 011)
+Item                         Estimate    Planned       Measured (run 012)
 ===========================  ==========  ============  ==================
 ``LANES``                    8           8             8
 cells in one partition       31,000      15,700        15,771
-cells in the top             38,000      70,900        69,983
-cells in all                 286,000     196,500       196,151
+cells in the top             38,000      70,900        70,488
+cells in all                 286,000     196,500       196,656
 SRAM macros                  80          80            80
 ===========================  ==========  ============  ==================
 

@@ -38,6 +38,10 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 011a   0e4b712   neverset_bin    sign-off      +20.1      0            +7.1      0         0      10,737
 011    73b81e1   bin_bank        release       +39.9      0            +12.6     0         0      2,679
 011    73b81e1   neverset_bin    release       +20.1      0            +7.1      0         0      10,737
+012a   1147d42   bin_bank        sign-off      +39.9      0            +12.6     0         0      2,679
+012a   1147d42   neverset_bin    sign-off      +18.8      0            +7.2      --        0      10,809
+012    ebcbd9b   bin_bank        release       +39.9      0            +12.6     0         0      2,679
+012    ebcbd9b   neverset_bin    release       +18.8      0            +7.2      --        0      10,809
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -73,3 +77,10 @@ Runs 011a and 011 are the recording run and the release run of release
 011). Both gave SIGNOFF PASS at both levels with the same layouts, and the
 flat timing, clock and target checks passed. The top's hold figure is that
 of the shift mode; in the functional mode it is +13.3 ps.
+
+Runs 012a and 012 are the recording run and the release run of release
+1.2, which adds the ``STALLS`` register as a functional change on the
+routed top of release 1.1 (record 012). The top's rows are those of the
+changed top (``neverset_bin_eco``), whose overflow has no figure because
+only the touched nets were routed again. The partition is that of release
+1.1, byte for byte.
