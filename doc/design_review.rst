@@ -517,14 +517,15 @@ design specification names: ``stalls_fabric_reset`` and
 of the change itself are ``stalls_writer_hold``, ``stalls_input_hold``,
 ``stalls_idle`` and ``id_version``.
 
-The bench of release 1.2 (runs 012a and 012, ``test=stalls +seed=2`` on the
-patched RTL and on the synthesized and routed netlists) holds every
-``STALLS`` read to the model within the lag bound (``stalls_lag``), and
-runs ``stalls_writer_hold``, ``stalls_input_hold``, ``stalls_wrap`` with
-fabric resets in mid-count, ``stalls_core_reset`` and ``id_version``, and
-the read of zero after both resets in ``test=resets``. It runs
-``stalls_idle`` at the chunk port only, and ``stalls_copy`` and
-``stalls_fabric_reset`` only in part, inside ``stalls_wrap``.
-``stalls_core_release``, ``stalls_both_resets``, ``stalls_status_cycle``
-and ``stalls_scan`` are not in that bench, so findings 32 to 36 rest on the
-text and on the partial cases until they are.
+The bench of release 1.2 (runs 012a and 012) held every ``STALLS`` read to
+the model within the lag bound and ran ``stalls_writer_hold``,
+``stalls_input_hold``, ``stalls_wrap``, ``stalls_core_reset`` and
+``id_version``, with the other cases in part or not at all. The bench that
+followed it (run 012b, ``test=stalls +seed=2`` on the patched RTL and on the
+synthesized and routed netlists of the same changed top) adds
+``stalls_copy``, ``stalls_core_release``, ``stalls_fabric_reset``,
+``stalls_status_cycle``, ``stalls_both_resets``, ``stalls_reset_value``,
+``stalls_scan`` and ``stalls_lag`` as cases of their own, and all pass. Each
+of seven faulty copies of the patched RTL failed it. Five cases differ from
+the table of section 12.1 in ways that record 012, section 8, lists, so
+findings 32, 33, 34, 36 and 40 are covered in part.

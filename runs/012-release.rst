@@ -255,3 +255,66 @@ copy that is late by less than the stated bound (the largest lag seen was
 20.7 ns against 24.8 ns). The survivor of the changed top's mutants is the
 credit compare after reset, as in release 1.1 (record 011, section 3).
 
+8. Bench cases after the release
+================================
+
+The release bench lacked four cases of the design specification, section
+12.1, and ran three in part (section 7). The bench patch that followed adds
+``stalls_copy``, ``stalls_core_release`` (releases at 0.1, 0.5 and 0.9 of a
+period and at a random phase), ``stalls_fabric_reset`` (4 and 40 cycles),
+``stalls_status_cycle``, ``stalls_both_resets`` (three arrangements),
+``stalls_reset_value``, ``stalls_scan`` (7,000 shift cycles, longer than the
+longest chain) and ``stalls_lag`` to ``test=stalls``. Run 012b ran the
+sign-off command's design, bench, coverage, gatesim and mutant checks with
+it on a clean clone of commit ebcbd9b with the new patch. Its build folder
+began empty, and its synthesized and routed netlists of the changed top
+equal the release's byte for byte. Its lock check was not
+applicable there; the layout checks were not run, since the patch changes
+no design file.
+
+.. code-block:: text
+
+   PASS  bench     16 of 16 items passed
+   PASS  coverage  3 of 3 items passed
+   PASS  gatesim   24 of 24 items passed
+   PASS  mutants   2 of 2 items passed (30 of 30, 19 of 20 control)
+   stalls: 4577 STALLS reads checked, 0 outside the lag, largest lag
+   20.680 ns against a bound of 24.772 ns
+   copy: 800 STALLS reads in consecutive fabric cycles saw 199 copies
+
+Every figure of the release bench came out the same, and the bench adds
+``FIGURE stalls_largest_lag_ns 20.680``, which ``signoff.csv`` does not
+hold yet; the next recording run adds it. ``make eco-bench`` in the
+working checkout, beside the lock, passed with the new patch as well. Seven faulty copies of the patched
+RTL were run through ``test=stalls`` alone, with the patch as it stood
+before its scan shift was lengthened from 3,000 to 7,000 cycles, and each
+failed it:
+
+==========================================================  ==============================
+Fault                                                       First new case that failed
+==========================================================  ==============================
+counters also cleared by the fabric reset                   ``stalls_fabric_reset``
+counters not cleared by the core reset                      ``stalls_copy``
+flags and counters out of reset one cycle late              ``stalls_copy``
+flags not cleared by the core reset                         ``stalls_copy``
+writer half of ``stalls_hold`` loaded in every core cycle   ``stalls_copy``
+fabric copy of ``STALLS`` cleared by the fabric reset       ``stalls_fabric_reset``,
+                                                            ``stalls_both_resets``
+fabric copy loaded while the acknowledge is low             ``stalls_status_cycle`` alone
+==========================================================  ==============================
+
+The runs stop at 12 errors, so on the first five faults the later cases
+did not run, and ``stalls_core_release`` was not shown to catch a count
+that is one off at the release. No fault was made for a counter that wraps
+wrongly. The faulty copies are not part of the project.
+
+Five cases differ from the table of the design specification, section 12.1.
+``stalls_status_cycle`` finds the transfer by reads every 2 or 3 fabric
+cycles, so each core cycle of a transfer is likely but not certain to be
+hit. ``stalls_both_resets`` releases the fabric reset last only when the
+resets overlap, since at their minimum lengths the core reset is the
+longer. ``stalls_scan`` shifts random data only in the netlist runs,
+because the RTL has no chains, and its four-state run was not made.
+``stalls_idle`` holds the setup port's valid low only inside
+``stalls_reset_value``, and ``stalls_wrap`` reads at random intervals of up
+to 3 fabric cycles, not in every cycle.

@@ -84,3 +84,7 @@ routed top of release 1.1 (record 012). The top's rows are those of the
 changed top (``neverset_bin_eco``), whose overflow has no figure because
 only the touched nets were routed again. The partition is that of release
 1.1, byte for byte.
+
+Run 012b ran the bench, coverage, gatesim and mutant checks of the changed
+top with the bench cases added after the release (record 012, section 8).
+It has no layout figures.

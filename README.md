@@ -118,12 +118,21 @@ and are written down.
   24.8 ns, so a design up to about 4 ns slower than the worst case would
   pass. The check that a write to `STALLS` is ignored never failed on a
   broken copy, since none was made writable.
-- Bench cases of the design specification, section 12.1: the release
-  bench lacks `stalls_core_release`, `stalls_both_resets`,
-  `stalls_status_cycle` and `stalls_scan`, runs `stalls_idle` at the chunk
-  port only, and runs `stalls_copy` and `stalls_fabric_reset` only in part
-  inside `stalls_wrap`. Findings 32 to 36 of the design review rest on the
-  text for these cases.
+- Bench cases of the design specification, section 12.1. The release bench
+  (runs 012a and 012) lacked `stalls_core_release`, `stalls_both_resets`,
+  `stalls_status_cycle` and `stalls_scan` and ran three others in part. The
+  bench patch committed after the release has a case for every row of the
+  table, and it passed on the RTL and both netlists of the same changed top
+  in run 012b (record 012, section 8). Five cases still differ from the
+  table. `stalls_status_cycle` finds the transfer by reads every 2 or 3
+  fabric cycles, so each core cycle of a transfer is likely but not certain
+  to be hit. `stalls_both_resets` releases the fabric reset last only when
+  the resets overlap, since at their minimum lengths the core reset is the
+  longer. `stalls_scan` shifts random data only in the netlist runs, because
+  the RTL has no chains, and its four-state run was not made. `stalls_idle`
+  holds the setup port's valid low only inside `stalls_reset_value`, and
+  `stalls_wrap` reads at random intervals of up to 3 fabric cycles, not in
+  every cycle.
 - The four-state reset check (`make xcheck`) runs on the released RTL and
   the netlists of release 1.1 only; it was not run on the patched RTL or
   the changed top's netlist.
