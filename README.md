@@ -26,8 +26,10 @@ held) and `ID` version 2, made as a functional change on the routed top of
 release 1.1. Run 012 ran `make signoff` with the release bars and then
 `make handoff` from a clean checkout of commit ebcbd9b, whose build
 folder began empty (record in `runs/012-release.rst`, figures in
-`runs/signoff.csv`). Release 1.1 is commit 6d8731d and release 1.0 is
-commit d416e53.
+`runs/signoff.csv`). Release 1.2 is commit 59ebab7, release 1.1 is
+commit 6d8731d and release 1.0 is commit d416e53. The bench patch committed
+after release 1.2 (e8559a4, run 012b) adds the stall count cases that the
+release bench lacked; the design and its layout did not change.
 
 - `bin_bank`: SIGNOFF PASS, 29 checks passed. Its GDS is that of
   release 1.1 byte for byte (SHA-256 719470a2...162293).
@@ -38,6 +40,9 @@ commit d416e53.
 - Flat timing across both levels, the clock insertion and skew check and
   the target checks pass on the changed top, and each rejects its bad input.
 - `signoff/pending` is empty.
+- Not closed: the DRC draws of the changed top with seeds 5 to 9 were not
+  run (seeds 1 to 4 pass), and the seed-2 workload defect is open. The
+  open items below list these and the rest.
 
 The change lives in `eco/`: an RTL patch, a bench patch and the design
 description of the patched copy, which make applies in the build folder, so
