@@ -139,3 +139,34 @@ eco-mutants: $(ECO_SRC)/applied
 eco-scan-shift: $(ECO_PNR)/7_eco.def
 	$(MAKE) --no-print-directory scan-shift-neverset_bin \
 	  CHECK_DIR=build/checks_eco LAYOUT_DEF_neverset_bin=$(ECO_PNR)/7_eco.def
+
+# The four-state reset check of the changed design: the patched RTL, its
+# synthesized top with the partition's netlist, and the changed top's routed
+# netlist with the partition's, each in a folder of its own. The routed
+# netlists are written from the DEFs in the check folder of the change.
+ECO_CHECK_DIR := build/checks_eco
+
+.PHONY: eco-xcheck eco-xcheck-rtl eco-xcheck-synth eco-xcheck-layout
+eco-xcheck: eco-xcheck-rtl eco-xcheck-synth eco-xcheck-layout
+
+eco-xcheck-rtl: $(ECO_SRC)/applied $(XCHECK_BENCH)
+	mkdir -p $(ECO_CHECK_DIR)/xcheck_rtl
+	printf '%s\n' $(ECO_RTL_FILES) $(MACRO_MODELS) sim/icg_cell.sv $(XCHECK_BENCH) \
+	  > $(ECO_CHECK_DIR)/xcheck_rtl/files.f
+	$(call run_check,$(ECO_CHECK_DIR)/xcheck_rtl,$(call SIM_RUN,$(ECO_CHECK_DIR)/xcheck_rtl/files.f,reset_x_tb),XCHECK PASS)
+
+# The netlists are taken as they stand, so that the check never starts a
+# synthesis run.
+ECO_SYNTH_NETLISTS := build/eco/synth/neverset_bin/synth.v build/synth/bin_bank/synth.v
+
+eco-xcheck-synth: $(ECO_SRC)/applied $(XCHECK_BENCH) $(CELL_STAMP)
+	@for netlist in $(ECO_SYNTH_NETLISTS); do \
+	  test -f $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; \
+	done
+	mkdir -p $(ECO_CHECK_DIR)/xcheck_synth
+	$(call gate_list,$(ECO_SRC)/rtl/bin_pkg.sv $(ECO_SYNTH_NETLISTS),$(ECO_CHECK_DIR)/xcheck_synth/files.f,$(XCHECK_BENCH))
+	$(call run_check,$(ECO_CHECK_DIR)/xcheck_synth,$(call SIM_RUN_GATE,$(ECO_CHECK_DIR)/xcheck_synth/files.f,reset_x_tb),XCHECK PASS)
+
+eco-xcheck-layout: $(ECO_PNR)/7_eco.def
+	$(MAKE) --no-print-directory xcheck-layout \
+	  CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DEF_neverset_bin=$(ECO_PNR)/7_eco.def
