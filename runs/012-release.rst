@@ -318,3 +318,26 @@ because the RTL has no chains, and its four-state run was not made.
 ``stalls_idle`` holds the setup port's valid low only inside
 ``stalls_reset_value``, and ``stalls_wrap`` reads at random intervals of up
 to 3 fabric cycles, not in every cycle.
+
+9. Four-state reset check of the changed design
+===============================================
+
+The four-state reset check had run on release 1.1 only. ``make
+eco-xcheck`` (run 012c, working checkout at commit cf146f9, with the
+build of that checkout, whose changed top's GDS has the SHA-256 of
+section 3) runs the same bench on the patched RTL, on the patched top's
+synthesized netlist with the partition's, and on the routed netlist of the
+changed top, written from its DEF, with the partition's. It is a CI step
+since that commit. All three runs passed, in 4 to 10 seconds each.
+
+.. code-block:: text
+
+   build/checks_eco/neverset_bin/layout.v from build/eco/pnr/7_eco.def
+   build/checks_eco/bin_bank/layout.v from build/pnr/bin_bank/6_final.def
+   XCHECK PASS: no unknown control output after the combined, core and fabric resets  (x3)
+
+The bench watches the control outputs only (``prim_ready``, the chunk
+port's valid, last and tile, ``perf_append``, ``ahb_hreadyout`` and
+``ahb_hresp``), so it does not judge the read data of ``STALLS``. Its bad
+input is the RTL copy of ``make xcheck-bad`` (a chunk merge stage whose
+output valid lost its reset), which it rejects.

@@ -88,3 +88,7 @@ only the touched nets were routed again. The partition is that of release
 Run 012b ran the bench, coverage, gatesim and mutant checks of the changed
 top with the bench cases added after the release (record 012, section 8).
 It has no layout figures.
+
+Run 012c ran the four-state reset check on the patched RTL and on the
+synthesized and routed netlists of the changed top (record 012, section 9).
+It has no layout figures.

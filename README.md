@@ -88,7 +88,7 @@ name another run come from it.
 | SLVT share | <= 32% of cells | 0% at both levels | targets |
 | Cells, whole design | planned 196,500 (design specification, section 1.2; estimate 286,000) | 196,656 (changed top 70,488, partition 15,771 x 8) placed logic cells | 012a, targets |
 | Scan shift | a pattern through every chain | 19 chains of the changed top with the banks linked (chain 16 now 6,605 flops, chain 18 112), 2 of the partition: pass | CI `eco-scan-shift` |
-| Four-state reset | no unknown control output after each reset | pass on the released RTL and the synthesized and routed netlists of release 1.1; not run on the changed top | CI `xcheck` |
+| Four-state reset | no unknown control output after each reset | pass on the released RTL and the synthesized and routed netlists of release 1.1, and on the patched RTL, the patched top's synthesized netlist and the changed top's routed netlist | CI `xcheck`, `eco-xcheck` (run 012c) |
 | Equivalence, netlist to RTL | proved | the changed top's netlist proved against the resynthesized patched RTL and against the patched RTL | 012a |
 | Protocol models | no error | both models pass (release 1.1; the change does not touch the append protocol) | `make model` |
 
@@ -138,9 +138,6 @@ and are written down.
   holds the setup port's valid low only inside `stalls_reset_value`, and
   `stalls_wrap` reads at random intervals of up to 3 fabric cycles, not in
   every cycle.
-- The four-state reset check (`make xcheck`) runs on the released RTL and
-  the netlists of release 1.1 only; it was not run on the patched RTL or
-  the changed top's netlist.
 - The SRAM macros have typical-only timing views, so paths through them are
   estimates at SS and FF, and their power is the specification's estimate.
   The Liberty views of the hand-off say so.
@@ -191,8 +188,8 @@ their bad inputs, the gate on layout slack and router violations, the early
 sign-off checks on the placed databases, equivalence of the last layout
 netlists with the RTL, the reset and scan shift checks, the read-queue
 bound, and for release 1.2 the patched copy, its lock, design and bench
-checks, the change's layout stages to GDS and the scan shift check of the
-changed top. A dry run of `.ci/run` on a clean clone of
+checks, the change's layout stages to GDS, and the scan shift and
+four-state reset checks of the changed top. A dry run of `.ci/run` on a clean clone of
 commit 1147d42, with an empty HOME, passed all 19 steps in 67 minutes on a
 machine shared with the recording run and two DRC draws.
 
