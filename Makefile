@@ -88,7 +88,8 @@ slack-gate:
 # files that the steps before it wrote.
 CI_STEPS := lock mutants synth final views check-floorplan targets targets-bad \
             slack-gate early layout-netlists layout-equivalence xcheck scan-shift \
-            list-queue-check eco-bench eco eco-scan-shift eco-xcheck checks-bad
+            list-queue-check eco-bench eco eco-scan-shift eco-xcheck eco-stalls-scan \
+            checks-bad eco-stalls-scan-bad
 
 ci:
 	@for step in $(CI_STEPS); do \

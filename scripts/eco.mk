@@ -170,3 +170,42 @@ eco-xcheck-synth: $(ECO_SRC)/applied $(XCHECK_BENCH) $(CELL_STAMP)
 eco-xcheck-layout: $(ECO_PNR)/7_eco.def
 	$(MAKE) --no-print-directory xcheck-layout \
 	  CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DEF_neverset_bin=$(ECO_PNR)/7_eco.def
+
+# The scan case of the stall counts in the four-state simulator: the patched
+# RTL, the changed top's routed netlist with the partition's, and a bad RTL
+# copy whose counters ignore the core reset. The simulator ends a failing
+# bench with a normal exit, so only its BENCH lines decide.
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/tb/,bin_ref_model.sv bin_tb_traffic.sv neverset_bin_tb.sv)
+ECO_SCAN_CASE   := +test=stalls +seed=2 +stalls_case=scan +period_ns=0.909
+ECO_BAD_TOP     := $(ECO_CHECK_DIR)/stalls_scan_bad/neverset_bin.sv
+
+expect_bench_failure = timeout $(CHECK_TIMEOUT) $(2) > $(1)/run.log 2>&1; status=$$?; \
+                       grep -E '^(BENCH|stalls)' $(1)/run.log | tail -n 12; \
+                       if [ $$status -eq 124 ] || grep -q '^BENCH PASS' $(1)/run.log || \
+                          ! grep -q '^BENCH FAIL' $(1)/run.log; then \
+                         tail -n 5 $(1)/run.log; echo "FAIL: the check did not reject the broken input (exit $$status)"; exit 1; \
+                       fi; \
+                       echo "PASS: the check rejected the broken input"
+
+.PHONY: eco-stalls-scan eco-stalls-scan-rtl eco-stalls-scan-layout eco-stalls-scan-bad
+eco-stalls-scan: eco-stalls-scan-rtl eco-stalls-scan-layout
+
+eco-stalls-scan-rtl: $(ECO_SRC)/applied
+	mkdir -p $(ECO_CHECK_DIR)/stalls_scan_rtl
+	printf '%s\n' $(ECO_RTL_FILES) $(MACRO_MODELS) sim/icg_cell.sv $(ECO_BENCH_FILES) \
+	  > $(ECO_CHECK_DIR)/stalls_scan_rtl/files.f
+	$(call run_check,$(ECO_CHECK_DIR)/stalls_scan_rtl,$(call SIM_RUN,$(ECO_CHECK_DIR)/stalls_scan_rtl/files.f,neverset_bin_tb) $(ECO_SCAN_CASE),BENCH PASS)
+
+eco-stalls-scan-layout: $(ECO_SRC)/applied $(ECO_PNR)/7_eco.def $(CELL_STAMP)
+	$(MAKE) --no-print-directory CHECK_DIR=$(ECO_CHECK_DIR) LAYOUT_DEF_neverset_bin=$(ECO_PNR)/7_eco.def \
+	  $(ECO_CHECK_DIR)/neverset_bin/layout.v $(ECO_CHECK_DIR)/bin_bank/layout.v
+	mkdir -p $(ECO_CHECK_DIR)/stalls_scan_layout
+	$(call gate_list,$(ECO_SRC)/rtl/bin_pkg.sv $(ECO_CHECK_DIR)/neverset_bin/layout.v $(ECO_CHECK_DIR)/bin_bank/layout.v,$(ECO_CHECK_DIR)/stalls_scan_layout/files.f,$(ECO_BENCH_FILES))
+	$(call run_check,$(ECO_CHECK_DIR)/stalls_scan_layout,$(call SIM_RUN_GATE,$(ECO_CHECK_DIR)/stalls_scan_layout/files.f,neverset_bin_tb) $(ECO_SCAN_CASE),BENCH PASS)
+
+eco-stalls-scan-bad: $(ECO_SRC)/applied tests/cases/stalls_scan_bad/keep_counts.tcl
+	mkdir -p $(ECO_CHECK_DIR)/stalls_scan_bad
+	tclsh tests/cases/stalls_scan_bad/keep_counts.tcl $(ECO_SRC)/rtl/neverset_bin.sv $(ECO_BAD_TOP)
+	printf '%s\n' $(patsubst $(ECO_SRC)/rtl/neverset_bin.sv,$(ECO_BAD_TOP),$(ECO_RTL_FILES)) \
+	  $(MACRO_MODELS) sim/icg_cell.sv $(ECO_BENCH_FILES) > $(ECO_CHECK_DIR)/stalls_scan_bad/files.f
+	$(call expect_bench_failure,$(ECO_CHECK_DIR)/stalls_scan_bad,$(call SIM_RUN,$(ECO_CHECK_DIR)/stalls_scan_bad/files.f,neverset_bin_tb) $(ECO_SCAN_CASE))
