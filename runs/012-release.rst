@@ -198,15 +198,24 @@ verdicts are given in the following table.
 Level             Seeds            Verdict   Windows checked in each draw
 ================  ===============  ========  =============================
 changed top       1, 2, 3 and 4    pass      328 of 1,638
-changed top       5 to 9           not run   --
+changed top       5, 6, 7, 8, 9    pass      328 of 1,638
 ================  ===============  ========  =============================
 
-Each passing draw ended with SIGNOFF PARTIAL (only ``drc`` asked), with
-its drc check passed (``PASS drc 3 of 3 items passed``). A draw took 109
-to 116 minutes on 4 cores beside the other runs, about 7 core-hours, so
-seeds 5 to 9 did not fit the time of this release and were not run. With
-the draw of the sign-off runs themselves, 5 draws of the changed top
-passed; windows that no draw took were not checked.
+Each draw ended with SIGNOFF PARTIAL (only ``drc`` asked), with its drc
+check passed (``PASS drc 3 of 3 items passed``). Seeds 1 to 4 ran beside
+the release runs, 109 to 116 minutes each on 4 cores. Seeds 5 to 9 ran
+after the release (run 012e), on the changed top's GDS in the build folder
+kept from the recording run (SHA-256 01689bc8...0adff, as in the release
+run), five at once on 3 cores each beside runs 012d and a CI dry run, in
+147 to 150 minutes each (8,802 to 9,012 s). With the
+draw of the sign-off runs themselves, ten draws of the changed top passed.
+The draws can overlap, and windows that no draw took were not checked.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9012 s     (seed 5)
+   PASS  drc          3 of 3 items passed, 8802 s     (seed 9)
+           note: the deck ran on 328 of the die's 1638 windows; --seed draws others
 
 The partition's draws of release 1.1 (seeds 1 to 9, each passing) stand,
 because its GDS is byte-identical to release 1.1's (SHA-256 above).
@@ -324,8 +333,8 @@ to 3 fabric cycles, not in every cycle.
 
 The four-state reset check had run on release 1.1 only. ``make
 eco-xcheck`` (run 012c, working checkout at commit cf146f9, with the
-build of that checkout, whose changed top's GDS has the SHA-256 of
-section 3) runs the same bench on the patched RTL, on the patched top's
+build folder kept from the recording run, whose changed top's GDS has the
+SHA-256 of section 3) runs the same bench on the patched RTL, on the patched top's
 synthesized netlist with the partition's, and on the routed netlist of the
 changed top, written from its DEF, with the partition's. It is a CI step
 since that commit. All three runs passed, in 4 to 10 seconds each.
@@ -341,3 +350,102 @@ port's valid, last and tile, ``perf_append``, ``ahb_hreadyout`` and
 ``ahb_hresp``), so it does not judge the read data of ``STALLS``. Its bad
 input is the RTL copy of ``make xcheck-bad`` (a chunk merge stage whose
 output valid lost its reset), which it rejects.
+
+10. Bench cases completed
+=========================
+
+Five stall count cases still differed from the table of the design
+specification, section 12.1, after run 012b (section 8). The bench patch of
+commit a873599 changes four of them and adds a plusarg,
+``+stalls_case=NAME``, that runs one case alone after start-up.
+
+- ``stalls_wrap`` reads ``STALLS`` in every fabric cycle from 128 stalled
+  cycles before each field passes 0xFFFF until the lag bound and 10 fabric
+  cycles after it, and checks that the reads have no gap and that each
+  field reads 0xFFxx before its wrap and 0x00xx after it.
+- ``stalls_idle`` also backs the unit up with one word at a time, so that no
+  word waits, and holds the setup port for 300 cycles with ``prim_valid``
+  and ``prim_ready`` both low while a chunk waits, with a read in every
+  fabric cycle. ``INPUT_STALLS`` must not move, and ``WRITER_STALLS`` must
+  add exactly the stalled cycles of the chunk port.
+- ``stalls_both_resets`` has a fourth arrangement, in which the fabric reset
+  starts 13 core cycles into the core reset, and each arrangement checks
+  that the resets overlap and which is released last. Arrangement 1 had
+  already released the fabric reset last.
+- ``stalls_status_cycle`` finds the core edge at which each copy was taken
+  from the copy itself, since both counts move in every cycle, and aims
+  core resets at the cycles of a transfer that no reset has hit yet, until
+  each of the first 11 cycles is hit.
+
+Run 012d ran the sign-off command's lock, design, bench, coverage, gatesim
+and mutant checks of the changed top with this patch, in the working
+checkout just before commit a873599 with that commit's bench patch, and
+with the build folder of section 9, whose synthesized and routed netlists
+are those of the release. Every other figure of the bench came out as in
+run 012b, the mutants' survivor is the same credit compare, and coverage of
+the changed top rose to every line and branch. The main lines are the
+following.
+
+.. code-block:: text
+
+   PASS  lock      2 of 2 items passed
+   PASS  design    14 of 14 items passed
+   PASS  bench     16 of 16 items passed
+   PASS  coverage  3 of 3 items passed (lines 664 of 664, branches 286 of 286)
+   PASS  gatesim   24 of 24 items passed
+   PASS  mutants   2 of 2 items passed (30 of 30, 19 of 20 control)
+   stalls: 5132 STALLS reads checked, 0 outside the lag, largest lag 18.870 ns
+   against a bound of 24.772 ns
+   idle: primitive port held 300 cycles with prim_valid low and prim_ready low,
+   110 reads, INPUT_STALLS 2069 to 2069, WRITER_STALLS 0 to 579 over 579 stalled cycles
+   wrap: INPUT_STALLS read in 65 consecutive fabric cycles from 110.050 ns before
+   to 49.950 ns after it passed 0xFFFF, reading ff77 to 002a
+   wrap: WRITER_STALLS read in 66 consecutive fabric cycles from 112.550 ns before
+   to 49.950 ns after it passed 0xFFFF, reading ff79 to 002b
+   status cycle: 51 copies in 200 reads in consecutive fabric cycles, taken every
+   11 to 14 core cycles
+   status cycle: 13 core resets, falling in core cycles (cycle:resets) 0:1 1:2 2:1
+   3:1 4:1 5:2 6:1 7:1 8:1 9:1 10:1 after the edge of the latest copy
+   both resets, arrangement 3: core reset from 90780.362 to 90794.906 ns (14.544 ns),
+   fabric reset from 90793.635 to 90803.635 ns (10.000 ns), fabric reset released last
+
+The figure ``stalls_largest_lag_ns`` is the largest lag that the reads
+happened to sample, not a bound. It fell from 20.680 to 18.870 ns because
+the read that gave 20.680 ns came just after the wrap hold, whose timing
+the new reads changed. A recording run of the lock, design and bench
+checks alone (run 012f, ``--record``, in the same checkout after commit
+a873599) wrote the 18 bench figures to ``signoff.csv``. The only change
+there is the new row ``bench_stalls_largest_lag_ns`` (18.87); the other
+17 equal the recorded ones.
+
+The scan case also runs in the four-state simulator (``make
+eco-stalls-scan``, a CI step): on the patched RTL and on the changed
+top's routed netlist with the partition's, each in under half a minute.
+Both end with ``BENCH PASS`` after 34 reads (``FIGURE cycles 7818``). Its bad input
+(``make eco-stalls-scan-bad``) is the patched RTL with the counters'
+reset values removed, which fails with unknown read data from 0x00C.
+
+Three more faulty copies of the patched RTL were run through the cases
+that section 8 had not shown to fail, each alone by its plusarg, with the
+bench as it was being completed, in the four-state simulator and in the
+sign-off command's simulator with the same results. Each failed as given
+in the following table. They are not part of the project.
+
+=================================================  =========================  ==================================================
+Fault                                              Run                        First failure
+=================================================  =========================  ==================================================
+``STALLS`` writable until a fabric reset           ``test=config``            a read after the writes gives counts that the
+                                                                              ports had at no time within the lag
+input flag not cleared by the core reset           ``stalls_core_release``    ``INPUT_STALLS`` one high at all four release
+                                                                              phases (152 read where 151 was expected)
+both counters saturate at 0xFFFF                   ``stalls_wrap``            reads outside the lag at the wrap, then
+                                                                              ``WRITER_STALLS`` reads ff73 to ffff across it
+=================================================  =========================  ==================================================
+
+One case still differs from the table. A status transfer takes 11 to 14
+core cycles, and ``stalls_status_cycle`` shows a core reset in each of the
+first 11 only: a reset counted 11 or more cycles after the latest copy
+cannot be told from one that cut a transfer short before its copy landed,
+so cycles 11 to 13 of the longer transfers are not shown to be hit.
+``stalls_scan`` shifts random data only in the netlist runs, because the
+RTL has no chains.

@@ -92,3 +92,10 @@ It has no layout figures.
 Run 012c ran the four-state reset check on the patched RTL and on the
 synthesized and routed netlists of the changed top (record 012, section 9).
 It has no layout figures.
+
+Run 012d ran the bench, coverage, gatesim and mutant checks of the changed
+top with the completed stall count cases (record 012, section 10), and run
+012e the DRC draws of the changed top with seeds 5 to 9 (record 012,
+section 5). Neither has layout figures; the changed top's GDS is that of
+run 012. Run 012f recorded the bench figures of the completed cases in
+``signoff.csv``.

@@ -56,6 +56,7 @@ neverset_bin_eco,bench_prims_per_cycle,1
 neverset_bin_eco,bench_rate_after_stall_1,0.9219
 neverset_bin_eco,bench_rate_after_stall_16,0.8281
 neverset_bin_eco,bench_rate_after_stall_4,0.9062
+neverset_bin_eco,bench_stalls_largest_lag_ns,18.87
 neverset_bin_eco,bench_steady_end_ns,5723.4
 neverset_bin_eco,bench_steady_start_ns,240.7
 neverset_bin_eco,bench_tiles_per_prim,3.376

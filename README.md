@@ -27,9 +27,11 @@ release 1.1. Run 012 ran `make signoff` with the release bars and then
 `make handoff` from a clean checkout of commit ebcbd9b, whose build
 folder began empty (record in `runs/012-release.rst`, figures in
 `runs/signoff.csv`). Release 1.2 is commit 59ebab7, release 1.1 is
-commit 6d8731d and release 1.0 is commit d416e53. The bench patch committed
-after release 1.2 (e8559a4, run 012b) adds the stall count cases that the
-release bench lacked; the design and its layout did not change.
+commit 6d8731d and release 1.0 is commit d416e53. The bench patches
+committed after release 1.2 (e8559a4 and a873599, runs 012b and 012d) add
+the stall count cases that the release bench lacked, and nine more DRC
+draws of the changed top passed (runs 012 and 012e); the design and its
+layout did not change.
 
 - `bin_bank`: SIGNOFF PASS, 29 checks passed. Its GDS is that of
   release 1.1 byte for byte (SHA-256 719470a2...162293).
@@ -40,9 +42,8 @@ release bench lacked; the design and its layout did not change.
 - Flat timing across both levels, the clock insertion and skew check and
   the target checks pass on the changed top, and each rejects its bad input.
 - `signoff/pending` is empty.
-- Not closed: the DRC draws of the changed top with seeds 5 to 9 were not
-  run (seeds 1 to 4 pass), and the seed-2 workload defect is open. The
-  open items below list these and the rest.
+- Not closed: the seed-2 workload defect is open. The open items below
+  list it and the rest.
 
 The change lives in `eco/`: an RTL patch, a bench patch and the design
 description of the patched copy, which make applies in the build folder, so
@@ -70,16 +71,16 @@ name another run come from it.
 | Sustained throughput | >= 1.0 primitive per cycle | 1.000 (3.38 tiles per primitive) | bench `test=workload` |
 | Closing appends in one tile, half fills in different tiles, fill wave over 128 rows | >= 1.0 primitive per cycle each (design specification, section 1.3) | 1.000, 1.000, 1.000 | bench `test=review` |
 | Append latency, input register to state write | <= 12 cycles, equal for all banks; 10 after half fills (section 5.3) | 10, spread 0 over 16 tables; 10 after fills in every table | bench `test=latency`, `test=review` |
-| `STALLS` and `ID` | as interface section 6.2 | every read of every run checked against the reference model within the lag; holds of 1, 4, 16 and random writer cycles counted exactly; wrap at 2^16; core and fabric resets in mid-count; ID version 2 | bench `test=stalls`, all runs, RTL and routed netlist (gatesim) |
+| `STALLS` and `ID` | as interface section 6.2 | every read of every run checked against the reference model within the lag; holds of 1, 4, 16 and random writer cycles counted exactly; idle ports; wrap at 2^16 with reads in every fabric cycle; core and fabric resets in mid-count and in the first 11 cycles of a status transfer; ID version 2; the scan case also in four states | bench `test=stalls`, all runs, RTL and routed netlist (gatesim), run 012d; CI `eco-stalls-scan` |
 | Rate after a stall of `chunk_ready` (no limit) | -- | 0.922, 0.906, 0.828 appends per cycle over the 64 cycles after holds of 1, 4 and 16 cycles | bench `test=stalls` |
-| Bench, gatesim, coverage, mutants | pass | pass at both levels; lines and branches 100% at the partition, 99.7% (662 of 664) and 99.65% (285 of 286) at the changed top; mutants 29 of 30 and 18 of 20 control at the partition, 30 of 30 and 19 of 20 at the changed top | 012a |
+| Bench, gatesim, coverage, mutants | pass | pass at both levels; lines and branches 100% at the partition, and at the changed top with the bench of run 012d (99.7% and 99.65% in 012a); mutants 29 of 30 and 18 of 20 control at the partition, 30 of 30 and 19 of 20 at the changed top | 012a |
 | Changed top against release 1.1 | no start cell moved; at most 1,000 cells added | 0 moved, 559 added (hold buffers included), 54 removed, 0 resized, 1,732 nets rerouted | 012a, frozen |
 | Setup slack, SS | >= 0 | partition +39.9 ps; changed top +18.8 ps (func), +486.1 ps (shift); flat +23.5 ps (func), +486.0 ps (shift) | 012a |
 | Hold slack, FF | >= 0 | partition +12.6 ps; changed top +13.3 ps (func), +7.2 ps (shift); flat +12.7 ps (func), +6.3 ps (shift) | 012a |
 | Insertion delay | <= 650 ps | 516.9 ps at SS (330.9 ps at FF), both levels | 012a, clock check |
 | Clock skew | 60 ps partition, 120 ps hierarchy | 13.3 ps and 50.1 ps at SS (flop arrivals) | 012a, clock check |
 | Router violations | 0 | 0 at both levels, and 0 after the change's route stage | 012a |
-| DRC, LVS | clean | clean at both levels; the deck samples windows (36 of 153 in the partition, 328 of 1,638 in the top), and the other draws are listed below | 012a, `make drc-seeds` |
+| DRC, LVS | clean | clean at both levels; the deck samples windows (36 of 153 in the partition, 328 of 1,638 in the top); nine more draws pass at each level (seeds 1 to 9) | 012a; `make drc-seeds`, runs 011, 012 and 012e |
 | IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.64%, changed top 1.22% | 012a |
 | Power on the workload, TT | (no limit) | partition 55.9 mW, whole design 471.2 mW | 012a |
 | Partition outline | at most 14,460 um2, 62% utilization | 14,238 um2, 62.5% | 012a, targets |
@@ -98,11 +99,10 @@ No sign-off check is open. The following items are open or known weak,
 and are written down.
 
 - DRC with other draws of windows (`make drc-seeds`, record 012): seeds 1
-  to 4 of the changed top pass; seeds 5 to 9 were not run, because a draw
-  took about 7 core-hours beside the release runs. The partition's draws of
-  release 1.1 (seeds 1 to 9) stand, because its GDS is unchanged byte for
-  byte. The DRC deck samples windows of each die, and windows that no draw
-  took were not checked.
+  to 9 of the changed top pass (runs 012 and 012e). The partition's draws
+  of release 1.1 (seeds 1 to 9) stand, because its GDS is unchanged byte
+  for byte. The DRC deck samples windows of each die, the draws can
+  overlap, and windows that no draw took were not checked.
 - Workload rate at other seeds: the seed-2 workload takes 3,523 primitives
   in 3,526 window cycles (0.9991). This is a defect, not a load beyond the
   buffers: no table's append FIFO or credit was short (lowest credit 5 of
@@ -119,25 +119,20 @@ and are written down.
 - The rate after a stall of `chunk_ready` is 0.92 to 0.83 appends per cycle
   over the next 64 cycles (design review, finding 26); it has no limit.
 - The bench's lag check passes a copy delayed by less than the stated bound
-  (8 core and 7 fabric cycles); the largest lag seen was 20.7 ns against
-  24.8 ns, so a design up to about 4 ns slower than the worst case would
-  pass. The check that a write to `STALLS` is ignored never failed on a
-  broken copy, since none was made writable.
+  (8 core and 7 fabric cycles); the largest lag seen was 18.9 ns against
+  24.8 ns (run 012d), so a design up to about 6 ns slower than the worst
+  case would pass.
 - Bench cases of the design specification, section 12.1. The release bench
-  (runs 012a and 012) lacked `stalls_core_release`, `stalls_both_resets`,
-  `stalls_status_cycle` and `stalls_scan` and ran three others in part. The
-  bench patch committed after the release has a case for every row of the
-  table, and it passed on the RTL and both netlists of the same changed top
-  in run 012b (record 012, section 8). Five cases still differ from the
-  table. `stalls_status_cycle` finds the transfer by reads every 2 or 3
-  fabric cycles, so each core cycle of a transfer is likely but not certain
-  to be hit. `stalls_both_resets` releases the fabric reset last only when
-  the resets overlap, since at their minimum lengths the core reset is the
-  longer. `stalls_scan` shifts random data only in the netlist runs, because
-  the RTL has no chains, and its four-state run was not made. `stalls_idle`
-  holds the setup port's valid low only inside `stalls_reset_value`, and
-  `stalls_wrap` reads at random intervals of up to 3 fabric cycles, not in
-  every cycle.
+  (runs 012a and 012) lacked four cases of the table and ran three in part.
+  The bench patches committed after the release (runs 012b and 012d,
+  record 012, sections 8 and 10) have a case for every row. Ten faulty
+  copies of the RTL each failed them; no fault was made for a count that
+  moves while its valid is low. One case still
+  differs from the table. A status transfer takes 11 to 14 core cycles, and
+  `stalls_status_cycle` shows a core reset in each of the first 11 only,
+  because a later reset cannot be told from one that cut a transfer short.
+  `stalls_scan` shifts random data only in the netlist runs, because the
+  RTL has no chains.
 - The SRAM macros have typical-only timing views, so paths through them are
   estimates at SS and FF, and their power is the specification's estimate.
   The Liberty views of the hand-off say so.
