@@ -183,10 +183,13 @@ their bad inputs, the gate on layout slack and router violations, the early
 sign-off checks on the placed databases, equivalence of the last layout
 netlists with the RTL, the reset and scan shift checks, the read-queue
 bound, and for release 1.2 the patched copy, its lock, design and bench
-checks, the change's layout stages to GDS, and the scan shift and
-four-state reset checks of the changed top. A dry run of `.ci/run` on a clean clone of
-commit 1147d42, with an empty HOME, passed all 19 steps in 67 minutes on a
-machine shared with the recording run and two DRC draws.
+checks, the change's layout stages to GDS, the scan shift and four-state
+reset checks of the changed top, and the stall counts' scan case in the
+four-state simulator with its bad input. A dry run of `.ci/run` on a clean
+clone of commit 1e76602, with an empty HOME, passed all 22 steps in 59
+minutes on a machine shared with runs 012d, 012e and 012f. A dry run with
+the whole environment cleared stopped in synthesis, because the build takes
+the flow's folder from `FLOW_HOME`.
 
 `make signoff` rebuilds both levels of release 1.1 from the released
 sources, applies the change and runs the whole sign-off of the partition
