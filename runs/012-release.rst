@@ -425,11 +425,11 @@ Both end with ``BENCH PASS`` after 34 reads (``FIGURE cycles 7818``). Its bad in
 (``make eco-stalls-scan-bad``) is the patched RTL with the counters'
 reset values removed, which fails with unknown read data from 0x00C.
 
-Three more faulty copies of the patched RTL were run through the cases
-that section 8 had not shown to fail, each alone by its plusarg, with the
-bench as it was being completed, in the four-state simulator and in the
-sign-off command's simulator with the same results. Each failed as given
-in the following table. They are not part of the project.
+Five more faulty copies of the patched RTL were run through the cases
+that section 8 had not shown to fail, each alone by its plusarg. The first
+three ran with the bench as it was being completed, in the four-state
+simulator and in the sign-off command's simulator with the same results.
+Each failed as given in the following table. They are not part of the project.
 
 =================================================  =========================  ==================================================
 Fault                                              Run                        First failure
@@ -440,7 +440,15 @@ input flag not cleared by the core reset           ``stalls_core_release``    ``
                                                                               phases (152 read where 151 was expected)
 both counters saturate at 0xFFFF                   ``stalls_wrap``            reads outside the lag at the wrap, then
                                                                               ``WRITER_STALLS`` reads ff73 to ffff across it
+input flag set whenever ``prim_ready`` is low      ``stalls_idle``            the clearing sweep is counted (151 read where 0
+                                                                              was expected), and the count moves while the
+                                                                              input is backed up with no word offered
+writer flag set whenever ``chunk_ready`` is low    ``stalls_idle``            ``WRITER_STALLS`` moves from 0 to 300 with both
+                                                                              valids low
 =================================================  =========================  ==================================================
+
+The last two copies were run after commit d8337ae, with the committed
+bench, in the four-state simulator only.
 
 One case still differs from the table. A status transfer takes 11 to 14
 core cycles, and ``stalls_status_cycle`` shows a core reset in each of the

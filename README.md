@@ -125,9 +125,8 @@ and are written down.
 - Bench cases of the design specification, section 12.1. The release bench
   (runs 012a and 012) lacked four cases of the table and ran three in part.
   The bench patches committed after the release (runs 012b and 012d,
-  record 012, sections 8 and 10) have a case for every row. Ten faulty
-  copies of the RTL each failed them; no fault was made for a count that
-  moves while its valid is low. One case still
+  record 012, sections 8 and 10) have a case for every row, and twelve
+  faulty copies of the RTL each failed them. One case still
   differs from the table. A status transfer takes 11 to 14 core cycles, and
   `stalls_status_cycle` shows a core reset in each of the first 11 only,
   because a later reset cannot be told from one that cut a transfer short.
