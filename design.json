@@ -67,7 +67,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=count"
+      "+test=count",
+      "+test=stalls +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,6 +12,7 @@ module bin_cfg_sync (
   output logic [15:0] status_frames,
   output logic        status_core_reset,
   output logic        status_core_ready,
+  output logic [31:0] status_stalls,
 
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -20,6 +21,7 @@ module bin_cfg_sync (
   output logic [10:0] cfg_core_value,
   output logic        cfg_received,
   input  logic [15:0] core_frames,
+  input  logic [31:0] core_stalls,
   input  logic        core_ready
 );
 
@@ -144,6 +146,7 @@ module bin_cfg_sync (
   logic        status_req;
   logic        status_ack_sync;
   logic [15:0] status_hold;
+  logic [31:0] stalls_hold;
   logic        status_ack;
 
   always_ff @(posedge core_clk) begin
@@ -180,6 +183,13 @@ module bin_cfg_sync (
     end
   end
 
+  // The stall counts travel in the same transfer as the marker count.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !status_req && !status_ack_sync) begin
+      stalls_hold <= core_stalls;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Status, fabric side
   // --------------------------------------------------------------------------
@@ -198,6 +208,14 @@ module bin_cfg_sync (
       status_frames <= '0;
     end else if (status_ack) begin
       status_frames <= status_hold;
+    end
+  end
+
+  // The stall counts belong to the core: the fabric reset leaves their copy
+  // as it is, and only the core reset, through the counters, clears it.
+  always_ff @(posedge fabric_clk) begin
+    if (status_ack) begin
+      status_stalls <= stalls_hold;
     end
   end
 

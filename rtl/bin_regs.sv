@@ -27,7 +27,8 @@ module bin_regs
   input  logic        cfg_busy,
   input  logic [15:0] status_frames,
   input  logic        status_core_reset,
-  input  logic        status_core_ready
+  input  logic        status_core_ready,
+  input  logic [31:0] status_stalls
 );
 
   // --------------------------------------------------------------------------
@@ -37,8 +38,9 @@ module bin_regs
   localparam logic [9:0]  ID_WORD     = 10'h000;
   localparam logic [9:0]  SCREEN_WORD = 10'h001;
   localparam logic [9:0]  STATUS_WORD = 10'h002;
+  localparam logic [9:0]  STALLS_WORD = 10'h003;
 
-  localparam logic [31:0] ID_VALUE    = {16'h4E42, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE    = {16'h4E42, 8'h02, 8'(LANES)};
   localparam logic [5:0]  WIDTH_INIT  = 6'h3F;
   localparam logic [4:0]  HEIGHT_INIT = 5'h1F;
 
@@ -112,6 +114,7 @@ module bin_regs
       ID_WORD:     read_value = ID_VALUE;
       SCREEN_WORD: read_value = {19'b0, height_next, 2'b0, width_next};
       STATUS_WORD: read_value = {status_frames, 13'b0, status_core_ready, cfg_busy, status_core_reset};
+      STALLS_WORD: read_value = status_stalls;
       default:     read_value = '0;
     endcase
   end

@@ -80,6 +80,8 @@ module neverset_bin
   logic [SCREEN_W-1:0] cfg_core_value;
   logic                cfg_received;
   logic [15:0]         core_frames;
+  logic [31:0]         core_stalls;
+  logic [31:0]         status_stalls;
   logic                core_ready;
 
   bin_regs u_regs (
@@ -100,7 +102,8 @@ module neverset_bin
     .cfg_busy          (cfg_busy),
     .status_frames     (status_frames),
     .status_core_reset (status_core_reset),
-    .status_core_ready (status_core_ready)
+    .status_core_ready (status_core_ready),
+    .status_stalls     (status_stalls)
   );
 
   // A new screen size waits until no word of a next frame has been taken,
@@ -116,6 +119,7 @@ module neverset_bin
     .status_frames      (status_frames),
     .status_core_reset  (status_core_reset),
     .status_core_ready  (status_core_ready),
+    .status_stalls      (status_stalls),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
     .walker_at_boundary (frame_boundary),
@@ -123,6 +127,7 @@ module neverset_bin
     .cfg_core_value     (cfg_core_value),
     .cfg_received       (cfg_received),
     .core_frames        (core_frames),
+    .core_stalls        (core_stalls),
     .core_ready         (core_ready)
   );
 
@@ -352,5 +357,34 @@ module neverset_bin
         core_frames <= core_frames + 16'd1;
     end
   end
+
+  // ==========================================================================
+  // Stall counts
+  // ==========================================================================
+
+  // A stalled cycle is registered before it is counted, like the marker, so
+  // the ports' budgets keep to their one flop. Each count wraps at 2^16.
+  logic        input_stall;
+  logic        writer_stall;
+  logic [15:0] input_stalls;
+  logic [15:0] writer_stalls;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      input_stall   <= 1'b0;
+      writer_stall  <= 1'b0;
+      input_stalls  <= '0;
+      writer_stalls <= '0;
+    end else begin
+      input_stall  <= prim_valid & ~prim_ready;
+      writer_stall <= chunk_valid & ~chunk_ready;
+      if (input_stall)
+        input_stalls <= input_stalls + 16'd1;
+      if (writer_stall)
+        writer_stalls <= writer_stalls + 16'd1;
+    end
+  end
+
+  assign core_stalls = {writer_stalls, input_stalls};
 
 endmodule

@@ -73,6 +73,12 @@ to     = ["u_cfg_sync.status_frames"]
 reason = "the marker count is held on the core side from the request until its acknowledge, and the fabric side takes it only on the synchronized request"
 
 [[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.stalls_hold"]
+to     = ["u_cfg_sync.status_stalls"]
+reason = "the stall counts are held on the core side with the marker count, in the same transfer, and the fabric side takes them only on the synchronized request"
+
+[[crossing]]
 scheme = "static"
 from   = ["g_bank[*].u_bank.chunk_data"]
 to     = ["g_merge[*].u_merge.east_data", "g_merge[*].u_merge.skid_data"]

@@ -445,4 +445,167 @@ package bin_ref_model;
 
   endclass
 
+  // ==========================================================================
+  // Stall counts
+  // ==========================================================================
+
+  localparam real STALLS_OPEN_NS = 1.0e15;
+  localparam real STALLS_KEEP_NS = 4000.0;
+
+  typedef struct {
+    bit [31:0] value;
+    real       from_ns;
+    real       until_ns;
+  } stall_entry_t;
+
+  class bin_stall_model;
+
+    // STALLS fields, and the counts since the core reset without the wrap
+    bit [15:0]    input_stalls;
+    bit [15:0]    writer_stalls;
+    longint       input_total;
+    longint       writer_total;
+
+    // core_rst_n at the last two edges, index 0 the later, and the first
+    // edge that sampled it high after a reset
+    bit           reset_before [2];
+    real          rise_ns;
+    bit           known;
+    bit           in_reset;
+
+    // Values of the fields with the times over which the model held them
+    stall_entry_t history [$];
+
+    function new();
+      input_stalls    = '0;
+      writer_stalls   = '0;
+      input_total     = 0;
+      writer_total    = 0;
+      reset_before[0] = 1'b1;
+      reset_before[1] = 1'b1;
+      rise_ns         = 0.0;
+      known           = 1'b0;
+      in_reset        = 1'b0;
+    endfunction
+
+    function bit [31:0] value();
+      return {writer_stalls, input_stalls};
+    endfunction
+
+    function void record(real now_ns);
+      if (history.size() != 0) begin
+        if (history[history.size() - 1].value == value())
+          return;
+        history[history.size() - 1].until_ns = now_ns;
+      end
+      history.push_back('{value(), now_ns, STALLS_OPEN_NS});
+      while (history.size() > 1 && history[0].until_ns < now_ns - STALLS_KEEP_NS)
+        void'(history.pop_front());
+    endfunction
+
+    // One core edge, with core_rst_n as sampled there and the stalls of
+    // the cycle that it ends. The synchronized reset acts two edges after
+    // core_rst_n, and a stalled cycle counts one edge after its flag, so a
+    // stall counts only when core_rst_n was high at the two edges before.
+    function void core_edge(real now_ns, bit reset_n, bit input_stall, bit writer_stall, real lag_ns);
+      if (!reset_before[1]) begin
+        if (!in_reset)
+          hold(now_ns, lag_ns);
+        in_reset      = 1'b1;
+        known         = 1'b1;
+        input_stalls  = '0;
+        writer_stalls = '0;
+        input_total   = 0;
+        writer_total  = 0;
+      end else if (in_reset) begin
+        foreach (history[k])
+          if (history[k].until_ns == STALLS_OPEN_NS)
+            history[k].until_ns = rise_ns;
+        in_reset = 1'b0;
+        history.push_back('{32'h0, now_ns, STALLS_OPEN_NS});
+      end
+
+      if (known && !in_reset && reset_before[0]) begin
+        if (input_stall) begin
+          input_stalls++;
+          input_total++;
+        end
+        if (writer_stall) begin
+          writer_stalls++;
+          writer_total++;
+        end
+        record(now_ns);
+      end
+
+      if (reset_n && !reset_before[0])
+        rise_ns = now_ns;
+      reset_before[1] = reset_before[0];
+      reset_before[0] = reset_n;
+    endfunction
+
+    // The fabric copy is not loaded during a core reset, so the values of
+    // the lag window before it stay readable until the release, counted
+    // from the first edge that samples core_rst_n high.
+    function void hold(real now_ns, real lag_ns);
+      while (history.size() != 0 && history[0].until_ns < now_ns - lag_ns)
+        void'(history.pop_front());
+      foreach (history[k])
+        history[k].until_ns = STALLS_OPEN_NS;
+    endfunction
+
+    // A read whose data left the copy at read_ns must give a value that the
+    // model held at some time from lag_ns before. The age is how long before
+    // the read the model last held it.
+    function bit check_read(bit [31:0] data, real read_ns, real lag_ns, output real age_ns, output string why);
+      string seen;
+      age_ns = 0.0;
+      why    = "";
+      seen   = "";
+      if (!known) begin
+        why = "no core reset has cleared the counts yet";
+        return 0;
+      end
+      for (int k = history.size() - 1; k >= 0; k--) begin
+        if (history[k].from_ns > read_ns)
+          continue;
+        if (history[k].until_ns < read_ns - lag_ns)
+          break;
+        if (history[k].value == data) begin
+          age_ns = (history[k].until_ns > read_ns) ? 0.0 : read_ns - history[k].until_ns;
+          return 1;
+        end
+        seen = {$sformatf(" %0d/%0d", history[k].value[15:0], history[k].value[31:16]), seen};
+      end
+      why = (seen == "") ? "no counts recorded" : $sformatf("INPUT_STALLS/WRITER_STALLS were%s", seen);
+      return 0;
+    endfunction
+
+    // Time from which the model held the given counts, or -1
+    function real value_from(bit [31:0] data);
+      for (int k = history.size() - 1; k >= 0; k--)
+        if (history[k].value == data)
+          return history[k].from_ns;
+      return -1.0;
+    endfunction
+
+    // INPUT_STALLS over a span, where the model held one value for all of it
+    function bit input_over(real from_ns, real until_ns, output bit [15:0] count);
+      bit found;
+      found = 1'b0;
+      count = '0;
+      for (int k = history.size() - 1; k >= 0; k--) begin
+        if (history[k].from_ns > until_ns)
+          continue;
+        if (found && history[k].value[15:0] != count)
+          return 0;
+        count = history[k].value[15:0];
+        found = 1'b1;
+        if (history[k].from_ns <= from_ns)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+  endclass
+
 endpackage

@@ -82,7 +82,9 @@ module neverset_bin_tb;
   localparam bit [11:0] ADDR_ID          = 12'h000;
   localparam bit [11:0] ADDR_SCREEN      = 12'h004;
   localparam bit [11:0] ADDR_STATUS      = 12'h008;
-  localparam bit [31:0] ID_VALUE         = {16'h4E42, 8'h01, 8'(LANES)};
+  localparam bit [11:0] ADDR_STALLS      = 12'h00C;
+  localparam bit [7:0]  ID_VERSION       = 8'h02;
+  localparam bit [31:0] ID_VALUE         = {16'h4E42, ID_VERSION, 8'(LANES)};
   localparam int        APPEND_LATENCY   = 10;
   localparam int        LATENCY_LIMIT    = 12;
   localparam int        CORE_RESET_MIN   = 16;
@@ -99,6 +101,8 @@ module neverset_bin_tb;
   localparam real FABRIC_SLOW_NS = 100.0;
 
   string       test_name        = "workload";
+  string       stalls_case      = "";
+  int          stalls_cases_run = 0;
   int          seed             = 1;
   real         core_period_ns   = 0.909;
   real         core_high_ns     = 0.454;
@@ -113,12 +117,14 @@ module neverset_bin_tb;
   bin_traffic  traffic;
   bin_model    model;
   bin_model    probe_model;
+  bin_stall_model stalls;
 
   // ==========================================================================
   // Core-side state
   // ==========================================================================
 
-  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_BURST, READY_PULSE, READY_EVERY} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_BURST, READY_PULSE, READY_EVERY,
+                    READY_HOLD} ready_mode_t;
 
   // Reset tracking
   longint      core_edge        = 0;
@@ -142,6 +148,8 @@ module neverset_bin_tb;
   bit          burst_level      = 1'b1;
   int          pulses           = 0;
   int          ready_period     = 2;
+  int          hold_left        = 0;
+  longint      hold_release     = 0;
 
   // Counts over the run
   longint      words_total      = 0;
@@ -156,6 +164,7 @@ module neverset_bin_tb;
   longint      chunks_seen      = 0;
   longint      events [TABLE_COUNT];
   int          ready_low_run    = 0;
+  longint      input_lost       = 0;
   bit          chunk_waiting    = 1'b0;
 
   // Append latency
@@ -175,12 +184,40 @@ module neverset_bin_tb;
   real         window_first_ns  = -1.0;
   real         window_last_ns   = 0.0;
 
+  // INPUT_STALLS across each steady window, from reads whose whole lag the
+  // model held at one count
+  typedef struct {
+    bit [15:0] value;
+    bit [15:0] count;
+    real       read_ns;
+  } input_read_t;
+
+  bit          window_reads     = 1'b0;
+  bit          window_counting  = 1'b0;
+  bit          window_after_due = 1'b0;
+  bit          input_read_seen  = 1'b0;
+  input_read_t input_read;
+  input_read_t window_before;
+  bit [15:0]   window_start_count;
+  bit [15:0]   window_end_count;
+  real         window_end_ns    = 0.0;
+  int          windows_opened   = 0;
+  int          windows_judged   = 0;
+  longint      window_port_stalls     = 0;
+  longint      window_register_stalls = 0;
+
   // Resets and the register copy
   real         core_release_ns  = 0.0;
   word_t       restart_words[$];
   bit          fabric_judged    = 1'b0;
   bit          fabric_noise     = 1'b0;
   bit [31:0]   reg_screen       = SCREEN_RESET;
+
+  // STALLS reads checked against the model
+  longint      stalls_reads     = 0;
+  real         stalls_undefined_ns = 0.0;
+  longint      stalls_misses    = 0;
+  real         stalls_age_max   = 0.0;
 
   // Latency per table over the run
   int          lat_max [TABLE_COUNT];
@@ -218,7 +255,16 @@ module neverset_bin_tb;
     end
   endfunction
 
+  task automatic final_stalls();
+    bit [31:0] data;
+    expect_stalls("STALLS at the end of the run", data);
+    $display("%s: %0d STALLS reads checked, %0d outside the lag, largest lag %0.3f ns against a bound of %0.3f ns",
+             test_name, stalls_reads, stalls_misses, stalls_age_max, stalls_lag_ns());
+  endtask
+
   task automatic finish_run();
+    if (stalls_misses > 3)
+      fail($sformatf("%0d more STALLS reads matched no count within the lag", stalls_misses - 3));
     $display("%s: %0d words taken, %0d dropped in resets, %0d chunks and %0d markers checked",
              test_name, words_total, words_dropped, chunks_total, markers_total);
     $display("FIGURE cycles %0d", core_edge);
@@ -273,6 +319,7 @@ module neverset_bin_tb;
         out_frame     = 0;
         words_taken   = 0;
         chunks_seen   = 0;
+        input_lost    = 0;
         for (int t = 0; t < TABLE_COUNT; t++)
           events[t] = 0;
         probe_frame   = -1;
@@ -301,6 +348,8 @@ module neverset_bin_tb;
       ready_low_run++;
     else
       ready_low_run = 0;
+    if (core_running && prim_valid && prim_ready === 1'b0)
+      input_lost++;
     chunk_waiting = chunk_valid === 1'b1;
   endfunction
 
@@ -310,11 +359,15 @@ module neverset_bin_tb;
     taken = prim_valid && prim_ready === 1'b1;
 
     if (window_open) begin
-      if (taken && prim_data[255])
+      if (taken && prim_data[255]) begin
         window_open = 1'b0;
-      else begin
+        if (window_counting)
+          window_input_closed();
+      end else begin
         if (!prim_valid)
           fail("the source was idle inside the steady window");
+        if (window_reads && !window_counting)
+          window_input_opened();
         window_cycles++;
         if (taken)
           window_prims++;
@@ -425,6 +478,14 @@ module neverset_bin_tb;
       READY_NEVER:  return 1'b0;
       READY_RANDOM: return drive_rng.chance(ready_percent);
       READY_EVERY:  return core_edge % ready_period == 0;
+      READY_HOLD: begin
+        if (hold_left > 0 && chunk_valid === 1'b1 && chunk_ready === 1'b0) begin
+          hold_left--;
+          if (hold_left == 0)
+            hold_release = core_edge + 1;
+        end
+        return hold_left == 0;
+      end
       READY_BURST: begin
         if (burst_left == 0) begin
           burst_level = !burst_level;
@@ -442,8 +503,15 @@ module neverset_bin_tb;
     endcase
   endfunction
 
+  // Lag bound of the STALLS copy
+  function automatic real stalls_lag_ns();
+    return 8.0 * core_period_ns + 7.0 * fabric_period_ns;
+  endfunction
+
   always @(posedge core_clk) begin : core_side
     core_edge++;
+    stalls.core_edge($realtime, core_rst_n, prim_valid === 1'b1 && prim_ready === 1'b0,
+                     chunk_valid === 1'b1 && chunk_ready === 1'b0, stalls_lag_ns());
     track_core_reset();
 
     if (core_judged && !noise) begin
@@ -535,10 +603,12 @@ module neverset_bin_tb;
 
   ahb_request_t ahb_requests[$];
   bit [31:0]    ahb_results[longint];
+  real          ahb_times[longint];
   longint       ahb_posted         = 0;
   longint       ahb_completed      = 0;
   ahb_request_t address_request    = '0;
   ahb_request_t data_request       = '0;
+  real          data_request_ns    = 0.0;
   bit           address_busy       = 1'b0;
   bit           data_busy          = 1'b0;
   bit           data_taken         = 1'b0;
@@ -546,6 +616,27 @@ module neverset_bin_tb;
   int           reset_length       = 0;
   int           reset_left         = 0;
   longint       fabric_resets      = 0;
+
+  function automatic void check_stalls_read(bit [31:0] data, real read_ns);
+    real   age_ns;
+    string why;
+    // After a scan shift the copy is undefined until the first copy after
+    // the core reset, which its own case checks
+    if (read_ns < stalls_undefined_ns)
+      return;
+    stalls_reads++;
+    // Only the first misses fail here, so that the checks behind them still
+    // report. The run fails on the rest at its end.
+    if (!stalls.check_read(data, read_ns, stalls_lag_ns(), age_ns, why)) begin
+      stalls_misses++;
+      if (stalls_misses <= 3)
+        fail($sformatf("STALLS read at %0.3f ns gives %s, which the ports had at no time in the 8 core and 7 fabric cycles before: %s",
+                       read_ns, stalls_text(data), why));
+    end else if (age_ns > stalls_age_max)
+      stalls_age_max = age_ns;
+    if (window_reads)
+      window_input_read(data[15:0], read_ns);
+  endfunction
 
   function automatic void update_register(bit [11:0] address, bit [2:0] size, bit [31:0] data);
     bit [3:0] lanes;
@@ -578,21 +669,25 @@ module neverset_bin_tb;
     if (data_busy) begin
       if (!data_request.write && data_taken && $isunknown(ahb_hrdata))
         fail($sformatf("unknown read data from %03h", data_request.address));
+      else if (!data_request.write && data_taken && data_request.address[11:2] == ADDR_STALLS[11:2])
+        check_stalls_read(ahb_hrdata, data_request_ns);
       if (data_request.write && data_taken && ahb_hresetn)
         update_register(data_request.address, data_request.size, data_request.data);
       ahb_completed++;
       ahb_results[ahb_completed] = ahb_hrdata;
+      ahb_times[ahb_completed]   = data_request_ns;
       data_busy = 1'b0;
     end
 
     // Address phase sampled at this edge
     if (address_busy) begin
-      data_request = address_request;
-      data_taken   = address_request.select && address_request.bus_ready
-                     && address_request.trans[1] && ahb_hresetn;
-      data_busy    = 1'b1;
-      address_busy = 1'b0;
-      ahb_hwdata  <= address_request.write ? address_request.data : 32'(fabric_rng.next());
+      data_request    = address_request;
+      data_request_ns = $realtime;
+      data_taken      = address_request.select && address_request.bus_ready
+                        && address_request.trans[1] && ahb_hresetn;
+      data_busy       = 1'b1;
+      address_busy    = 1'b0;
+      ahb_hwdata     <= address_request.write ? address_request.data : 32'(fabric_rng.next());
     end else if (!fabric_noise)
       ahb_hwdata  <= 32'(fabric_rng.next());
 
@@ -666,6 +761,14 @@ module neverset_bin_tb;
       fabric_tick();
     read_data = ahb_results[ticket];
     ahb_results.delete(ticket);
+    ahb_times.delete(ticket);
+  endtask
+
+  task automatic ahb_wait_timed(longint ticket, output bit [31:0] read_data, output real read_ns);
+    while (ahb_completed < ticket)
+      fabric_tick();
+    read_ns = ahb_times[ticket];
+    ahb_wait(ticket, read_data);
   endtask
 
   task automatic ahb_transfer(ahb_request_t request, output bit [31:0] read_data);
@@ -754,6 +857,21 @@ module neverset_bin_tb;
       fail($sformatf("%s: STATUS reads CORE_RESET %b CFG_BUSY %b CORE_READY %b FRAMES %0d, expected %b x %b %0d",
                      what, status.core_reset, status.busy, status.core_ready, status.frames,
                      core_reset, core_ready, frames));
+  endtask
+
+  function automatic string stalls_text(bit [31:0] data);
+    return $sformatf("INPUT_STALLS %0d WRITER_STALLS %0d", data[15:0], data[31:16]);
+  endfunction
+
+  // Read after the lag, which must give the model's counts exactly. A read
+  // that the monitor has failed is not reported again.
+  task automatic expect_stalls(string what, output bit [31:0] data);
+    longint misses;
+    status_settle();
+    misses = stalls_misses;
+    reg_read(ADDR_STALLS, data);
+    if (stalls_misses == misses && data !== stalls.value())
+      fail($sformatf("%s: STALLS reads %s, the ports saw %s", what, stalls_text(data), stalls_text(stalls.value())));
   endtask
 
   function automatic bit [31:0] screen_word(int width, int height);
@@ -941,6 +1059,7 @@ module neverset_bin_tb;
     read_status(status);
     if (status !== 32'h0000_0004)
       fail($sformatf("STATUS after both resets reads %08h, expected 00000004", status));
+    expect_register(ADDR_STALLS, 32'h0, "STALLS after both resets");
   endtask
 
   // ==========================================================================
@@ -984,12 +1103,10 @@ module neverset_bin_tb;
   // Workload
   // ==========================================================================
 
-  task automatic test_workload();
+  task automatic run_workload(output real rate, output real tiles);
     word_t words[$];
     int    frames;
-    real   rate, tiles;
 
-    start_up(1'b0);
     frames = 4;
     for (int frame = 0; frame < frames; frame++) begin
       traffic.scene(test_rng.range(900, 1100), words);
@@ -1025,6 +1142,13 @@ module neverset_bin_tb;
 
     rate  = (window_cycles == 0) ? 0.0 : real'(window_prims) / real'(window_cycles);
     tiles = real'(model.hit_tiles) / real'(model.primitives);
+  endtask
+
+  task automatic test_workload();
+    real rate, tiles;
+
+    start_up(1'b0);
+    run_workload(rate, tiles);
     $display("workload: %0d primitives, %0d chunks, %0d frames, %0d of %0d window cycles took a primitive",
              model.primitives, chunks_seen, out_frame, window_prims, window_cycles);
     $display("FIGURE prims_per_cycle %0.4f", rate);
@@ -2364,6 +2488,7 @@ module neverset_bin_tb;
 
   // Core reset at the given phase of a primitive transfer
   task automatic resets_core_phase(real phase_ns);
+    bit [31:0] data;
     source_gap    = test_rng.chance(50) ? 0 : 20;
     ready_mode    = READY_RANDOM;
     ready_percent = test_rng.range(30, 90);
@@ -2376,6 +2501,7 @@ module neverset_bin_tb;
     send_random(30);
     send_flush();
     wait_idle();
+    expect_stalls($sformatf("STALLS after a core reset %0.3f ns after an edge", phase_ns), data);
     source_gap = 0;
     ready_mode = READY_ALWAYS;
   endtask
@@ -2408,6 +2534,7 @@ module neverset_bin_tb;
     reg_read(ADDR_ID, data);
     if (data !== ID_VALUE)
       fail($sformatf("ID read in the first cycle after the fabric reset gives %08h", data));
+    reg_read(ADDR_STALLS, data);
     expect_register(ADDR_SCREEN, SCREEN_RESET, "SCREEN after a fabric reset");
     frames_before = out_frame;
     send_random(120);
@@ -2483,7 +2610,8 @@ module neverset_bin_tb;
 
   // Long core reset with register accesses inside it
   task automatic resets_core_long();
-    status_t status;
+    status_t   status;
+    bit [31:0] data;
     send_random(100);
     fork
       core_reset(random_phase(), 120);
@@ -2492,6 +2620,7 @@ module neverset_bin_tb;
         read_status(status);
         if (!status.core_reset || status.core_ready)
           fail($sformatf("STATUS inside a core reset reads %08h", status));
+        reg_read(ADDR_STALLS, data);
         reg_write(ADDR_SCREEN, screen_word(20, 30));
         expect_register(ADDR_SCREEN, screen_word(20, 30), "SCREEN written during a core reset");
       end
@@ -2862,7 +2991,7 @@ module neverset_bin_tb;
   task automatic test_config();
     bit [31:0] data;
     int        sizes[20]   = '{10, 20, 1, 1, 64, 1, 1, 32, 3, 5, 16, 8, 33, 17, 63, 31, 64, 32, 5, 29};
-    bit [11:0] unmapped[8] = '{12'h00C, 12'h010, 12'h0FC, 12'h100, 12'h104, 12'h404, 12'h804, 12'hFFC};
+    bit [11:0] unmapped[8] = '{12'h010, 12'h014, 12'h0FC, 12'h100, 12'h104, 12'h404, 12'h804, 12'hFFC};
 
     start_up(1'b0);
 
@@ -2894,6 +3023,9 @@ module neverset_bin_tb;
     reg_write(ADDR_ID, 32'hFFFF_FFFF);
     reg_write(ADDR_STATUS, 32'hFFFF_0007);
     expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_STALLS, 32'hFFFF_FFFF);
+    reg_write(12'h00E, 32'h5A5A_A5A5, 3'd1);
+    reg_read(ADDR_STALLS, data);
 
     // Unmapped addresses
     foreach (unmapped[i]) begin
@@ -2909,6 +3041,7 @@ module neverset_bin_tb;
     ahb_transfer(ahb_request(1'b0, 12'h002, '0, 3'd1), data);
     if (data !== ID_VALUE)
       fail($sformatf("halfword read of ID gives %08h", data));
+    ahb_transfer(ahb_request(1'b0, 12'h00F, '0, 3'd0), data);
     ahb_transfer(ahb_request(1'b1, ADDR_SCREEN, screen_word(64, 32), 3'd2, 2'b11), data);
     expect_screen("SEQ write");
     ahb_write_read(ADDR_SCREEN, screen_word(10, 20), ADDR_SCREEN, data);
@@ -3018,6 +3151,1300 @@ module neverset_bin_tb;
   endtask
 
   // ==========================================================================
+  // Stall counts
+  // ==========================================================================
+
+  // Input backed up with words to a random tile
+  task automatic stalls_back_up();
+    int x, y;
+    x = test_rng.below(SCREEN_COLS);
+    y = test_rng.below(SCREEN_ROWS);
+    back_up_with(x, y);
+  endtask
+
+  // Window edges and STALLS reads of the stall workload. A read is used
+  // only where the model held one count over its whole lag, so that the
+  // count at the copy's sample point is known without the value read.
+  function automatic void window_input_opened();
+    real before_ns;
+    before_ns       = $realtime - core_period_ns / 2.0;
+    window_counting = 1'b1;
+    windows_opened++;
+    if (window_after_due) begin
+      window_after_due = 1'b0;
+      fail($sformatf("bench: no STALLS read with a known count between steady windows %0d and %0d",
+                     windows_opened - 2, windows_opened - 1));
+    end
+    window_before = input_read;
+    if (!input_read_seen || !stalls.input_over(before_ns, before_ns, window_start_count)) begin
+      window_before.read_ns = -1.0;
+      fail($sformatf("bench: no STALLS read with a known count before steady window %0d", windows_opened - 1));
+    end
+  endfunction
+
+  function automatic void window_input_closed();
+    real after_ns;
+    window_counting = 1'b0;
+    window_end_ns   = window_last_ns;
+    after_ns        = window_end_ns + core_period_ns / 2.0;
+    if (window_before.read_ns < 0.0)
+      return;
+    if (stalls.input_over(after_ns, after_ns, window_end_count))
+      window_after_due = 1'b1;
+    else
+      fail($sformatf("bench: the model has no count at the last edge of steady window %0d", windows_opened - 1));
+  endfunction
+
+  // The first usable read after the window's last edge closes the window.
+  // Its lag may reach back into the window, since the count is the same
+  // over all of it.
+  function automatic void window_input_read(bit [15:0] value, real read_ns);
+    bit [15:0] count;
+    bit [15:0] register_stalls;
+    bit [15:0] port_stalls;
+    bit [15:0] inside_stalls;
+    if (!stalls.input_over(read_ns - stalls_lag_ns(), read_ns, count))
+      return;
+    input_read      = '{value, count, read_ns};
+    input_read_seen = 1'b1;
+    if (!window_after_due || read_ns < window_end_ns)
+      return;
+
+    window_after_due = 1'b0;
+    register_stalls  = value - window_before.value;
+    port_stalls      = count - window_before.count;
+    inside_stalls    = window_end_count - window_start_count;
+    $display("steady window %0d: INPUT_STALLS %0d at %0.3f ns and %0d at %0.3f ns, %0d stalled cycles between the copies' sample points, %0d inside the window",
+             windows_opened - 1, window_before.value, window_before.read_ns, value, read_ns,
+             port_stalls, inside_stalls);
+    if (register_stalls != port_stalls)
+      fail($sformatf("INPUT_STALLS rose by %0d across steady window %0d, over %0d stalled cycles between the copies' sample points",
+                     register_stalls, windows_opened - 1, port_stalls));
+    window_port_stalls     += inside_stalls;
+    window_register_stalls += int'(register_stalls) - int'(port_stalls) + int'(inside_stalls);
+    windows_judged++;
+  endfunction
+
+  // STALLS read in every fabric cycle until window_reads falls
+  task automatic read_stalls_stream();
+    longint    tickets[$];
+    bit [31:0] data;
+    while (window_reads) begin
+      tickets.push_back(ahb_post(ahb_request(1'b0, ADDR_STALLS)));
+      fabric_tick();
+    end
+    foreach (tickets[i])
+      ahb_wait(tickets[i], data);
+  endtask
+
+  // The seed's workload, repeated as the workload run makes it. Every cycle
+  // that the source lost must be in INPUT_STALLS, and the count across the
+  // steady windows must equal the cycles that they lost.
+  task automatic stalls_workload();
+    real       rate, tiles;
+    bit [31:0] data;
+    longint    lost;
+
+    window_reads = 1'b1;
+    fork
+      begin
+        run_workload(rate, tiles);
+        window_reads = 1'b0;
+      end
+      read_stalls_stream();
+    join
+
+    lost = window_cycles - window_prims;
+    $display("workload at seed %0d: %0d of %0d window cycles took a primitive, %0d cycles lost in the windows and %0d in all",
+             seed, window_prims, window_cycles, lost, input_lost);
+    $display("FIGURE workload_seed%0d_prims_per_cycle %0.4f", seed, rate);
+    $display("FIGURE workload_seed%0d_lost_cycles %0d", seed, lost);
+    $display("FIGURE workload_seed%0d_window_input_stalls %0d", seed, window_register_stalls);
+    if (window_after_due || windows_opened == 0 || windows_judged != windows_opened)
+      fail($sformatf("bench: %0d of %0d steady windows had STALLS reads with known counts on both sides",
+                     windows_judged, windows_opened));
+    if (window_port_stalls != lost)
+      fail($sformatf("%0d cycles inside the steady windows had prim_valid high and prim_ready low, and the windows lost %0d",
+                     window_port_stalls, lost));
+    if (window_register_stalls != lost)
+      fail($sformatf("INPUT_STALLS counted %0d stalled cycles inside the steady windows, which lost %0d",
+                     window_register_stalls, lost));
+    expect_stalls("STALLS after the workload", data);
+    if (data[15:0] != 16'(input_lost))
+      fail($sformatf("INPUT_STALLS reads %0d after the workload, which lost %0d cycles with prim_valid high and prim_ready low",
+                     data[15:0], input_lost));
+  endtask
+
+  // chunk_ready is low from before the frame's first chunk, so that it
+  // waits with chunk_valid low first, and rises after exactly the given
+  // number of stalled edges.
+  task automatic stalls_writer_hold(int cycles);
+    entry_t    runs[$];
+    bit [31:0] start_read, end_read;
+    longint    seen;
+    int        x, y;
+
+    expect_stalls("STALLS before a writer hold", start_read);
+    seen = stalls.writer_total;
+    traffic.skip_percent = 0;
+    ready_mode = READY_HOLD;
+    hold_left  = cycles;
+    core_cycles(test_rng.range(20, 80));
+    x = 4 * test_rng.below(16);
+    y = 4 * test_rng.below(8);
+    send_alternating(x, y, 5, runs);
+    send_flush();
+    wait_idle();
+    if (hold_left != 0)
+      fail($sformatf("bench: %0d of %0d stalled cycles left at the end of a writer hold", hold_left, cycles));
+    ready_mode = READY_ALWAYS;
+    traffic.skip_percent = 8;
+
+    expect_stalls($sformatf("STALLS after a writer hold of %0d cycles", cycles), end_read);
+    if (stalls.writer_total - seen != cycles)
+      fail($sformatf("bench: the chunk port saw %0d stalled cycles in a hold of %0d", stalls.writer_total - seen, cycles));
+    if (16'(end_read[31:16] - start_read[31:16]) != 16'(cycles))
+      fail($sformatf("WRITER_STALLS counted %0d over %0d stalled cycles", 16'(end_read[31:16] - start_read[31:16]), cycles));
+  endtask
+
+  // The input backs up behind chunk_ready held low, and its waiting word
+  // stalls until the writer has been ready for long enough.
+  task automatic stalls_input_hold(int extra);
+    bit [31:0] start_read, end_read;
+    longint    seen;
+
+    expect_stalls("STALLS before an input hold", start_read);
+    seen = stalls.input_total;
+    ready_mode = READY_NEVER;
+    stalls_back_up();
+    drop_unoffered();
+    core_cycles(extra);
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    send_flush();
+    wait_idle();
+
+    expect_stalls("STALLS after an input hold", end_read);
+    if (stalls.input_total - seen < 20 + extra)
+      fail($sformatf("bench: the primitive port saw %0d stalled cycles, at least %0d expected",
+                     stalls.input_total - seen, 20 + extra));
+    if (16'(end_read[15:0] - start_read[15:0]) != 16'(stalls.input_total - seen))
+      fail($sformatf("INPUT_STALLS counted %0d over %0d stalled cycles", 16'(end_read[15:0] - start_read[15:0]),
+                     stalls.input_total - seen));
+    $display("input hold: %0d stalled cycles at the primitive port and %0d at the chunk port",
+             16'(end_read[15:0] - start_read[15:0]), 16'(end_read[31:16] - start_read[31:16]));
+  endtask
+
+  // STALLS read in every fabric cycle while stream_on is high
+  bit          stream_on        = 1'b0;
+  bit [31:0]   stream_values[$];
+  real         stream_times[$];
+
+  task automatic stream_stalls();
+    longint    tickets[$];
+    bit [31:0] data;
+    real       read_ns;
+    stream_values.delete();
+    stream_times.delete();
+    while (stream_on) begin
+      tickets.push_back(ahb_post(ahb_request(1'b0, ADDR_STALLS)));
+      fabric_tick();
+    end
+    foreach (tickets[i]) begin
+      ahb_wait_timed(tickets[i], data, read_ns);
+      stream_values.push_back(data);
+      stream_times.push_back(read_ns);
+    end
+  endtask
+
+  // Each port held with its valid low. The chunk port has chunk_ready low
+  // with no chunk while the source is idle. The primitive port is backed
+  // up with no word offered while a chunk waits, so only WRITER_STALLS
+  // moves.
+  task automatic stalls_idle();
+    localparam int IDLE_HOLD = 300;
+    bit [31:0] start_read, end_read;
+    longint    input_seen, writer_seen, taken;
+    int        since_take, low_run, not_held;
+    int        x, y;
+
+    expect_stalls("STALLS before the idle ports", start_read);
+    ready_mode = READY_NEVER;
+    core_cycles(IDLE_HOLD);
+    ready_mode = READY_ALWAYS;
+    expect_stalls("STALLS after the idle ports", end_read);
+    if (end_read !== start_read)
+      fail($sformatf("STALLS moved from %s to %s with both valids low", stalls_text(start_read), stalls_text(end_read)));
+
+    // A word is offered only while prim_ready is high, two edges after the
+    // last word was taken. prim_ready then cannot fall before the word is
+    // taken, so no word is left waiting when the input backs up.
+    expect_stalls("STALLS before the input backs up", start_read);
+    input_seen  = stalls.input_total;
+    writer_seen = stalls.writer_total;
+    ready_mode  = READY_NEVER;
+    x           = test_rng.below(SCREEN_COLS);
+    y           = test_rng.below(SCREEN_ROWS);
+    taken       = words_taken;
+    since_take  = 0;
+    low_run     = 0;
+    for (int cycle = 0; low_run < 40; cycle++) begin
+      if (cycle > 20000) begin
+        fail("bench: the input did not back up with one word at a time");
+        break;
+      end
+      if (words_taken != taken) begin
+        taken      = words_taken;
+        since_take = 0;
+      end else
+        since_take++;
+      low_run = (prim_ready === 1'b0 && !offering && send_queue.size() == 0) ? low_run + 1 : 0;
+      if (send_queue.size() == 0 && since_take >= 2 && prim_ready === 1'b1) begin
+        traffic.new_draw();
+        send(traffic.tile(x, y));
+      end
+      core_tick();
+    end
+    if (!chunk_waiting)
+      fail("bench: no chunk waits at the port while the input is backed up");
+
+    // Held with prim_valid low, read in every fabric cycle
+    not_held  = 0;
+    stream_on = 1'b1;
+    fork
+      stream_stalls();
+      begin
+        for (int cycle = 0; cycle < IDLE_HOLD; cycle++) begin
+          if (prim_valid || prim_ready !== 1'b0)
+            not_held++;
+          core_tick();
+        end
+        stream_on = 1'b0;
+      end
+    join
+    if (not_held != 0)
+      fail($sformatf("bench: the primitive port was not held with its valid low in %0d of %0d cycles", not_held, IDLE_HOLD));
+    foreach (stream_values[i])
+      if (stream_values[i][15:0] != start_read[15:0])
+        fail($sformatf("STALLS read at %0.3f ns with the input backed up and no word offered gives INPUT_STALLS %0d, %0d before",
+                       stream_times[i], stream_values[i][15:0], start_read[15:0]));
+
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    send_flush();
+    wait_idle();
+    expect_stalls("STALLS after the input was held idle", end_read);
+    $display("idle: primitive port held %0d cycles with prim_valid low and prim_ready low, %0d reads, INPUT_STALLS %0d to %0d, WRITER_STALLS %0d to %0d over %0d stalled cycles",
+             IDLE_HOLD, stream_values.size(), start_read[15:0], end_read[15:0], start_read[31:16], end_read[31:16],
+             stalls.writer_total - writer_seen);
+    if (stalls.input_total != input_seen)
+      fail($sformatf("bench: %0d stalled cycles at the primitive port with one word at a time", stalls.input_total - input_seen));
+    if (stalls.writer_total - writer_seen < IDLE_HOLD)
+      fail($sformatf("bench: only %0d stalled cycles at the chunk port while the input was held idle", stalls.writer_total - writer_seen));
+    if (end_read[15:0] != start_read[15:0])
+      fail($sformatf("INPUT_STALLS moved from %0d to %0d with no word offered", start_read[15:0], end_read[15:0]));
+    if (16'(end_read[31:16] - start_read[31:16]) != 16'(stalls.writer_total - writer_seen))
+      fail($sformatf("WRITER_STALLS counted %0d over %0d stalled cycles", 16'(end_read[31:16] - start_read[31:16]),
+                     stalls.writer_total - writer_seen));
+  endtask
+
+  // Watch of the wrap case for each field, index 0 INPUT_STALLS and 1
+  // WRITER_STALLS: 0 far from the wrap, 1 close before it, 2 after it
+  localparam int  WRAP_BEFORE  = 128;
+  localparam int  WRAP_GUARD   = 512;
+
+  int          wrap_state  [2];
+  bit [15:0]   wrap_field  [2];
+  real         wrap_ns     [2];
+  real         wrap_from_ns[2];
+  int          wraps       [2];
+  real         wrap_spans[$];
+  int          wrap_fields[$];
+  bit          wrap_stop        = 1'b0;
+
+  function automatic bit [15:0] model_field(int field);
+    return (field == 0) ? stalls.input_stalls : stalls.writer_stalls;
+  endfunction
+
+  // A field that is close to its wrap or inside the watch around it
+  function automatic bit wrap_near();
+    for (int f = 0; f < 2; f++)
+      if (wrap_state[f] != 0 || model_field(f) >= 16'(65536 - WRAP_GUARD))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // STALLS read in every fabric cycle from WRAP_BEFORE stalled edges before
+  // a field passes 0xFFFF until the lag bound and 10 fabric cycles after it
+  task automatic wrap_watch(ref longint tickets[$]);
+    bit [15:0] field;
+    bit        reading;
+    real       after_ns;
+    int        stopped;
+    after_ns = stalls_lag_ns() + 10.0 * fabric_period_ns;
+    stopped  = 0;
+    for (int f = 0; f < 2; f++) begin
+      wrap_state[f] = 0;
+      wrap_field[f] = model_field(f);
+      wraps[f]      = 0;
+    end
+    wrap_spans.delete();
+    wrap_fields.delete();
+    while (!wrap_stop || wrap_state[0] != 0 || wrap_state[1] != 0) begin
+      reading = 1'b0;
+      for (int f = 0; f < 2; f++) begin
+        field = model_field(f);
+        if (wrap_state[f] == 0 && field >= 16'(65536 - WRAP_BEFORE)) begin
+          wrap_state[f]   = 1;
+          wrap_from_ns[f] = $realtime;
+        end
+        if (wrap_state[f] == 1 && field < wrap_field[f]) begin
+          wrap_state[f] = 2;
+          wrap_ns[f]    = $realtime;
+        end
+        if (wrap_state[f] == 2 && $realtime > wrap_ns[f] + after_ns) begin
+          wrap_state[f] = 0;
+          wraps[f]++;
+          wrap_fields.push_back(f);
+          wrap_spans.push_back(wrap_from_ns[f]);
+          wrap_spans.push_back(wrap_ns[f]);
+          wrap_spans.push_back($realtime);
+        end
+        wrap_field[f] = field;
+        if (wrap_state[f] != 0)
+          reading = 1'b1;
+      end
+      if (reading)
+        tickets.push_back(ahb_post(ahb_request(1'b0, ADDR_STALLS)));
+      fabric_tick();
+
+      // A field that stops short of its wrap after the hold ends the watch
+      if (wrap_stop)
+        stopped++;
+      if (stopped > 400)
+        break;
+    end
+  endtask
+
+  // Both counts pass 2^16 in one hold, in which a chunk waits and the
+  // input is backed up behind it. STALLS is read in every fabric cycle
+  // across each wrap, at random intervals while both counts move, and in
+  // the first cycle after fabric resets asserted alone, which wait while
+  // a field is close to its wrap.
+  task automatic stalls_wrap();
+    localparam int HOLD = 65536 + 400;
+    bit [31:0] start_read, end_read, data;
+    longint    input_seen, writer_seen;
+    longint    reads_before;
+    longint    tickets[$];
+    bit [31:0] values[$];
+    real       times[$];
+    int        limit;
+
+    expect_stalls("STALLS before the wrap", start_read);
+    input_seen   = stalls.input_total;
+    writer_seen  = stalls.writer_total;
+    reads_before = stalls_reads;
+    ready_mode = READY_HOLD;
+    hold_left  = HOLD;
+    wrap_stop  = 1'b0;
+    fork
+      wrap_watch(tickets);
+      begin
+        stalls_back_up();
+        drop_unoffered();
+
+        // Reads while both counts move
+        for (int i = 0; i < 600; i++) begin
+          while (wrap_near())
+            fabric_tick();
+          reg_read(ADDR_STALLS, data);
+          fabric_cycles(test_rng.below(4));
+        end
+
+        // Fabric resets in mid-count, at the minimum length and longer
+        for (int i = 0; i < 8; i++) begin
+          fabric_cycles(test_rng.below(7));
+          while (wrap_near())
+            fabric_tick();
+          fabric_reset((i % 2 == 0) ? FABRIC_RESET_MIN : FABRIC_RESET_MIN + test_rng.below(40), 1'b0);
+          reg_read(ADDR_STALLS, data);
+          reg_read(ADDR_STALLS, data);
+        end
+        $display("wrap: %0d STALLS reads while both counts moved, largest lag so far %0.3f ns, bound %0.3f ns",
+                 stalls_reads - reads_before, stalls_age_max, stalls_lag_ns());
+
+        for (limit = 0; hold_left != 0 && limit < HOLD + 1000; limit++)
+          core_tick();
+        if (hold_left != 0)
+          fail("bench: the wrap hold did not end");
+        wrap_stop = 1'b1;
+      end
+    join
+
+    // The reads around each wrap, in consecutive fabric cycles
+    foreach (tickets[i]) begin
+      real read_ns;
+      ahb_wait_timed(tickets[i], data, read_ns);
+      values.push_back(data);
+      times.push_back(read_ns);
+    end
+    foreach (wrap_fields[w]) begin
+      int        f, reads, gaps;
+      real       first_ns, last_ns, previous_ns;
+      bit [15:0] first_value, last_value, previous;
+      string     name;
+      f     = wrap_fields[w];
+      name  = (f == 0) ? "INPUT_STALLS" : "WRITER_STALLS";
+      reads = 0;
+      gaps  = 0;
+      foreach (times[i]) begin
+        bit [15:0] value;
+        if (times[i] < wrap_spans[3*w] || times[i] > wrap_spans[3*w + 2])
+          continue;
+        value = (f == 0) ? values[i][15:0] : values[i][31:16];
+        if (reads == 0) begin
+          first_ns    = times[i];
+          first_value = value;
+        end else begin
+          if (times[i] - previous_ns > fabric_period_ns + 0.01)
+            gaps++;
+          if (16'(value - previous) >= 16'h8000)
+            fail($sformatf("%s read at %0.3f ns gives %0d after %0d in the fabric cycle before",
+                           name, times[i], value, previous));
+        end
+        previous    = value;
+        previous_ns = times[i];
+        last_ns     = times[i];
+        last_value  = value;
+        reads++;
+      end
+      $display("wrap: %s read in %0d consecutive fabric cycles from %0.3f ns before to %0.3f ns after it passed 0xFFFF, reading %04h to %04h",
+               name, reads, wrap_spans[3*w + 1] - first_ns,
+               last_ns - wrap_spans[3*w + 1], first_value, last_value);
+      if (reads == 0 || gaps != 0)
+        fail($sformatf("bench: the reads around wrap %0d have %0d gaps", w, gaps));
+      else if (first_value < 16'hFF00 || last_value > 16'h00FF)
+        fail($sformatf("%s reads %04h to %04h across its wrap", name, first_value, last_value));
+    end
+    if (wraps[0] == 0 || wraps[1] == 0)
+      fail($sformatf("bench: reads were made across %0d wraps of INPUT_STALLS and %0d of WRITER_STALLS", wraps[0], wraps[1]));
+
+    wait_idle();
+    ready_mode = READY_ALWAYS;
+    send_flush();
+    wait_idle();
+
+    expect_stalls("STALLS after the wrap", end_read);
+    $display("wrap: INPUT_STALLS %0d to %0d over %0d stalled cycles, WRITER_STALLS %0d to %0d over %0d",
+             start_read[15:0], end_read[15:0], stalls.input_total - input_seen,
+             start_read[31:16], end_read[31:16], stalls.writer_total - writer_seen);
+    if (stalls.writer_total - writer_seen != HOLD)
+      fail($sformatf("bench: the chunk port saw %0d stalled cycles in a hold of %0d", stalls.writer_total - writer_seen, HOLD));
+    if (stalls.input_total - input_seen <= 65536)
+      fail($sformatf("bench: only %0d stalled cycles at the primitive port, too few to wrap", stalls.input_total - input_seen));
+    if (end_read[15:0] != 16'(start_read[15:0] + stalls.input_total - input_seen)
+        || end_read[31:16] != 16'(start_read[31:16] + HOLD))
+      fail($sformatf("STALLS reads %s after the wrap, %s expected modulo 2^16", stalls_text(end_read),
+                     stalls_text({16'(start_read[31:16] + HOLD), 16'(start_read[15:0] + stalls.input_total - input_seen)})));
+
+    // Held counts over a fabric reset, read in the first cycle after it
+    fabric_reset(FABRIC_RESET_MIN, 1'b0);
+    reg_read(ADDR_STALLS, data);
+    if (data !== end_read)
+      fail($sformatf("STALLS reads %s in the first cycle after a fabric reset, %s before it",
+                     stalls_text(data), stalls_text(end_read)));
+  endtask
+
+  // Core reset alone while both counts move. Reads inside a long reset
+  // give the copy made before it. A word offered from the middle of the
+  // reset stalls from the first cycle after it, through the clearing sweep.
+  task automatic stalls_core_reset(int cycles, bit offer);
+    bit [31:0] data;
+    bit [31:0] held;
+    int        reads;
+
+    ready_mode = READY_NEVER;
+    stalls_back_up();
+    core_cycles(test_rng.range(20, 300));
+    if (stalls.input_total == 0 || stalls.writer_total == 0)
+      fail("bench: the counts did not move before the core reset");
+    if (offer) begin
+      traffic.new_draw();
+      restart_words.push_back(traffic.box(0, 7, 0, 3));
+    end
+    fork
+      core_reset(random_phase(), cycles);
+      begin
+        reads = 0;
+        core_cycles(2);
+        while (!core_rst_n) begin
+          reg_read(ADDR_STALLS, held);
+          reads++;
+        end
+        for (int i = 0; i < 8; i++)
+          reg_read(ADDR_STALLS, data);
+      end
+    join
+    wait_core_ready(core_release_ns);
+    wait_sent();
+
+    expect_stalls($sformatf("STALLS after a core reset of %0d cycles", cycles), data);
+    if (offer && stalls.input_total < READY_CORE_MIN - 2)
+      fail($sformatf("bench: the word offered over the clearing sweep stalled for %0d cycles", stalls.input_total));
+    if (!offer && stalls.input_total != 0)
+      fail($sformatf("bench: %0d stalled cycles with no word offered after the core reset", stalls.input_total));
+    $display("core reset of %0d cycles: %0d STALLS reads inside it, the last giving %s, and %s after it",
+             cycles, reads, stalls_text(held), stalls_text(data));
+    ready_mode = READY_ALWAYS;
+    send_flush();
+    wait_idle();
+  endtask
+
+  // The fill wave over the 128 rows of a table, with chunk_ready held low
+  // for the given number of stalled edges once 32 fills of the first round
+  // are written. The rate is of the table's append events over the 64
+  // edges after the first edge with chunk_ready high again.
+  task automatic stalls_wave_hold(int table_number, int cycles);
+    localparam int AFTER = 64;
+    int        tiles[$];
+    int        fill_words[$];
+    int        words, appends, limit;
+    bit [31:0] start_read, end_read;
+    longint    seen;
+    real       rate;
+
+    traffic.skip_percent = 0;
+    list_clear();
+    list_table_tiles(table_number, 128, tiles);
+    expect_stalls("STALLS before the fill wave", start_read);
+    seen = stalls.writer_total;
+    log_start(table_number);
+    send_fill_rounds(tiles, fill_words);
+    words = send_queue.size();
+    for (limit = 0; event_edges.size() < fill_words[0] + 32 && limit < 20000; limit++)
+      core_tick();
+    if (!chunk_waiting)
+      fail("bench: no chunk at the port when the hold in the fill wave starts");
+    ready_mode = READY_HOLD;
+    hold_left  = cycles;
+    for (limit = 0; hold_left != 0 && limit < 1000; limit++)
+      core_tick();
+    if (hold_left != 0)
+      fail("bench: the hold in the fill wave did not end");
+    wait_idle();
+    logging    = 1'b0;
+    ready_mode = READY_ALWAYS;
+    if (event_edges.size() != words)
+      fail($sformatf("fill wave with a hold of %0d: %0d appends logged, %0d expected", cycles, event_edges.size(), words));
+
+    appends = 0;
+    foreach (event_edges[k])
+      if (event_edges[k] > hold_release && event_edges[k] <= hold_release + AFTER) begin
+        appends++;
+        if (k >= fill_words[0] + tiles.size())
+          fail("bench: the cycles after the release in the fill wave reach past its first round of fills");
+      end
+    rate = real'(appends) / real'(AFTER);
+    $display("fill wave in table %0d, chunk_ready low for %0d stalled cycles: %0d appends in the %0d cycles after the release",
+             table_number, cycles, appends, AFTER);
+    $display("FIGURE rate_after_stall_%0d %0.4f", cycles, rate);
+
+    expect_stalls($sformatf("STALLS after a hold of %0d cycles in the fill wave", cycles), end_read);
+    if (stalls.writer_total - seen != cycles)
+      fail($sformatf("bench: the chunk port saw %0d stalled cycles in a hold of %0d", stalls.writer_total - seen, cycles));
+    if (16'(end_read[31:16] - start_read[31:16]) != 16'(cycles))
+      fail($sformatf("WRITER_STALLS counted %0d over a hold of %0d cycles in the fill wave",
+                     16'(end_read[31:16] - start_read[31:16]), cycles));
+    send_flush();
+    wait_idle();
+    traffic.skip_percent = 8;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reads around resets
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    bit [11:0] address;
+    bit [31:0] data;
+    real       read_ns;
+  } read_log_t;
+
+  read_log_t   reset_log[$];
+  bit [31:0]   before_values[$];
+  bit          reads_stop       = 1'b0;
+
+  function automatic void keep_before_values(real from_ns);
+    foreach (stalls.history[k])
+      if (stalls.history[k].until_ns >= from_ns)
+        before_values.push_back(stalls.history[k].value);
+  endfunction
+
+  function automatic bit is_before_value(bit [31:0] data);
+    foreach (before_values[k])
+      if (before_values[k] == data)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One read in every fabric cycle, STATUS and STALLS in turn or STALLS
+  // alone, until reads_stop rises or until the given number of STALLS reads
+  // follows a STATUS read after the release that gives CORE_READY 1
+  task automatic stream_reads(bit alternate, int after_ready);
+    longint    tickets[$];
+    bit [11:0] addresses[$];
+    bit [31:0] data;
+    real       read_ns;
+    bit        turn;
+    int        left;
+    turn = 1'b0;
+    left = -1;
+    while (!reads_stop && left != 0) begin
+      addresses.push_back((alternate && turn) ? ADDR_STATUS : ADDR_STALLS);
+      tickets.push_back(ahb_post(ahb_request(1'b0, addresses[addresses.size() - 1])));
+      turn = !turn;
+      fabric_tick();
+      while (tickets.size() != 0 && ahb_completed >= tickets[0]) begin
+        ahb_wait_timed(tickets.pop_front(), data, read_ns);
+        reset_log.push_back('{addresses[0], data, read_ns});
+        if (addresses[0] == ADDR_STATUS && left < 0 && data[2] && core_rst_n && read_ns > core_release_ns)
+          left = after_ready;
+        else if (addresses[0] == ADDR_STALLS && left > 0)
+          left--;
+        void'(addresses.pop_front());
+      end
+    end
+    while (tickets.size() != 0) begin
+      ahb_wait_timed(tickets.pop_front(), data, read_ns);
+      reset_log.push_back('{addresses.pop_front(), data, read_ns});
+    end
+  endtask
+
+  // From the fall of core_rst_n on, keeps the counts that a copy taken
+  // before the reset can hold, and streams reads
+  task automatic stalls_reset_watch(bit alternate, int after_ready);
+    real fall_ns;
+    reset_log.delete();
+    before_values.delete();
+    reads_stop = 1'b0;
+    wait (!core_rst_n);
+    fall_ns = $realtime;
+    keep_before_values(fall_ns - stalls_lag_ns() - core_period_ns);
+    fork
+      stream_reads(alternate, after_ready);
+      begin
+        wait (stalls.in_reset);
+        keep_before_values(fall_ns);
+      end
+    join
+  endtask
+
+  // STALLS gives a copy from before the reset until the first copy after the
+  // release, and counts since the release from then on. FRAMES switches with
+  // it, since both travel in one transfer.
+  function automatic void stalls_judge_reset(string what, int frames_before, bit need_status);
+    bit  after, ready_read, reset_read;
+    real limit_ns;
+    after      = 1'b0;
+    ready_read = 1'b0;
+    reset_read = 1'b0;
+    limit_ns   = core_release_ns + stalls_lag_ns();
+    foreach (before_values[k])
+      if (before_values[k][31:16] == 0)
+        fail($sformatf("bench: %s: WRITER_STALLS was zero before the reset", what));
+    if (frames_before % 65536 == 0 && need_status)
+      fail($sformatf("bench: %s: FRAMES was zero before the reset", what));
+
+    foreach (reset_log[i]) begin
+      bit        old_copy;
+      bit [31:0] data;
+      real       read_ns;
+      data    = reset_log[i].data;
+      read_ns = reset_log[i].read_ns;
+      if (reset_log[i].address == ADDR_STALLS) begin
+        old_copy = is_before_value(data);
+        if (!old_copy && data[31:16] != 0)
+          fail($sformatf("%s: STALLS read at %0.3f ns gives %s, neither a copy from before the reset nor a count since the release",
+                         what, read_ns, stalls_text(data)));
+      end else begin
+        old_copy = data[31:16] == 16'(frames_before);
+        if (!old_copy && data[31:16] != 0)
+          fail($sformatf("%s: FRAMES read at %0.3f ns gives %0d, neither %0d nor zero", what, read_ns,
+                         data[31:16], 16'(frames_before)));
+        if (data[0])
+          reset_read = 1'b1;
+      end
+      if (!old_copy && read_ns < core_release_ns)
+        fail($sformatf("%s: %s read at %0.3f ns inside the core reset gives %08h, not a copy from before it",
+                       what, (reset_log[i].address == ADDR_STALLS) ? "STALLS" : "STATUS", read_ns, data));
+      else if (old_copy && after)
+        fail($sformatf("%s: %s read at %0.3f ns gives %08h from before the reset after a read gave the copy after it",
+                       what, (reset_log[i].address == ADDR_STALLS) ? "STALLS" : "STATUS", read_ns, data));
+      else if (old_copy && read_ns > limit_ns)
+        fail($sformatf("%s: %s read at %0.3f ns, %0.3f ns after the release, still gives %08h from before the reset",
+                       what, (reset_log[i].address == ADDR_STALLS) ? "STALLS" : "STATUS", read_ns,
+                       read_ns - core_release_ns, data));
+      else if (old_copy && ready_read)
+        fail($sformatf("%s: STALLS read at %0.3f ns after CORE_READY read 1 gives %s from before the reset",
+                       what, read_ns, stalls_text(data)));
+      if (!old_copy)
+        after = 1'b1;
+      if (reset_log[i].address == ADDR_STATUS && data[2] && read_ns > core_release_ns)
+        ready_read = 1'b1;
+    end
+    if (!after)
+      fail($sformatf("%s: no read gave the copy after the release", what));
+    if (need_status && !reset_read)
+      fail($sformatf("%s: no STATUS read gave CORE_RESET 1", what));
+    if (need_status && !ready_read)
+      fail($sformatf("%s: no STATUS read gave CORE_READY 1", what));
+  endfunction
+
+  // Input and writer stalled in every cycle
+  task automatic stalls_both_moving();
+    ready_mode = READY_NEVER;
+    stalls_back_up();
+    drop_unoffered();
+    for (int limit = 0; !(chunk_waiting && ready_low_run >= 40) && limit < 2000; limit++)
+      core_tick();
+    if (!chunk_waiting || ready_low_run < 40)
+      fail("bench: the two ports are not both stalled");
+  endtask
+
+  task automatic stalls_drain();
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    send_flush();
+    wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases of the resets
+  // --------------------------------------------------------------------------
+
+  // A word offered from the middle of the reset, with core_rst_n released
+  // away from the clock edges, stalls from the third edge after the rise
+  // up to the edge that takes it
+  task automatic stalls_core_release(real release_phase_ns);
+    bit [31:0] data;
+    longint    release_edge;
+    int        taken_edge;
+
+    traffic.new_draw();
+    restart_words.push_back(traffic.tile(test_rng.below(SCREEN_COLS), test_rng.below(SCREEN_ROWS)));
+    core_reset(random_phase(), CORE_RESET_MIN, release_phase_ns);
+    release_edge = core_edge;
+    taken_edge   = 0;
+    core_tick();
+    for (int limit = 0; words_taken == 0 && limit < 1000; limit++)
+      core_tick();
+    taken_edge = int'(core_edge - release_edge);
+    expect_stalls($sformatf("STALLS after a release %0.3f ns after an edge", release_phase_ns), data);
+    if (data !== {16'h0, 16'(taken_edge - 3)})
+      fail($sformatf("STALLS reads %s after a word offered over a release %0.3f ns after an edge and taken at edge %0d, INPUT_STALLS %0d expected",
+                     stalls_text(data), release_phase_ns, taken_edge, taken_edge - 3));
+    stalls_drain();
+  endtask
+
+  // Fabric reset while both counts move: STALLS in each of the first 12
+  // cycles after it gives the running count, and FRAMES zero until its
+  // first copy
+  task automatic stalls_fabric_reset(int cycles);
+    longint    tickets[$];
+    bit [31:0] data;
+    real       read_ns, rise_ns, age_ns;
+    string     why;
+    bit        copied;
+    int        frames;
+
+    if (out_frame % 65536 == 0) begin
+      send_flush();
+      wait_idle();
+    end
+    frames = out_frame;
+    stalls_both_moving();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      fabric_reset(cycles, 1'b0);
+      for (int i = 0; i < 12; i++)
+        tickets.push_back(ahb_post(ahb_request(1'b0, (pass == 0) ? ADDR_STALLS : ADDR_STATUS)));
+      wait (!ahb_hresetn);
+      wait (ahb_hresetn);
+      rise_ns = $realtime;
+      copied  = 1'b0;
+      for (int i = 0; i < 12; i++) begin
+        ahb_wait_timed(tickets.pop_front(), data, read_ns);
+        if (read_ns > rise_ns + (i + 1) * fabric_period_ns + 0.1)
+          fail($sformatf("bench: read %0d after a fabric reset has its address phase at %0.3f ns", i, read_ns));
+        if (pass == 0 && !stalls.check_read(data, read_ns, stalls_lag_ns(), age_ns, why))
+          fail($sformatf("STALLS read %0d cycles after a fabric reset of %0d cycles gives %s, not the running count: %s",
+                         i + 1, cycles, stalls_text(data), why));
+        if (pass == 1) begin
+          if (data[0] || !data[2])
+            fail($sformatf("STATUS read %0d cycles after a fabric reset gives CORE_RESET %b CORE_READY %b",
+                           i + 1, data[0], data[2]));
+          if (data[31:16] == 16'(frames))
+            copied = 1'b1;
+          else if (data[31:16] != 0 || copied)
+            fail($sformatf("FRAMES read %0d cycles after a fabric reset of %0d cycles gives %0d, zero or %0d expected",
+                           i + 1, cycles, data[31:16], 16'(frames)));
+          else if (read_ns > rise_ns + stalls_lag_ns())
+            fail($sformatf("FRAMES still zero %0.3f ns after a fabric reset of %0d cycles", read_ns - rise_ns, cycles));
+        end
+      end
+      if (pass == 1 && !copied)
+        fail($sformatf("FRAMES did not return to %0d within 12 cycles of a fabric reset", frames));
+    end
+    stalls_drain();
+  endtask
+
+  // Core edge at which the model reached a copy's counts, from a copy
+  // whose edge is known, while both counts move in every cycle
+  function automatic real copy_edge(bit [31:0] data, bit [31:0] known, real known_ns);
+    int steps;
+    steps = int'(shortint'(data[15:0] - known[15:0]));
+    if (16'(data[31:16] - known[31:16]) != 16'(steps))
+      return -1.0;
+    return known_ns + steps * core_period_ns;
+  endfunction
+
+  // Core reset alone in mid-count, asserted in each core cycle of a status
+  // transfer. Both counts move in every cycle, so every copy names the core
+  // edge at which the model reached its counts. A reset falls in core cycle
+  // c of a transfer when the latest copy taken at or before the fall has
+  // that edge c cycles before it. Copies are seen by reads in every fabric
+  // cycle, and each case is placed from the last copy seen.
+  task automatic stalls_status_cycle();
+    bit [31:0] data, last, landed;
+    real       read_ns, landed_ns, first_ns, fall_ns, anchor_ns, target_ns, edge_ns;
+    real       copy_edges[$];
+    int        shortest, longest, runs, cycle, step;
+    bit        have_last;
+    int        hits[int];
+    int        tries[int];
+    string     seen;
+
+    if (out_frame % 65536 == 0) begin
+      send_flush();
+      wait_idle();
+    end
+
+    // Transfer lengths from the copies of 200 reads in consecutive cycles
+    stalls_both_moving();
+    stream_on = 1'b1;
+    fork
+      stream_stalls();
+      begin
+        fabric_cycles(200);
+        stream_on = 1'b0;
+      end
+    join
+    shortest = 1000;
+    longest  = 0;
+    foreach (stream_values[i])
+      if (i == 0 || stream_values[i] != stream_values[i - 1])
+        copy_edges.push_back(copy_edge(stream_values[i], stream_values[0], 0.0));
+    for (int k = 1; k < copy_edges.size(); k++) begin
+      int length;
+      length = int'((copy_edges[k] - copy_edges[k - 1]) / core_period_ns);
+      if (length < shortest)
+        shortest = length;
+      if (length > longest)
+        longest = length;
+    end
+    $display("status cycle: %0d copies in 200 reads in consecutive fabric cycles, taken every %0d to %0d core cycles",
+             copy_edges.size(), shortest, longest);
+    if (copy_edges.size() < 5 || shortest < 4 || longest > 60) begin
+      fail("bench: no steady copies to place the status cycle resets by");
+      return;
+    end
+    stalls_drain();
+
+    for (runs = 0; runs < 3 * longest; runs++) begin
+      int frames, target, length;
+      longint tickets[$];
+
+      // Earliest core cycle of the shortest transfer not yet hit
+      target = -1;
+      for (int c = 0; c < shortest && target < 0; c++)
+        if (!hits.exists(c))
+          target = c;
+      if (target < 0)
+        break;
+      length = shortest + (tries.exists(target) ? tries[target] % (longest - shortest + 1) : 0);
+      tries[target] = tries.exists(target) ? tries[target] + 1 : 1;
+
+      stalls_both_moving();
+      frames = out_frame;
+
+      // A copy landing, seen by reads in every fabric cycle
+      have_last = 1'b0;
+      landed_ns = -1.0;
+      for (int k = 0; landed_ns < 0.0 && k < 200; k++) begin
+        tickets.push_back(ahb_post(ahb_request(1'b0, ADDR_STALLS)));
+        fabric_tick();
+        while (tickets.size() != 0 && ahb_completed >= tickets[0]) begin
+          ahb_wait_timed(tickets.pop_front(), data, read_ns);
+          if (have_last && data != last && landed_ns < 0.0) begin
+            landed    = data;
+            landed_ns = read_ns;
+          end
+          have_last = 1'b1;
+          last      = data;
+        end
+      end
+      foreach (tickets[i])
+        ahb_wait(tickets[i], data);
+      anchor_ns = stalls.value_from(landed);
+      if (landed_ns < 0.0 || anchor_ns < 0.0) begin
+        fail("bench: no copy landed with a count that the model held");
+        break;
+      end
+
+      // The fall aimed at the target cycle of a later transfer
+      step = length + target;
+      while (anchor_ns + step * core_period_ns < $realtime + 2.0 * core_period_ns)
+        step += shortest;
+      target_ns = anchor_ns + step * core_period_ns;
+      if (runs % 2 == 1) begin
+        traffic.new_draw();
+        restart_words.push_back(traffic.box(0, 7, 0, 3));
+      end
+      fork
+        begin
+          while ($realtime < target_ns - 1.5 * core_period_ns)
+            @(posedge core_clk);
+          fork
+            core_reset(random_phase(), CORE_RESET_MIN);
+            begin
+              wait (!core_rst_n);
+              fall_ns = $realtime;
+            end
+          join
+        end
+        stalls_reset_watch(1'b1, 4);
+      join
+
+      // The latest copy taken at or before the fall
+      edge_ns = anchor_ns;
+      foreach (reset_log[i]) begin
+        real copied_ns;
+        if (reset_log[i].address != ADDR_STALLS || !is_before_value(reset_log[i].data))
+          continue;
+        copied_ns = copy_edge(reset_log[i].data, landed, anchor_ns);
+        if (copied_ns > edge_ns && copied_ns <= fall_ns)
+          edge_ns = copied_ns;
+      end
+      cycle = int'($floor((fall_ns - edge_ns) / core_period_ns));
+      hits[cycle] = hits.exists(cycle) ? hits[cycle] + 1 : 1;
+      stalls_judge_reset($sformatf("core reset in cycle %0d of a status transfer", cycle), frames, 1'b1);
+      wait_core_ready(core_release_ns);
+      stalls_drain();
+    end
+
+    // Cover of the transfer
+    seen = "";
+    foreach (hits[c])
+      seen = {seen, $sformatf(" %0d:%0d", c, hits[c])};
+    $display("status cycle: %0d core resets, falling in core cycles (cycle:resets)%s after the edge of the latest copy",
+             runs, seen);
+    for (int c = 0; c < shortest; c++)
+      if (!hits.exists(c))
+        fail($sformatf("bench: no core reset fell in core cycle %0d of a status transfer", c));
+  endtask
+
+  // Both resets together and overlapping at their minimum lengths, from
+  // random traffic, each released last in turn. The fabric reset of
+  // arrangement 3 starts late in the core reset, so the core leaves reset
+  // well before the fabric does.
+  task automatic stalls_both_resets(int arrangement);
+    real   later_ns, core_fall_ns, fabric_fall_ns, fabric_rise_ns;
+    string last_name;
+
+    if (model.screen_width != SCREEN_COLS || model.screen_height != SCREEN_ROWS)
+      set_screen(SCREEN_COLS, SCREEN_ROWS);
+    source_gap    = test_rng.range(0, 30);
+    ready_mode    = READY_RANDOM;
+    ready_percent = test_rng.range(20, 60);
+    send_random(300);
+    core_cycles(test_rng.range(100, 300));
+    ready_mode = READY_NEVER;
+    core_cycles(40);
+
+    // Random traffic can leave no chunk waiting, or one that began to wait
+    // inside the lag before the resets. The writer then stalls long enough
+    // that every copy from before them has counted a writer stall.
+    if (!chunk_waiting)
+      stalls_both_moving();
+    core_cycles(40);
+
+    fork
+      case (arrangement)
+        0: fork
+             core_reset(random_phase(), CORE_RESET_MIN);
+             begin fabric_cycles(0); fabric_reset(FABRIC_RESET_MIN); end
+           join
+        1: fork
+             core_reset(random_phase(), CORE_RESET_MIN);
+             begin core_cycles(10); fabric_reset(FABRIC_RESET_MIN); end
+           join
+        2: fork
+             fabric_reset(FABRIC_RESET_MIN);
+             begin fabric_cycles(1); core_reset(random_phase(), CORE_RESET_MIN); end
+           join
+        default: fork
+             core_reset(random_phase(), CORE_RESET_MIN);
+             begin core_cycles(13); fabric_reset(FABRIC_RESET_MIN); end
+           join
+      endcase
+      stalls_reset_watch(1'b0, 0);
+      begin
+        wait (!core_rst_n);
+        core_fall_ns = $realtime;
+        wait (core_rst_n && ahb_hresetn && reset_left == 0);
+        later_ns = $realtime;
+        fabric_cycles(13);
+        reads_stop = 1'b1;
+      end
+      begin
+        wait (!ahb_hresetn);
+        fabric_fall_ns = $realtime;
+        wait (ahb_hresetn);
+        fabric_rise_ns = $realtime;
+      end
+    join
+    source_gap = 0;
+
+    // The order that the arrangement stands for
+    last_name = (fabric_rise_ns > core_release_ns) ? "fabric" : "core";
+    $display("both resets, arrangement %0d: core reset from %0.3f to %0.3f ns (%0.3f ns), fabric reset from %0.3f to %0.3f ns (%0.3f ns), %s reset released last",
+             arrangement, core_fall_ns, core_release_ns, core_release_ns - core_fall_ns, fabric_fall_ns,
+             fabric_rise_ns, fabric_rise_ns - fabric_fall_ns, last_name);
+    if (fabric_fall_ns >= core_release_ns || core_fall_ns >= fabric_rise_ns)
+      fail($sformatf("bench: the resets of arrangement %0d do not overlap", arrangement));
+    if ((last_name == "fabric") != (arrangement == 1 || arrangement == 3))
+      fail($sformatf("bench: arrangement %0d releases the %s reset last", arrangement, last_name));
+
+    stalls_judge_reset($sformatf("both resets, arrangement %0d", arrangement), 0, 1'b0);
+    model.set_screen_word(reg_screen);
+    wait_core_ready(later_ns > core_release_ns ? later_ns : core_release_ns);
+    stalls_drain();
+  endtask
+
+  // Both resets with no word offered: STALLS reads zero as soon as
+  // CORE_READY reads 1
+  task automatic stalls_reset_value();
+    status_t   status;
+    bit [31:0] data;
+    stalls_both_moving();
+    send_queue.delete();
+    fork
+      core_reset(random_phase(), CORE_RESET_MIN);
+      fabric_reset(FABRIC_RESET_MIN);
+    join
+    offering = 1'b0;
+    for (int tries = 0; tries < 400; tries++) begin
+      read_status(status);
+      if (status.core_ready)
+        break;
+    end
+    if (!status.core_ready)
+      fail("CORE_READY did not read 1 after both resets");
+    for (int i = 0; i < 4; i++) begin
+      reg_read(ADDR_STALLS, data);
+      if (data !== 32'h0)
+        fail($sformatf("STALLS read %0d after CORE_READY read 1 gives %s, zero expected", i, stalls_text(data)));
+    end
+    stalls_drain();
+  endtask
+
+  // Scan shift of random data with the core running from random port
+  // inputs, then a core reset with scan_mode low and no word offered.
+  // The shift is longer than the longest chain of the routed top.
+  task automatic stalls_scan();
+    localparam int SCAN_SHIFT = 7000;
+    longint    tickets[$];
+    bit [31:0] data;
+    real       read_ns, low_ns, high_ns, fabric_ns;
+    bit        zero_seen;
+
+    stalls_both_moving();
+    ready_mode          = READY_NEVER;
+    send_queue.delete();
+    offering            = 1'b0;
+    stalls_undefined_ns = 1.0e15;
+    $assertcontrol(4);
+    noise               = 1'b1;
+    low_ns              = core_low_ns;
+    high_ns             = core_high_ns;
+    fabric_ns           = fabric_period_ns;
+    core_low_ns         = 2.5;
+    core_high_ns        = 2.5;
+    fabric_period_ns    = 5.0;
+    scan_mode           = 1'b1;
+    scan_en             = 1'b1;
+    repeat (SCAN_SHIFT) begin
+      core_tick();
+      scan_in = SCAN_CHAINS'(drive_rng.word());
+    end
+    scan_en          = 1'b0;
+    core_tick();
+    scan_mode        = 1'b0;
+    core_low_ns      = low_ns;
+    core_high_ns     = high_ns;
+    fabric_period_ns = fabric_ns;
+    core_cycles(4);
+    stalls.known     = 1'b0;
+
+    // Core reset with scan_mode low and both valids low
+    at_random_phase();
+    noise       = 1'b0;
+    prim_valid  = 1'b0;
+    chunk_ready = 1'b0;
+    core_rst_n  = 1'b0;
+    ready_seen  = 1'b0;
+    #(CORE_RESET_MIN * core_period_ns);
+    core_rst_n          = 1'b1;
+    core_release_ns     = $realtime;
+    stalls_undefined_ns = core_release_ns + stalls_lag_ns();
+    $assertcontrol(3);
+
+    zero_seen = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      tickets.push_back(ahb_post(ahb_request(1'b0, ADDR_STALLS)));
+      fabric_tick();
+    end
+    foreach (tickets[i]) begin
+      ahb_wait_timed(tickets[i], data, read_ns);
+      if (data == 0)
+        zero_seen = 1'b1;
+      else if (zero_seen || read_ns > stalls_undefined_ns)
+        fail($sformatf("STALLS read %0.3f ns after the core reset that followed a scan shift gives %s, zero expected",
+                       read_ns - core_release_ns, stalls_text(data)));
+    end
+    if (!zero_seen)
+      fail("STALLS never read zero after the core reset that followed a scan shift");
+    wait_core_ready(core_release_ns);
+    expect_stalls("STALLS after a scan shift and a core reset", data);
+    if (data !== 32'h0)
+      fail($sformatf("STALLS reads %s after a scan shift and a core reset with no word offered", stalls_text(data)));
+    stalls_drain();
+  endtask
+
+  // A read in every fabric cycle while both counts move in every cycle: the
+  // two fields of every read differ by the same amount
+  task automatic stalls_copy();
+    longint    tickets[$];
+    bit [31:0] data, last;
+    bit [15:0] difference;
+    real       read_ns;
+    int        copies;
+
+    stalls_both_moving();
+    difference = stalls.input_stalls - stalls.writer_stalls;
+    for (int i = 0; i < 800; i++) begin
+      tickets.push_back(ahb_post(ahb_request(1'b0, ADDR_STALLS)));
+      fabric_tick();
+    end
+    if (16'(stalls.input_stalls - stalls.writer_stalls) != difference)
+      fail("bench: the two ports did not stall in every cycle of the copy case");
+    copies = 0;
+    last   = '0;
+    foreach (tickets[i]) begin
+      ahb_wait_timed(tickets[i], data, read_ns);
+      if (16'(data[15:0] - data[31:16]) != difference)
+        fail($sformatf("STALLS read at %0.3f ns gives %s, whose fields differ by %0d where every copy differs by %0d",
+                       read_ns, stalls_text(data), 16'(data[15:0] - data[31:16]), difference));
+      if (i != 0 && data != last)
+        copies++;
+      last = data;
+    end
+    $display("copy: 800 STALLS reads in consecutive fabric cycles saw %0d copies", copies + 1);
+    if (copies < 50)
+      fail($sformatf("bench: only %0d copies in 800 fabric cycles", copies + 1));
+    stalls_drain();
+  endtask
+
+  // Every read of the other cases was held to the lag bound by the monitor
+  task automatic stalls_lag();
+    $display("FIGURE stalls_largest_lag_ns %0.3f", stalls_age_max);
+    if (stalls_reads < 1000)
+      fail($sformatf("bench: only %0d STALLS reads were held to the lag bound", stalls_reads));
+  endtask
+
+  // A case named by +stalls_case runs alone after the start-up, and every
+  // case runs in order without it
+  function automatic bit stalls_wanted(string name);
+    if (stalls_case != "" && stalls_case != name)
+      return 1'b0;
+    stalls_cases_run++;
+    return 1'b1;
+  endfunction
+
+  task automatic test_stalls();
+    int holds[3] = '{1, 4, 16};
+
+    start_up(1'b0);
+    if (stalls_wanted("workload"))
+      stalls_workload();
+    if (stalls_wanted("id_version"))
+      expect_register(ADDR_ID, ID_VALUE, $sformatf("ID of version %0d", ID_VERSION));
+
+    if (stalls_wanted("idle"))
+      stalls_idle();
+    if (stalls_wanted("writer_hold")) begin
+      foreach (holds[i])
+        stalls_writer_hold(holds[i]);
+      stalls_writer_hold(test_rng.range(2, 300));
+    end
+    if (stalls_wanted("input_hold")) begin
+      stalls_input_hold(0);
+      stalls_input_hold(test_rng.range(1, 100));
+    end
+
+    if (stalls_wanted("wrap"))
+      stalls_wrap();
+    if (stalls_wanted("core_reset")) begin
+      stalls_core_reset(CORE_RESET_MIN, 1'b1);
+      stalls_core_reset(CORE_RESET_MIN, 1'b0);
+      stalls_core_reset(120, 1'b1);
+    end
+
+    if (stalls_wanted("wave_hold"))
+      foreach (holds[i])
+        stalls_wave_hold(0, holds[i]);
+
+    if (stalls_wanted("copy"))
+      stalls_copy();
+    if (stalls_wanted("core_release")) begin
+      stalls_core_release(0.1 * core_period_ns);
+      stalls_core_release(0.5 * core_period_ns);
+      stalls_core_release(0.9 * core_period_ns);
+      stalls_core_release(random_phase());
+    end
+    if (stalls_wanted("fabric_reset")) begin
+      stalls_fabric_reset(FABRIC_RESET_MIN);
+      stalls_fabric_reset(40);
+    end
+    if (stalls_wanted("status_cycle"))
+      stalls_status_cycle();
+    if (stalls_wanted("both_resets"))
+      for (int arrangement = 0; arrangement < 4; arrangement++)
+        stalls_both_resets(arrangement);
+    if (stalls_wanted("reset_value"))
+      stalls_reset_value();
+    if (stalls_wanted("scan"))
+      stalls_scan();
+
+    // The lag figure covers the reads of every case
+    if (stalls_case == "")
+      stalls_lag();
+    else if (stalls_cases_run == 0)
+      fail($sformatf("unknown stall count case %s", stalls_case));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3025,6 +4452,7 @@ module neverset_bin_tb;
     int period_ps;
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("stalls_case=%s", stalls_case));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
 
@@ -3035,6 +4463,7 @@ module neverset_bin_tb;
       "random": watchdog_ns = 100000.0;
       "review": watchdog_ns = 60000.0;
       "flush":  watchdog_ns = 80000.0;
+      "stalls": watchdog_ns = 500000.0;
       default:  watchdog_ns = 30000.0;
     endcase
     period_ps    = int'(core_period_ns * 1000.0 + 0.5);
@@ -3047,6 +4476,7 @@ module neverset_bin_tb;
     traffic     = new(test_rng);
     model       = new();
     probe_model = new();
+    stalls      = new();
     for (int t = 0; t < TABLE_COUNT; t++) begin
       events[t]    = 0;
       lat_hits[t]  = 0;
@@ -3077,8 +4507,10 @@ module neverset_bin_tb;
       "config":   test_config();
       "random":   test_random();
       "count":    test_count();
+      "stalls":   test_stalls();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
+    final_stalls();
     finish_run();
   end
 
