@@ -34,7 +34,6 @@ include scripts/checks.mk
 include scripts/targets.mk
 include scripts/flat.mk
 include scripts/pinplan.mk
-include scripts/eco.mk
 
 LEVELS       := bin_bank neverset_bin
 SIGNOFF      := signoff
@@ -88,8 +87,7 @@ slack-gate:
 # files that the steps before it wrote.
 CI_STEPS := lock mutants synth final views check-floorplan targets targets-bad \
             slack-gate early layout-netlists layout-equivalence xcheck scan-shift \
-            list-queue-check eco-bench eco eco-scan-shift eco-xcheck eco-stalls-scan \
-            checks-bad eco-stalls-scan-bad
+            stalls-scan list-queue-check checks-bad stalls-scan-bad
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -116,39 +114,25 @@ layout-equivalence:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Release 1.2: the partition of release 1.1, and its top with the change.
-# The flat, clock and target checks read the changed top.
-ECO_CHECKS := FLAT_TOP_NETLIST=build/signoff/neverset_bin_eco/layout/final.v \
-              FLAT_TOP_PARASITICS=build/signoff/neverset_bin_eco/parasitics \
-              TARGET_DB_neverset_bin=$(ECO_PNR)/7_eco.odb
-
-signoff: all eco
+signoff: all
 	$(SIGNOFF) run signoff/bin_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/neverset_bin_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory flat-timing clock-check flat-bad $(ECO_CHECKS)
-	$(MAKE) --no-print-directory targets targets-bad $(ECO_CHECKS)
-
-# Release 1.1's top on its own
-.PHONY: signoff-base
-signoff-base: all
 	$(SIGNOFF) run signoff/neverset_bin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory flat-timing clock-check flat-bad
 	$(MAKE) --no-print-directory targets targets-bad
 
 # The DRC deck samples the windows of a large die, so a release also runs it
 # with nine other draws. Each draw writes its own folder, and every one must
-# pass. Release 1.2 draws the changed top; the partition's GDS is that of
-# release 1.1, whose draws stand while it stays the same to the byte
-# (DRC_LEVELS="bin_bank neverset_bin_eco" draws both).
+# pass. The partition's draws stand while its GDS stays the same to the
+# byte (DRC_LEVELS="bin_bank neverset_bin" draws both).
 DRC_SEEDS  ?= 1 2 3 4 5 6 7 8 9
-DRC_LEVELS ?= neverset_bin_eco
+DRC_LEVELS ?= neverset_bin
 DRC_RUNS   := $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff_drc/$(level)-seed$(seed).verdict))
 
 .PHONY: drc-seeds
 drc-seeds: $(DRC_RUNS)
 	@cat $(DRC_RUNS)
 
-build/signoff_drc/%.verdict: $(PNR_DIR)/bin_bank/final.gds $(ECO_PNR)/final.gds
+build/signoff_drc/%.verdict: $(PNR_DIR)/bin_bank/final.gds $(PNR_DIR)/neverset_bin/final.gds
 	@mkdir -p $(@D)
 	level=$$(echo $* | sed 's/-seed.*//'); seed=$$(echo $* | sed 's/.*-seed//'); \
 	$(SIGNOFF) run signoff/$$level.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
@@ -169,9 +153,8 @@ model:
 
 handoff: handoff-views handoff-check handoff-check-bad
 
-picture: pictures eco-pictures
+picture: pictures
 	cp $(PNR_DIR)/neverset_bin/6_final.png doc/images/neverset_bin_final.png
-	cp $(ECO_PNR)/7_eco.png doc/images/neverset_bin_eco.png
 
 clean:
 	rm -rf build/*

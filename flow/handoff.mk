@@ -15,11 +15,9 @@ HANDOFF_CORNERS      := SS TT FF
 HANDOFF_SPEF_CORNERS := SS FF
 HANDOFF_MODES        := func shift
 
-# Final database of each level. The top is the one that the functional
-# change leaves; HANDOFF_PNR_neverset_bin=$(PNR_DIR)/neverset_bin gives the
-# views of release 1.1.
+# Final database of each level
 HANDOFF_PNR_bin_bank     ?= $(PNR_DIR)/bin_bank
-HANDOFF_PNR_neverset_bin ?= build/eco/pnr
+HANDOFF_PNR_neverset_bin ?= $(PNR_DIR)/neverset_bin
 
 $(eval $(call stamp_rule,handoff,$(sort $(wildcard flow/handoff/*.tcl)) \
   flow/neverset_bin/abstract.tcl $(sort $(wildcard constraints/*))))

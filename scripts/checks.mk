@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Reset X, scan shift and read queue checks
+# Reset X, scan, stall count and read queue checks
 # ============================================================================
 
 ifndef SIM_RUN
@@ -63,6 +63,16 @@ expect_failure = timeout $(CHECK_TIMEOUT) $(2) > $(1)/run.log 2>&1; status=$$?; 
                    tail -n 5 $(1)/run.log; echo "FAIL: the check did not reject the broken input (exit $$status)"; exit 1; \
                  fi; \
                  echo "PASS: the check rejected the broken input"
+
+# The simulator ends a failing bench with a normal exit, so a broken input
+# passes only on the bench's own FAIL line, without a PASS line.
+expect_bench_failure = timeout $(CHECK_TIMEOUT) $(2) > $(1)/run.log 2>&1; status=$$?; \
+                       grep -E '^(BENCH|stalls)' $(1)/run.log | tail -n 12; \
+                       if [ $$status -eq 124 ] || grep -q '^BENCH PASS' $(1)/run.log || \
+                          ! grep -q '^BENCH FAIL' $(1)/run.log; then \
+                         tail -n 5 $(1)/run.log; echo "FAIL: the check did not reject the broken input (exit $$status)"; exit 1; \
+                       fi; \
+                       echo "PASS: the check rejected the broken input"
 
 # ----------------------------------------------------------------------------
 # Layout netlists
@@ -145,6 +155,28 @@ scan-shift-bin_bank scan-shift-neverset_bin: scan-shift-%: \
 	$(call run_check,$(CHECK_DIR)/scan_$*,$(call SIM_RUN_GATE,$(CHECK_DIR)/scan_$*/files.f,scan_shift_tb),SCAN PASS)
 
 # ----------------------------------------------------------------------------
+# Stall counts after scan
+# ----------------------------------------------------------------------------
+
+# The bench's scan case of the stall counts, in four states, on the RTL and
+# on the layout netlists of both levels
+STALLS_BENCH := tb/bin_ref_model.sv tb/bin_tb_traffic.sv tb/neverset_bin_tb.sv
+STALLS_CASE  := +test=stalls +seed=2 +stalls_case=scan +period_ns=0.909
+
+.PHONY: stalls-scan stalls-scan-rtl stalls-scan-layout
+stalls-scan: stalls-scan-rtl stalls-scan-layout
+
+stalls-scan-rtl: $(RTL_FILES) $(STALLS_BENCH)
+	mkdir -p $(CHECK_DIR)/stalls_scan_rtl
+	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) sim/icg_cell.sv $(STALLS_BENCH) > $(CHECK_DIR)/stalls_scan_rtl/files.f
+	$(call run_check,$(CHECK_DIR)/stalls_scan_rtl,$(call SIM_RUN,$(CHECK_DIR)/stalls_scan_rtl/files.f,neverset_bin_tb) $(STALLS_CASE),BENCH PASS)
+
+stalls-scan-layout: $(CHECK_DIR)/neverset_bin/layout.v $(CHECK_DIR)/bin_bank/layout.v $(STALLS_BENCH) $(CELL_STAMP)
+	mkdir -p $(CHECK_DIR)/stalls_scan_layout
+	$(call gate_list,rtl/bin_pkg.sv $(CHECK_DIR)/neverset_bin/layout.v $(CHECK_DIR)/bin_bank/layout.v,$(CHECK_DIR)/stalls_scan_layout/files.f,$(STALLS_BENCH))
+	$(call run_check,$(CHECK_DIR)/stalls_scan_layout,$(call SIM_RUN_GATE,$(CHECK_DIR)/stalls_scan_layout/files.f,neverset_bin_tb) $(STALLS_CASE),BENCH PASS)
+
+# ----------------------------------------------------------------------------
 # Read queue bound of the list ports
 # ----------------------------------------------------------------------------
 
@@ -193,6 +225,17 @@ scan-shift-bad: $(CHECK_DIR)/bin_bank/layout.v tests/scan_shift.tcl tests/cases/
 	$(call scan_bench,$(CHECK_DIR)/scan_bad,bin_bank,$(CHECK_DIR)/scan_bad/layout.v)
 	$(call gate_list,$(CHECK_DIR)/scan_bad/layout.v,$(CHECK_DIR)/scan_bad/files.f,$(CHECK_DIR)/scan_bad/scan_shift_tb.sv)
 	$(call expect_failure,$(CHECK_DIR)/scan_bad,$(call SIM_RUN_GATE,$(CHECK_DIR)/scan_bad/files.f,scan_shift_tb),SCAN FAIL)
+
+# Top whose stall counters ignore the core reset
+STALLS_BAD_TOP := $(CHECK_DIR)/stalls_scan_bad/neverset_bin.sv
+
+.PHONY: stalls-scan-bad
+stalls-scan-bad: $(RTL_FILES) $(STALLS_BENCH) tests/cases/stalls_scan_bad/keep_counts.tcl
+	mkdir -p $(CHECK_DIR)/stalls_scan_bad
+	tclsh tests/cases/stalls_scan_bad/keep_counts.tcl rtl/neverset_bin.sv $(STALLS_BAD_TOP)
+	printf '%s\n' $(patsubst rtl/neverset_bin.sv,$(STALLS_BAD_TOP),$(RTL_FILES)) \
+	  $(MACRO_MODELS) sim/icg_cell.sv $(STALLS_BENCH) > $(CHECK_DIR)/stalls_scan_bad/files.f
+	$(call expect_bench_failure,$(CHECK_DIR)/stalls_scan_bad,$(call SIM_RUN,$(CHECK_DIR)/stalls_scan_bad/files.f,neverset_bin_tb) $(STALLS_CASE))
 
 # Mutant 106 of the list port inverts the load of the last queue place when
 # a read and a push meet. It can only change a result when the push meets a

@@ -12,7 +12,7 @@ VIEWS_DIR     ?= build/views
 PIN_PLAN_DIR  ?= build/pinplan
 PIN_PLAN_OUT  ?= doc/pin_plan.rst
 PIN_PLAN_PNR_bin_bank     ?= $(PNR_DIR)/bin_bank
-PIN_PLAN_PNR_neverset_bin ?= build/eco/pnr
+PIN_PLAN_PNR_neverset_bin ?= $(PNR_DIR)/neverset_bin
 PIN_PLAN_DEFS := $(PIN_PLAN_PNR_bin_bank)/6_final.def $(PIN_PLAN_PNR_neverset_bin)/6_final.def
 
 # The routed DEFs are taken as they stand, so that the plan never starts a

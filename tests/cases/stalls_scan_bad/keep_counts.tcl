@@ -1,6 +1,6 @@
 # ============================================================================
 # keep_counts.tcl
-# Patched top whose stall counters ignore the core reset
+# Top whose stall counters ignore the core reset
 # ============================================================================
 
 lassign $argv source_file target_file
