@@ -119,32 +119,3 @@ equivalence-bin_bank equivalence-neverset_bin: equivalence-%: build/synth/%/synt
 	cd $$work && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h "Verdict" $$work/run.log || tail -5 $$work/run.log; \
 	exit $${status:-0}
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched top (release 1.2 change)
-# ----------------------------------------------------------------------------
-
-# The patched copy of the RTL is synthesized with the same script and
-# settings as the released top, so that register names match between the
-# two netlists.
-ECO_SYNTH := build/eco/synth/neverset_bin
-
-$(eval $(call stamp_rule,synth-eco,eco/rtl.patch $(RTL_FILES) \
-  constraints/neverset_bin_func.sdc constraints/neverset_bin_common.tcl tools/synth/synth.tcl))
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH)/synth.v
-
-$(ECO_SYNTH)/synth.v: $(STAMP_DIR)/synth-eco.sha $(BANK_VIEW) | build/eco/src/applied
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	SYNTH_TOP=neverset_bin \
-	SYNTH_OUT=$(@D) \
-	SYNTH_SDC=constraints/neverset_bin_func.sdc \
-	SYNTH_LIBS="$(SYNTH_LIBS_neverset_bin)" \
-	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_neverset_bin)" \
-	SYNTH_SOURCES="$(addprefix build/eco/src/,$(RTL_FILES))" \
-	SYNTH_THREADS=$(TOOL_THREADS) \
-	$(SYNTH) tools/synth/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -h "FLOW-040" $(@D)/synth.log
-	cat $(@D)/summary.txt

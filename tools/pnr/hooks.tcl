@@ -63,34 +63,3 @@ proc hook_route {} {
 
   detailed_route -check_only -output_drc $out_dir/reports/5_route_drc.rpt
 }
-
-# ----------------------------------------------------------------------------
-# After the functional change is routed
-# ----------------------------------------------------------------------------
-
-# The start cells are dont_touch by then, so the repair can size and buffer
-# only the change's own cells and nets, and mends the routes round them.
-# The new flops load the scan enable's leaves, whose slews are repaired with
-# the case lifted, as after the first route. Without that, 44 enable pins
-# of the fabric's chain read 0.362 ns at SS against the 0.32 ns limit.
-proc hook_eco_route {} {
-  global out_dir rc_rules route_bottom route_top hold_margin scan_enable slew_margin
-  repair_routed_timing \
-    -all_gains \
-    -setup_margin 3 \
-    -hold_margin  $hold_margin \
-    -extract_args "-ext_model_file $rc_rules" \
-    -route_args   "-bottom_routing_layer $route_bottom -top_routing_layer $route_top"
-
-  unset_case_analysis [get_ports $scan_enable]
-  repair_routed_timing \
-    -skip_hold \
-    -setup_margin -1000000 \
-    -design_args  "-slew_margin $slew_margin" \
-    -extract_args "-ext_model_file $rc_rules" \
-    -route_args   "-bottom_routing_layer $route_bottom -top_routing_layer $route_top"
-  read_constraints
-  set_propagated_clock [all_clocks]
-
-  detailed_route -check_only -output_drc $out_dir/reports/7_eco_drc.rpt
-}
