@@ -84,7 +84,7 @@ In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 
 ``prim_ready`` is driven from a register. It is low while the core is in
 reset and until the core has finished its initialization (section 8.1), and
-low while the input FIFO of 16 words is full or has one place left. A word is taken at every edge
+low while the input FIFO of 32 words is full or has one place left. A word is taken at every edge
 at which ``prim_valid`` and ``prim_ready`` are both high. ``prim_data`` need
 not be stable while ``prim_valid`` is low. A word offered while
 ``prim_ready`` is low stays offered until it is taken, as usual for the
@@ -492,6 +492,14 @@ takes one append in every cycle, whether its appends extend runs, close
 them or fill halves. It tests up
 to 128 tiles, writes up to 16 appends and sends one chunk or marker in each
 cycle.
+
+Bursts of large boxes are absorbed by the input FIFO. With the FIFO empty,
+``prim_ready`` stays high through a burst of primitives whose boxes cover
+more 4 x 4-tile windows, aligned to multiples of four, than eight for each
+primitive of the burst, by up to 248 windows in all, and the
+FIFO is empty again 28 cycles after ``prim_ready`` rises at the end of a
+hold, while the source sends primitives of one window each. The design
+specification gives the conditions in its section 1.3.
 
 11. Partition ports
 ===================

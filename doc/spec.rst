@@ -69,7 +69,7 @@ queue and the control, about 3,600 registers in all, with scan, the clock
 tree and repair. The estimate counted storage that the macros hold. The
 top is larger than estimated because each of the eight lanes evaluates
 three edge functions at its window origin and tests 16 tiles, and the input
-FIFO holds 16 words of 246 bits. No logic is added to reach a size, and
+FIFO holds 32 words of 246 bits. No logic is added to reach a size, and
 none is cut.
 
 1.3 Performance
@@ -84,6 +84,37 @@ table. The peak in one
 cycle is ``LANES`` windows (128 tile tests at 8 lanes), 16 appends and one
 chunk or marker.
 
+The walker takes up to two primitive words in a cycle, so the primitive
+FIFO runs down by one word in each cycle while the source sends one word in
+each cycle and consecutive primitives need at most ``LANES`` windows
+together (section 5.9). A FIFO that has filled behind a hold of the walker,
+such as a flush sweep, is therefore empty again a fixed time after the hold
+ends, and each frame starts with the full depth free for bursts. Both
+figures below hold for a stream of primitives of one window each, one in
+every cycle, whose hits leave every table with credits.
+
+==========================================  ===============================
+Figure                                      Value
+==========================================  ===============================
+FIFO empty after a hold of the walker       30 cycles after the hold ends,
+                                            28 after ``prim_ready`` rises
+burst absorbed with ``prim_ready`` high     248 windows above the lanes'
+                                            capacity
+one window more                             ``prim_ready`` low for exactly
+                                            one cycle
+==========================================  ===============================
+
+A burst of k consecutive primitives with W windows in all is W - 8k windows
+above the lanes' capacity. The walker then falls behind the source by
+(W - 8k) / 8 cycles, and a word waits for each of them. With the FIFO
+empty, the unit holds 31 such words with ``prim_ready`` high: the next slot,
+the second transit place and 29 FIFO places, because ``prim_ready`` falls
+one word early (interface specification, section 3.1). This gives
+8 x 31 = 248 windows. The burst may start in any cycle from 28 cycles after
+``prim_ready`` has risen at the end of a hold. Larger bursts, and bursts
+whose hits exhaust a table's credits, lower ``prim_ready`` until the walker
+has caught up.
+
 2. Pipeline
 ===========
 
@@ -97,8 +128,8 @@ L = 10 for all tables. The stages are listed by edge in the following table.
 Edge  Unit                 Work
 ====  ===================  ===================================================
 0     ``bin_prim_in``      input register at the west edge
-1     ``bin_prim_in``      transit register, primitive FIFO (bypassed when
-                           empty)
+1     ``bin_prim_in``      transit pair, primitive FIFO (bypassed when it
+                           holds fewer words than the free transit places)
 2     ``bin_walker``       box clamped to the screen, window range
 3     ``bin_walker``       windows of at most two primitives assigned to lanes
 4     ``bin_lane``         edge functions at the window origin
@@ -127,11 +158,13 @@ the following table.
 ==========================  =====  ============================================
 Unit                        Level  Function
 ==========================  =====  ============================================
-``bin_prim_in``             top    input register, 16-word primitive FIFO,
+``bin_prim_in``             top    input register, 32-word primitive FIFO
+                                   with two read ports, transit pair,
                                    registered ``prim_ready``
-``bin_walker``              top    box clamp, windows in raster order, lanes
-                                   filled from the head primitive and then the
-                                   next, flush kept in order
+``bin_walker``              top    box clamp of both transit words, up to two
+                                   words taken in a cycle, windows in raster
+                                   order, lanes filled from the head primitive
+                                   and then the next, flush kept in order
 ``bin_lane``                top    edge functions at the 16 tiles of a window,
                                    box test, 16 hit bits
 ``bin_issue``               top    16 table credit counters, lane bus launch
@@ -164,7 +197,7 @@ The walker fills the lanes in submission order. A lane word holds windows of
 at most two primitives, the head primitive and the one behind it. A
 primitive with more windows than ``LANES`` takes several cycles, and one
 with no window takes no lane but is consumed in order. A flush travels alone
-in one lane word.
+in one lane word. The walker takes up to two words in a cycle (section 5.9).
 
 A lane carries a 50-bit reference (window column 4 bits, window row 3 bits,
 index 27 bits, draw 16 bits) and one hit bit for each table of each bank.
@@ -606,6 +639,61 @@ in every path between the clocks, the 32 paths from ``stalls_hold`` to
 request has passed two synchronizer stages, more than one receiving cycle
 after launch, so data held to that bound has settled by then.
 
+5.9 Primitive FIFO and walker
+-----------------------------
+
+The input stage passes words to the walker through a transit pair of
+registers, the first and second transit words, which are the oldest two
+words not yet taken. The second is valid only with the first. Behind them
+the primitive FIFO holds 32 words in flip-flops, with two read ports at its
+oldest two entries. Both read selects and the FIFO's empty and single-entry
+flags are registers, because they select 246 bits spread along the spine.
+
+The walker has two slots. The head slot holds the primitive being walked,
+and the next slot holds the primitive behind it, whose windows join the
+head's lane word once the head ends. The walker clamps both transit words to
+the screen in every cycle. The slots take words by the following rules.
+
+====================================================  =======================
+Condition in the cycle                                Words taken
+====================================================  =======================
+head ends, next slot empty or ending in the same      head takes the first,
+cycle                                                 next takes the second
+head ends, next slot does not end                     next moves to the head
+                                                      and takes the first
+head does not end, next slot empty                    next takes the first
+head does not end, next slot full                     none
+issue stage holds the walker, or a new screen size    none
+applied at this edge
+====================================================  =======================
+
+A slot ends when it holds a flush, a primitive with no window, or a
+primitive whose last windows go into this lane word. The next slot joins
+only behind a head primitive that ends, and only with a primitive, never a
+flush. A flush taken as the second word therefore waits in the next slot
+and moves to the head in the next cycle, where it leaves alone in its lane
+word. The second word is taken only together with the first, so the
+walker never skips a word. Two words are taken whenever both slots end in
+a cycle, so a stream of primitives of up to four windows each is taken at
+two words per cycle.
+
+After the walker's take, the transit pair keeps two, one or no words. A kept
+second word moves to the first place. The free places are refilled in order
+from the FIFO's oldest entries and then from the input register, so the
+FIFO pops zero, one or two words. The input register bypasses the FIFO when
+the FIFO holds fewer words than the free places, and is pushed otherwise.
+A word alone in the unit thus reaches the first transit place at edge 1 and
+a slot at edge 2, and L stays 10 for every table.
+
+``prim_ready`` follows the rule of interface section 3.1 with the depth of
+32: the FIFO's count, plus one for a word in the input register, must leave
+room for the word that may be taken at the edge after next. It does not
+count the transit pair, so ``prim_ready`` can fall one word early but the
+FIFO never overflows.
+
+A core reset empties the transit pair, the FIFO and both slots. The
+payload registers take no reset, because their valid flags do.
+
 6. Clocks, resets and modes
 ===========================
 
@@ -969,7 +1057,17 @@ Area                  Cases
 ====================  =========================================================
 sustained workload    several frames of a stated mix averaging under four tiles,
                       with large boxes, index runs and draw changes, source
-                      always valid and writer always ready
+                      always valid and writer always ready, drawn at seeds 1
+                      to 16 and, with the box sizes scaled so that the
+                      average lies between 3.8 and 4.0 tiles, at four more
+                      seeds; every draw at one primitive per cycle
+burst                 a hold of the walker behind a flush sweep, then
+                      primitives of one window each and, from 28 cycles
+                      after ``prim_ready`` rises, a burst 248 windows above
+                      the lanes' capacity with ``prim_ready`` high
+                      throughout, and one of 249 windows with ``prim_ready``
+                      low for exactly one cycle, which ``INPUT_STALLS``
+                      counts (section 1.3)
 latency               single primitives alone in the pipe, covering all 16
                       tables and window positions
 review cases          each covering test of the *Neverset-BIN design review*
@@ -1045,7 +1143,10 @@ Case                     Stimulus and check
 =======================  ===================================================
 
 The workload run prints ``FIGURE prims_per_cycle``, the primitives taken per
-cycle over its steady window, and gives the activity for power. The latency
+cycle over its steady window, and gives the activity for power. The draws
+of the sustained workload print ``FIGURE min_workload_prims_per_cycle``,
+the lowest rate of any draw, and ``FIGURE max_workload_tiles_per_prim``,
+the highest average of any draw, which must be at least 1.0 and below 4.0. The latency
 run takes L from ``perf_append`` as the interface specification defines it
 in section 5, and prints ``FIGURE append_latency`` (the largest L) and
 ``FIGURE append_latency_spread`` (largest less smallest over the 16 tables).
