@@ -529,3 +529,188 @@ synthesized and routed netlists of the same changed top) adds
 of seven faulty copies of the patched RTL failed it. Five cases differ from
 the table of section 12.1 in ways that record 012, section 8, lists, so
 findings 32, 33, 34, 36 and 40 are covered in part.
+
+8. Review of the two-word take
+==============================
+
+Release 1.3 lets the walker take two primitive words in a cycle and
+deepens the primitive FIFO to 32 words. The change was reviewed against the
+requirements, the specifications of release 1.2 and the change to them and
+to ``bin_prim_in``, ``bin_walker`` and ``neverset_bin`` alone, without the
+rest of the RTL or the testbench. The cases of the take were worked cycle by
+cycle and then run in a small model of the two changed units under Verilator
+5.046, with the project's clock gate model and a driver that raises the
+issue stage's hold and the core reset at random, and the screen apply only
+when ``walker_at_boundary`` and ``input_empty`` are both high. The driver
+checks every word taken and every lane word against the accepted stream and
+records ``prim_ready``. Twenty runs of 200,000 cycles, four of them from
+random start states, took 2,967,230 words, 960,442 of them as second words,
+through 8,729 core resets and 11,262 screen applies without an error. The
+figures of section 1.3 were measured in the same model behind a hold of 40
+cycles and from steady state, with no hold from the issue stage after it. The findings are listed in the following table.
+
+===  ====================================  ========  ====================================  ====================================
+#    Failing case                          Severity  Fix or reason for none                Test or run that covers it
+===  ====================================  ========  ====================================  ====================================
+42   The burst rule of design              medium    Count only the windows beyond the     Bench case ``burst`` with a mixed
+     specification section 1.3 credits a             eighth of each primitive, so that     burst of 31 primitives of 16 windows
+     primitive of fewer than eight                   the excess of a burst is the sum of   and 16 of 5 windows (sum 248), with
+     windows with the lanes that it                  W - 8 over its primitives of more     ``prim_ready`` high throughout. It
+     leaves free. A lane word holds at               than eight windows. State the 248     stayed high in the model with the
+     most two primitives, though, and the            windows for that sum in section 1.3   small primitives first, last and
+     walker never runs ahead of the                  and in section 10 of the interface    interleaved.
+     source. With the FIFO empty, 8                  specification. In the model 400
+     primitives of 5 windows and then 17             random mixed bursts with that sum at
+     of 24 windows (W - 8k = 248) lowered            248, from steady state and 28 cycles
+     ``prim_ready`` for 3 cycles in the              after ``prim_ready`` rises, kept
+     model, at every start tried, and 19             ``prim_ready`` high. No RTL change.
+     of 200 random mixed bursts at
+     W - 8k = 248 lowered it for up to 3
+     cycles. The count also drops by 7
+     for every one-window primitive of
+     the stream ahead of the burst that
+     is counted in, while the walker does
+     nothing different.
+43   The rule that one window more lowers  medium    Keep 248 windows as the bound and     Bench case ``burst`` with these two
+     ``prim_ready`` for exactly one cycle            give the one-cycle case as a named    bursts, in which ``INPUT_STALLS``
+     does not hold in general. Of 150                burst, 31 primitives of 16 windows    adds 0 and then 1.
+     random bursts of primitives of 9 to             followed by one of 9 windows. In the
+     128 windows, each 249 windows above             model it lowered ``prim_ready`` for
+     capacity, 135 kept ``prim_ready``               exactly one cycle from steady state
+     high after a hold and 129 did so                and at each start tried from 27 to
+     from steady state. The others                   59 cycles after ``prim_ready``
+     lowered it for one cycle. The                   rises, and the 31 primitives alone
+     outcome depends on the shape of the             kept it high. No RTL change.
+     burst and not on its count alone, so
+     a bench that draws its own burst of
+     249 windows fails on a correct
+     design.
+44   Section 10 of the interface           medium    State the conditions at the ports in  Bench case ``burst`` as so
+     specification gives the burst and               section 10. Over the burst and the    described. A directed case of the 31
+     the recovery without the condition              words around it, no table may         primitives whose windows all hit
+     of design specification section 1.3             receive more hits than one for each   table 0, in which ``prim_ready``
+     that the hits leave every table with            cycle plus its 16 credits (interface  falls and the reference model finds
+     credits, so they cannot be verified             specification, section 11). After a   every append.
+     from the interface specification. A             hold, the words that wait in the
+     table drains one append a cycle from            FIFO are taken two a cycle, so they
+     16 credits. A burst of 31 primitives            may hit the table that held the
+     of 16 windows whose every window                walker at most once in two
+     hits its tile in table 0 needs at               primitives. Replace the FIFO's fill
+     least 496 cycles in that table,                 by the rule that a burst may start
+     where the lanes would take 62, so               28 cycles after ``prim_ready``
+     ``prim_ready`` falls. A flush sweep             rises. Section 12.1 says how the
+     holds the walker only once a table's            ``burst`` case makes its hold and
+     credits are spent, and when the                 which tables its waiting words hit.
+     sweep ends that table returns one               No RTL change.
+     credit a cycle. One-window
+     primitives that keep hitting it are
+     then taken at one a cycle, and the
+     FIFO does not run down. Section 10
+     also states the FIFO's fill, which
+     no port shows.
+45   The change doubles the primitive      medium    Place the FIFO with both read ports   Global route of the changed top
+     stream between the input stage at               and the transit pair beside the       without overflow, with the
+     the west end of the spine and the               walker, so that only the input        congestion at that cut kept in the
+     walker at its centre (design                    register's word crosses the cut as    run record.
+     specification, section 8.2). The                in release 1.2, and state it in
+     spine was sized from the cut just               section 8.2 with the cells that this
+     west of the centre, where 258 nets              adds at the centre. The input
+     of the stream were counted among                register and ``prim_ready`` stay at
+     1,009. The second transit word with             the west edge. Otherwise derive the
+     its flush, valid and ready adds                 spine again from about 1,257 nets.
+     about 248 nets, which brings the cut            No RTL change.
+     to about 1,257 nets. That is 77% of
+     the 1,640 usable tracks, against the
+     62% that the spine was sized for.
+     Section 8.2 is not changed.
+46   The recovery figures are one cycle    low       No fault, because the stated 30 and   Bench case ``burst``, which starts
+     longer than measured. With the last             28 cycles are safe by one. They       its burst 28 cycles after
+     stalled edge at H, ``prim_ready``               match the unit holding one waiting    ``prim_ready`` rises.
+     rose at H + 2, the FIFO was empty               word again, which section 1.3 can
+     from H + 29 (27 cycles after the                give in place of the empty FIFO.
+     rise) and the transit pair held one
+     word again from H + 30. A burst 248
+     windows above capacity whose first
+     word was accepted 27 cycles after
+     the rise kept ``prim_ready`` high,
+     and one at 26 cycles lowered it for
+     one cycle.
+47   Section 5.9 says that a slot ends     low       Say that the head ends on a flush,    Directed bench case of a primitive
+     when it holds a flush. By the first             on a primitive with no window or on   of 20 windows taken with a flush as
+     row of its table the head would then            its last windows, that the next slot  the second word and a primitive of
+     take the first word beside a flush              ends only when it joins the head's    the next frame behind it, checked by
+     in the next slot, and the flush                 lane word with its last windows, and  the reference model.
+     would be lost. The RTL never ends a             that a flush in the next slot moves
+     next slot that holds a flush, as the            to the head once the head ends. The
+     text after the table says. That text            RTL needs no change. In the model
+     also says that a flush taken as the             57,053 flushes taken as second words
+     second word moves to the head in the            kept their order.
+     next cycle, but it waits while the
+     head's primitive has more than eight
+     windows left.
+48   Section 5.9 keeps the read selects    low       None unless timing fails. A pointer   Sign-off timing of the changed top
+     and flags in registers because they             to the older transit place would      at SS, with the paths from ``stall``
+     steer 246 bits along the spine. The             then let a kept word stay where it    to both transit words and to the
+     input selects of both transit words             is. The older place, once freed,      next slot's payload reported.
+     (``shift_up``, ``keep_one``) and of             always loads the FIFO head or the
+     the next slot's payload now come                input register under registered
+     from the take, which depends on                 flags, and only the younger place
+     ``stall`` from ``bin_issue`` and on             keeps a late select, between the two
+     ``b_done``. Release 1.2 had such a              FIFO words.
+     late select only on the head slot's
+     payload and on the transit clock
+     gate. No timing was run, so a
+     failure is not shown.
+49   The second transit word and the next  low       Open the second transit gate only     Power of the top on the sustained
+     slot's payload load in almost every             when a word will be valid there, and  workload's activity, before and
+     cycle with nothing to load, because             the next slot's payload gate only     after the change.
+     their clock gates open whenever the             when the word that it takes is
+     place is free or the head takes a               valid. This is an RTL change in both
+     word. On one-window primitives sent             units.
+     one a cycle, the two gates were open
+     with no word in 2,928 and 2,927 of
+     2,997 cycles. That clocks about 600
+     flip-flops for nothing, where
+     release 1.2 clocked the next slot
+     only when it took a word.
+50   Section 1.2 still gives the top's     low       Set the planned and measured cells    Synthesis of the changed top and the
+     cells with the 16-word FIFO (planned            of the top and of the whole again     project's target check.
+     70,900, measured 70,488 in run 012),            from the first synthesis of the
+     while its text now explains the size            change, because the target check
+     by a 32-word FIFO. By count the                 holds the layout to them within a
+     change adds 4,182 flip-flops (16                tenth.
+     entries and the second transit word,
+     246 bits each), 17 clock gates, a
+     second 32-to-1 read multiplexer of
+     246 bits, the first one grown from
+     16 to 32 inputs, and a second clamp.
+     None of it was synthesized.
+51   Section 12.1 gives                    low       Give each figure its own limit, at    The sustained workload draws, whose
+     ``min_workload_prims_per_cycle`` and            least 1.0 primitive per cycle and     figures the limits check.
+     ``max_workload_tiles_per_prim`` with            below 4.0 tiles per primitive.
+     one clause, "which must be at least
+     1.0 and below 4.0", which reads as
+     two limits on the second figure.
+52   The cases of the take were worked     none      No fault. By hand and in the model    Random traffic, the resets,
+     for a fault in order or in the FIFO:            no word was skipped, duplicated or    configuration and latency cases, and
+     a flush as the second word, a screen            reordered, the FIFO held at most 32   the review model's random runs, in
+     applied between two words, one word             words and never underflowed, and no   which each case occurred thousands
+     in the FIFO, the bypass with the                screen changed inside a frame.        of times.
+     FIFO empty and with one word in it              ``walker_at_boundary`` followed the
+     and the input register valid, a                 last word taken, also the second. A
+     stall in a cycle that would take two            lone word reached the lane word
+     words, a core reset in mid-take and             register at edge 3, so L stays 10,
+     both slots ending in one cycle.                 and the early fall of ``prim_ready``
+                                                     still bounds the FIFO at 32.
+53   Scan shift opens every clock gate,    none      No fault. The core reset that must    ``stalls_scan`` followed by random
+     so the FIFO entries, both transit               follow a shift with ``scan_mode``     traffic checked by the reference
+     words and both slots shift chain                low clears every valid flag, both     model, also in the four-state
+     data, and after a shift every flag              one-hot selects, the fill and its     simulator.
+     and pointer holds chain data too,               two flags, ``prim_ready``, both slot
+     ``read_select1`` included, which                valids, the screen and
+     need not then be the rotation of                ``walker_at_boundary``. No payload
+     ``read_select``.                                is used while its valid flag is low,
+                                                     and each is loaded at the edge that
+                                                     sets the flag. Four model runs from
+                                                     random start states found no fault.
+===  ====================================  ========  ====================================  ====================================

@@ -493,13 +493,14 @@ them or fill halves. It tests up
 to 128 tiles, writes up to 16 appends and sends one chunk or marker in each
 cycle.
 
-Bursts of large boxes are absorbed by the input FIFO. With the FIFO empty,
-``prim_ready`` stays high through a burst of primitives whose boxes cover
-more 4 x 4-tile windows, aligned to multiples of four, than eight for each
-primitive of the burst, by up to 248 windows in all, and the
-FIFO is empty again 28 cycles after ``prim_ready`` rises at the end of a
-hold, while the source sends primitives of one window each. The design
-specification gives the conditions in its section 1.3.
+Bursts of large boxes are absorbed by the input FIFO, as long as no table
+receives more hits than one for each cycle and its 16 credits (section 11).
+A primitive whose box covers w windows of 4 x 4 tiles, aligned to
+multiples of four, counts max(w - 8, 0) windows towards a burst. A burst of
+up to 248 such windows in all keeps ``prim_ready`` high when it starts at
+least 28 cycles after ``prim_ready`` has risen at the end of a hold and the
+primitives around it cover one window each. The design specification gives
+the derivation in its section 1.3.
 
 11. Partition ports
 ===================

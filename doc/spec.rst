@@ -88,32 +88,39 @@ The walker takes up to two primitive words in a cycle, so the primitive
 FIFO runs down by one word in each cycle while the source sends one word in
 each cycle and consecutive primitives need at most ``LANES`` windows
 together (section 5.9). A FIFO that has filled behind a hold of the walker,
-such as a flush sweep, is therefore empty again a fixed time after the hold
-ends, and each frame starts with the full depth free for bursts. Both
+such as a flush sweep, is therefore emptied again a fixed time after the
+hold ends, and each frame starts with the full depth free for bursts. The
 figures below hold for a stream of primitives of one window each, one in
-every cycle, whose hits leave every table with credits.
+every cycle, in which no table receives more hits than it can take
+(section 5.4). After a hold, that includes the table that held the walker,
+which returns one credit in each cycle.
 
 ==========================================  ===============================
 Figure                                      Value
 ==========================================  ===============================
-FIFO empty after a hold of the walker       30 cycles after the hold ends,
-                                            28 after ``prim_ready`` rises
+unit back to one waiting word after a       30 cycles after the hold ends,
+hold of the walker                          28 after ``prim_ready`` rises
 burst absorbed with ``prim_ready`` high     248 windows above the lanes'
                                             capacity
-one window more                             ``prim_ready`` low for exactly
-                                            one cycle
+31 primitives of 16 windows, then one of 9  ``prim_ready`` low for exactly
+(249 windows above the capacity)            one cycle
 ==========================================  ===============================
 
-A burst of k consecutive primitives with W windows in all is W - 8k windows
-above the lanes' capacity. The walker then falls behind the source by
-(W - 8k) / 8 cycles, and a word waits for each of them. With the FIFO
-empty, the unit holds 31 such words with ``prim_ready`` high: the next slot,
-the second transit place and 29 FIFO places, because ``prim_ready`` falls
-one word early (interface specification, section 3.1). This gives
-8 x 31 = 248 windows. The burst may start in any cycle from 28 cycles after
-``prim_ready`` has risen at the end of a hold. Larger bursts, and bursts
-whose hits exhaust a table's credits, lower ``prim_ready`` until the walker
-has caught up.
+A primitive of w windows takes max(w - 8, 0) windows above the lanes'
+capacity, and a burst is the sum over its primitives. Each such primitive
+keeps the walker from taking a word for (w - 8) / 8 cycles, and a word of
+the stream waits for each of them. A primitive of eight windows or fewer
+frees no capacity for the others, because a lane word holds at most two
+primitives and the walker never runs ahead of the source. With the unit
+back to one waiting word, it holds 31 more words with ``prim_ready`` high:
+the next slot, the second transit place and 29 FIFO places, because
+``prim_ready`` falls one word early (interface specification, section 3.1).
+This gives 8 x 31 = 248 windows. The burst may start in any cycle from 28
+cycles after ``prim_ready`` has risen at the end of a hold. Whether a burst
+of more than 248 windows lowers ``prim_ready``, and for how long, depends on
+its shape, so the one-cycle figure is given for the named burst alone.
+Bursts whose hits exhaust a table's credits lower ``prim_ready`` until the
+table has caught up.
 
 2. Pipeline
 ===========
@@ -645,9 +652,13 @@ after launch, so data held to that bound has settled by then.
 The input stage passes words to the walker through a transit pair of
 registers, the first and second transit words, which are the oldest two
 words not yet taken. The second is valid only with the first. Behind them
-the primitive FIFO holds 32 words in flip-flops, with two read ports at its
-oldest two entries. Both read selects and the FIFO's empty and single-entry
-flags are registers, because they select 246 bits spread along the spine.
+the primitive FIFO holds 32 words in flip-flops. Consecutive entries
+alternate between an even and an odd bank of 16, so the two oldest words
+always lie one in each bank, and each bank has one read port. A register
+names the bank of the oldest word and steers the two bank outputs to the
+two transit places. The one-hot read selects of both banks and the FIFO's
+empty and single-entry flags are registers too, because they select 246
+bits spread along the spine.
 
 The walker has two slots. The head slot holds the primitive being walked,
 and the next slot holds the primitive behind it, whose windows join the
@@ -667,12 +678,12 @@ issue stage holds the walker, or a new screen size    none
 applied at this edge
 ====================================================  =======================
 
-A slot ends when it holds a flush, a primitive with no window, or a
-primitive whose last windows go into this lane word. The next slot joins
-only behind a head primitive that ends, and only with a primitive, never a
-flush. A flush taken as the second word therefore waits in the next slot
-and moves to the head in the next cycle, where it leaves alone in its lane
-word. The second word is taken only together with the first, so the
+The head ends on a flush, on a primitive with no window, or on a primitive
+whose last windows go into this lane word. The next slot ends only when it
+joins the head's lane word with its last windows. It joins only behind a
+head primitive that ends, and only with a primitive, never a flush, so a
+flush taken as the second word waits in the next slot until the head ends,
+then moves to the head and leaves alone in its lane word. The second word is taken only together with the first, so the
 walker never skips a word. Two words are taken whenever both slots end in
 a cycle, so a stream of primitives of up to four windows each is taken at
 two words per cycle.
@@ -1064,10 +1075,13 @@ sustained workload    several frames of a stated mix averaging under four tiles,
 burst                 a hold of the walker behind a flush sweep, then
                       primitives of one window each and, from 28 cycles
                       after ``prim_ready`` rises, a burst 248 windows above
-                      the lanes' capacity with ``prim_ready`` high
-                      throughout, and one of 249 windows with ``prim_ready``
-                      low for exactly one cycle, which ``INPUT_STALLS``
-                      counts (section 1.3)
+                      the lanes' capacity (section 1.3) with ``prim_ready``
+                      high throughout, among them a mixed burst with
+                      primitives of five windows, and the named burst of
+                      249 windows with ``prim_ready`` low for exactly one
+                      cycle, which ``INPUT_STALLS`` counts. The hits of the
+                      burst and of the words around it leave every table
+                      with credits
 latency               single primitives alone in the pipe, covering all 16
                       tables and window positions
 review cases          each covering test of the *Neverset-BIN design review*
@@ -1145,8 +1159,9 @@ Case                     Stimulus and check
 The workload run prints ``FIGURE prims_per_cycle``, the primitives taken per
 cycle over its steady window, and gives the activity for power. The draws
 of the sustained workload print ``FIGURE min_workload_prims_per_cycle``,
-the lowest rate of any draw, and ``FIGURE max_workload_tiles_per_prim``,
-the highest average of any draw, which must be at least 1.0 and below 4.0. The latency
+the lowest rate of any draw, which must be at least 1.0, and ``FIGURE
+max_workload_tiles_per_prim``, the highest average of any draw, which must
+be below 4.0. The latency
 run takes L from ``perf_append`` as the interface specification defines it
 in section 5, and prints ``FIGURE append_latency`` (the largest L) and
 ``FIGURE append_latency_spread`` (largest less smallest over the 16 tables).
