@@ -102,8 +102,10 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# scan_in reaches only scan inputs of flops, which scan_en low deselects.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan_in reaches only scan inputs of flops, which scan_en low deselects, so
+# its setup paths are cut. Its hold paths stay timed, so that the layout
+# repairs the hold of each chain's first flop, which shift needs.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # scan_out shows the last register of each chain, which nothing samples
 # outside shift.

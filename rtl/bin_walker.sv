@@ -23,6 +23,10 @@ module bin_walker
   input  logic                        word_flush,
   input  logic [FIELDS_W-1:0]         word_fields,
   output logic                        word_ready,
+  input  logic                        word1_valid,
+  input  logic                        word1_flush,
+  input  logic [FIELDS_W-1:0]         word1_fields,
+  output logic                        word1_ready,
 
   input  logic                        stall,
 
@@ -135,78 +139,88 @@ module bin_walker
   // Word decode and clamp
   // --------------------------------------------------------------------------
 
-  logic [5:0] x0;
-  logic [5:0] x1;
-  logic [4:0] y0;
-  logic [4:0] y1;
-  logic       x_clamped;
-  logic       y_clamped;
-  logic       box_empty;
-  logic [3:0] columns_m1_raw;
-  logic [3:0] columns_m1_screen;
-  logic [2:0] rows_m1_raw;
-  logic [2:0] rows_m1_screen;
-  logic [7:0] windows_raw_raw;
-  logic [7:0] windows_raw_screen;
-  logic [7:0] windows_screen_raw;
-  logic [7:0] windows_screen_screen;
-  walk_t      word_walk;
-  payload_t   word_payload;
+  // Both transit words are clamped, because the next slot can take the
+  // second word in the cycle in which the head slot takes the first.
+  logic [1:0]               fields_flush;
+  logic [1:0][FIELDS_W-1:0] fields;
+  walk_t                    word_walk [2];
+  payload_t                 word_payload [2];
 
-  assign x0 = word_fields[X0_LSB +: 6];
-  assign x1 = word_fields[X1_LSB +: 6];
-  assign y0 = word_fields[Y0_LSB +: 5];
-  assign y1 = word_fields[Y1_LSB +: 5];
+  assign fields_flush = {word1_flush, word_flush};
+  assign fields       = {word1_fields, word_fields};
 
-  assign x_clamped = (x1 > screen[5:0]);
-  assign y_clamped = (y1 > screen[10:6]);
-  assign box_empty = (x0 > x1) | (x0 > screen[5:0]) | (y0 > y1) | (y0 > screen[10:6]);
+  for (genvar w = 0; w < 2; w++) begin : g_word
+    logic [5:0] x0;
+    logic [5:0] x1;
+    logic [4:0] y0;
+    logic [4:0] y1;
+    logic       x_clamped;
+    logic       y_clamped;
+    logic       box_empty;
+    logic [3:0] columns_m1_raw;
+    logic [3:0] columns_m1_screen;
+    logic [2:0] rows_m1_raw;
+    logic [2:0] rows_m1_screen;
+    logic [7:0] windows_raw_raw;
+    logic [7:0] windows_raw_screen;
+    logic [7:0] windows_screen_raw;
+    logic [7:0] windows_screen_screen;
 
-  // Window counts are formed for both ends of each range, clamped or not,
-  // and chosen afterwards, so the clamp is not in series with the product.
-  assign columns_m1_raw        = x1[5:2] - x0[5:2];
-  assign columns_m1_screen     = screen[5:2] - x0[5:2];
-  assign rows_m1_raw           = y1[4:2] - y0[4:2];
-  assign rows_m1_screen        = screen[10:8] - y0[4:2];
-  assign windows_raw_raw       = (8'(columns_m1_raw) + 8'd1) * (8'(rows_m1_raw) + 8'd1);
-  assign windows_raw_screen    = (8'(columns_m1_raw) + 8'd1) * (8'(rows_m1_screen) + 8'd1);
-  assign windows_screen_raw    = (8'(columns_m1_screen) + 8'd1) * (8'(rows_m1_raw) + 8'd1);
-  assign windows_screen_screen = (8'(columns_m1_screen) + 8'd1) * (8'(rows_m1_screen) + 8'd1);
+    assign x0 = fields[w][X0_LSB +: 6];
+    assign x1 = fields[w][X1_LSB +: 6];
+    assign y0 = fields[w][Y0_LSB +: 5];
+    assign y1 = fields[w][Y1_LSB +: 5];
 
-  always_comb begin
-    word_walk.position.first_column = x0[5:2];
-    word_walk.position.columns_m1   = x_clamped ? columns_m1_screen : columns_m1_raw;
-    word_walk.position.column       = x0[5:2];
-    word_walk.position.row          = y0[4:2];
-    word_walk.position.row_left     = {1'b0, word_walk.position.columns_m1} + 5'd1;
-    case ({x_clamped, y_clamped})
-      2'b00:   word_walk.remain = windows_raw_raw;
-      2'b01:   word_walk.remain = windows_raw_screen;
-      2'b10:   word_walk.remain = windows_screen_raw;
-      default: word_walk.remain = windows_screen_screen;
-    endcase
-    if (word_flush | box_empty)
-      word_walk.remain = '0;
-  end
+    assign x_clamped = (x1 > screen[5:0]);
+    assign y_clamped = (y1 > screen[10:6]);
+    assign box_empty = (x0 > x1) | (x0 > screen[5:0]) | (y0 > y1) | (y0 > screen[10:6]);
 
-  assign word_payload.index = word_fields[INDEX_LSB +: INDEX_W];
-  assign word_payload.draw  = word_fields[DRAW_LSB +: DRAW_W];
-  assign word_payload.box   = {y_clamped ? screen[10:6] : y1, y0, x_clamped ? screen[5:0] : x1, x0};
-  assign word_payload.edges = word_fields[EDGE0_LSB +: 3*EDGE_W];
+    // Window counts are formed for both ends of each range, clamped or not,
+    // and chosen afterwards, so the clamp is not in series with the product.
+    assign columns_m1_raw        = x1[5:2] - x0[5:2];
+    assign columns_m1_screen     = screen[5:2] - x0[5:2];
+    assign rows_m1_raw           = y1[4:2] - y0[4:2];
+    assign rows_m1_screen        = screen[10:8] - y0[4:2];
+    assign windows_raw_raw       = (8'(columns_m1_raw) + 8'd1) * (8'(rows_m1_raw) + 8'd1);
+    assign windows_raw_screen    = (8'(columns_m1_raw) + 8'd1) * (8'(rows_m1_screen) + 8'd1);
+    assign windows_screen_raw    = (8'(columns_m1_screen) + 8'd1) * (8'(rows_m1_raw) + 8'd1);
+    assign windows_screen_screen = (8'(columns_m1_screen) + 8'd1) * (8'(rows_m1_screen) + 8'd1);
 
-  // Three times each coefficient, for the tile tests
-  for (genvar k = 0; k < 3; k++) begin : g_triple
-    logic signed [COEF_W-1:0] a;
-    logic signed [COEF_W-1:0] b;
-    logic signed [COEF_W+1:0] a3;
-    logic signed [COEF_W+1:0] b3;
+    always_comb begin
+      word_walk[w].position.first_column = x0[5:2];
+      word_walk[w].position.columns_m1   = x_clamped ? columns_m1_screen : columns_m1_raw;
+      word_walk[w].position.column       = x0[5:2];
+      word_walk[w].position.row          = y0[4:2];
+      word_walk[w].position.row_left     = {1'b0, word_walk[w].position.columns_m1} + 5'd1;
+      case ({x_clamped, y_clamped})
+        2'b00:   word_walk[w].remain = windows_raw_raw;
+        2'b01:   word_walk[w].remain = windows_raw_screen;
+        2'b10:   word_walk[w].remain = windows_screen_raw;
+        default: word_walk[w].remain = windows_screen_screen;
+      endcase
+      if (fields_flush[w] | box_empty)
+        word_walk[w].remain = '0;
+    end
 
-    assign a  = word_fields[EDGE0_LSB + k*EDGE_W +: COEF_W];
-    assign b  = word_fields[EDGE0_LSB + k*EDGE_W + COEF_W +: COEF_W];
-    assign a3 = (COEF_W + 2)'(a) + ((COEF_W + 2)'(a) <<< 1);
-    assign b3 = (COEF_W + 2)'(b) + ((COEF_W + 2)'(b) <<< 1);
+    assign word_payload[w].index = fields[w][INDEX_LSB +: INDEX_W];
+    assign word_payload[w].draw  = fields[w][DRAW_LSB +: DRAW_W];
+    assign word_payload[w].box   = {y_clamped ? screen[10:6] : y1, y0, x_clamped ? screen[5:0] : x1, x0};
+    assign word_payload[w].edges = fields[w][EDGE0_LSB +: 3*EDGE_W];
 
-    assign word_payload.triples[k*TRIPLE_W +: TRIPLE_W] = {b3, a3};
+    // Three times each coefficient, for the tile tests
+    for (genvar k = 0; k < 3; k++) begin : g_triple
+      logic signed [COEF_W-1:0] a;
+      logic signed [COEF_W-1:0] b;
+      logic signed [COEF_W+1:0] a3;
+      logic signed [COEF_W+1:0] b3;
+
+      assign a  = fields[w][EDGE0_LSB + k*EDGE_W +: COEF_W];
+      assign b  = fields[w][EDGE0_LSB + k*EDGE_W + COEF_W +: COEF_W];
+      assign a3 = (COEF_W + 2)'(a) + ((COEF_W + 2)'(a) <<< 1);
+      assign b3 = (COEF_W + 2)'(b) + ((COEF_W + 2)'(b) <<< 1);
+
+      assign word_payload[w].triples[k*TRIPLE_W +: TRIPLE_W] = {b3, a3};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -282,16 +296,24 @@ module bin_walker
   logic a_from_b;
   logic a_from_word;
   logic b_from_word;
+  logic b_from_word1;
   logic word_take;
+  logic word1_take;
 
-  assign a_from_b    = a_done & b_valid & !b_done;
-  assign a_from_word = a_done & !(b_valid & !b_done);
-  assign b_from_word = !a_from_word & (a_done | !b_valid);
+  // The head slot takes the first word when it ends with the next slot
+  // empty or ending too, and the next slot then takes the second word, so
+  // two slots that end together are both refilled.
+  assign a_from_b     = a_done & b_valid & !b_done;
+  assign a_from_word  = a_done & !(b_valid & !b_done);
+  assign b_from_word  = !a_from_word & (a_done | !b_valid);
+  assign b_from_word1 = a_from_word;
 
   // No word is taken at the edge that applies a new screen size, so that
   // every primitive after it is clamped with the new size.
-  assign word_take  = word_valid & !cfg_apply;
-  assign word_ready = !stall & !cfg_apply & (a_from_word | b_from_word);
+  assign word_take   = word_valid & !cfg_apply;
+  assign word1_take  = word1_valid & !cfg_apply;
+  assign word_ready  = !stall & !cfg_apply & (a_from_word | b_from_word);
+  assign word1_ready = !stall & !cfg_apply & b_from_word1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -303,7 +325,7 @@ module bin_walker
       if (a_from_b)
         b_valid <= word_take;
       else if (a_from_word)
-        b_valid <= 1'b0;
+        b_valid <= word1_take;
       else
         b_valid <= b_valid | word_take;
     end
@@ -319,11 +341,14 @@ module bin_walker
         a_walk  <= b_advanced;
       end else begin
         a_flush <= word_flush;
-        a_walk  <= word_walk;
+        a_walk  <= word_walk[0];
       end
       if (b_from_word) begin
         b_flush <= word_flush;
-        b_walk  <= word_walk;
+        b_walk  <= word_walk[0];
+      end else if (b_from_word1) begin
+        b_flush <= word1_flush;
+        b_walk  <= word_walk[1];
       end
     end
   end
@@ -340,17 +365,17 @@ module bin_walker
 
   bin_clock_gate u_b_gate (
     .clk         (clk),
-    .enable      (!stall & b_from_word),
+    .enable      (!stall & ((b_from_word & word_valid) | (b_from_word1 & word1_valid))),
     .test_enable (scan_en),
     .gated_clk   (b_payload_clk)
   );
 
   always_ff @(posedge a_payload_clk) begin
-    a_payload <= a_from_b ? b_payload : word_payload;
+    a_payload <= a_from_b ? b_payload : word_payload[0];
   end
 
   always_ff @(posedge b_payload_clk) begin
-    b_payload <= word_payload;
+    b_payload <= b_from_word ? word_payload[0] : word_payload[1];
   end
 
   // --------------------------------------------------------------------------
@@ -361,7 +386,7 @@ module bin_walker
     if (!rst_n)
       walker_at_boundary <= 1'b1;
     else if (word_valid & word_ready)
-      walker_at_boundary <= word_flush;
+      walker_at_boundary <= (word1_valid & word1_ready) ? word1_flush : word_flush;
   end
 
   // --------------------------------------------------------------------------

@@ -139,20 +139,28 @@ module neverset_bin
   logic                word_flush;
   logic [FIELDS_W-1:0] word_fields;
   logic                word_ready;
+  logic                word1_valid;
+  logic                word1_flush;
+  logic [FIELDS_W-1:0] word1_fields;
+  logic                word1_ready;
 
   bin_prim_in u_prim_in (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
-    .core_ready  (core_ready),
-    .prim_valid  (prim_valid),
-    .prim_ready  (prim_ready),
-    .prim_data   (prim_data),
-    .word_valid  (word_valid),
-    .word_flush  (word_flush),
-    .word_fields (word_fields),
-    .word_ready  (word_ready),
-    .input_empty (input_empty)
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .core_ready   (core_ready),
+    .prim_valid   (prim_valid),
+    .prim_ready   (prim_ready),
+    .prim_data    (prim_data),
+    .word_valid   (word_valid),
+    .word_flush   (word_flush),
+    .word_fields  (word_fields),
+    .word_ready   (word_ready),
+    .word1_valid  (word1_valid),
+    .word1_flush  (word1_flush),
+    .word1_fields (word1_fields),
+    .word1_ready  (word1_ready),
+    .input_empty  (input_empty)
   );
 
   // ==========================================================================
@@ -182,6 +190,10 @@ module neverset_bin
     .word_flush         (word_flush),
     .word_fields        (word_fields),
     .word_ready         (word_ready),
+    .word1_valid        (word1_valid),
+    .word1_flush        (word1_flush),
+    .word1_fields       (word1_fields),
+    .word1_ready        (word1_ready),
     .stall              (stall),
     .lane_flush         (lane_flush),
     .lane_valid         (lane_valid),
