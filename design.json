@@ -58,15 +58,15 @@
     "inc": [],
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=draws",
+      "+test=burst",
       "+test=latency",
       "+test=review",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=flush",
       "+test=config",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
+      "+test=random +seed=1 +seeds=3",
       "+test=count",
       "+test=stalls +seed=2"
     ],

@@ -1161,7 +1161,10 @@ cycle over its steady window, and gives the activity for power. The draws
 of the sustained workload print ``FIGURE min_workload_prims_per_cycle``,
 the lowest rate of any draw, which must be at least 1.0, and ``FIGURE
 max_workload_tiles_per_prim``, the highest average of any draw, which must
-be below 4.0. The latency
+be below 4.0. The sign-off configuration holds both figures as goals. A draw
+below one primitive per cycle is printed as a miss and fails the goal, while
+its run goes on checking the lists, ``STATUS`` and ``STALLS``, so that the
+coverage and mutant checks stay judged. The latency
 run takes L from ``perf_append`` as the interface specification defines it
 in section 5, and prints ``FIGURE append_latency`` (the largest L) and
 ``FIGURE append_latency_spread`` (largest less smallest over the 16 tables).

@@ -137,3 +137,16 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_append_latency_after_fill"
 max    = 10
+
+# ----------------------------------------------------------------------------
+# Sustained workload, design specification section 1.3
+# ----------------------------------------------------------------------------
+
+# Every draw at one primitive per cycle, the near-limit draws below four tiles
+[[goal]]
+figure = "bench_min_workload_prims_per_cycle"
+min    = 1.0
+
+[[goal]]
+figure = "bench_max_workload_tiles_per_prim"
+max    = 3.9999

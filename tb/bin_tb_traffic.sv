@@ -68,6 +68,7 @@ package bin_tb_traffic;
     bit [15:0]  draw;
     bit [26:0]  index;
     int         skip_percent;
+    int         size_percent;
     int         last_x;
     int         last_y;
 
@@ -76,6 +77,7 @@ package bin_tb_traffic;
       draw         = 16'h0001;
       index        = '0;
       skip_percent = 8;
+      size_percent = 100;
       last_x       = 0;
       last_y       = 0;
     endfunction
@@ -172,12 +174,14 @@ package bin_tb_traffic;
       return 1;
     endfunction
 
-    // Triangle of about size sixteenths around (cx, cy)
+    // Triangle of about size sixteenths around (cx, cy). The offsets are
+    // scaled after they are drawn, so that every scale draws the same
+    // numbers and a larger scale gives the same shapes, only larger.
     function bit triangle_near(int cx, int cy, int size, output word_t word);
       int vx[3], vy[3];
       for (int k = 0; k < 3; k++) begin
-        vx[k] = cx + rng.range(-size, size);
-        vy[k] = cy + rng.range(-size, size);
+        vx[k] = cx + rng.range(-size, size) * size_percent / 100;
+        vy[k] = cy + rng.range(-size, size) * size_percent / 100;
       end
       return triangle(vx, vy, word);
     endfunction
@@ -188,6 +192,7 @@ package bin_tb_traffic;
     //   small objects   80%  triangle 0.25 to 1.25 tiles, 20 to 120 triangles
     //   medium objects  16%  triangle 1.5 to 3.5 tiles, 8 to 40 triangles
     //   large objects    4%  triangle 8 to 20 tiles, 2 to 6 triangles
+    // size_percent scales the triangles and the steps between them.
     // ------------------------------------------------------------------------
     function void scene(int count, ref word_t words[$]);
       int made;
@@ -209,8 +214,8 @@ package bin_tb_traffic;
         step = (size + 1) / 2;
         px   = rng.range(0, SCREEN_COLS * 16 - 1);
         py   = rng.range(0, SCREEN_ROWS * 16 - 1);
-        dx   = rng.range(-step, step);
-        dy   = rng.range(-step, step);
+        dx   = rng.range(-step, step) * size_percent / 100;
+        dy   = rng.range(-step, step) * size_percent / 100;
         for (int i = 0; i < length && made < count; i++) begin
           word_t word;
           if (triangle_near(px, py, size, word)) begin
@@ -218,8 +223,8 @@ package bin_tb_traffic;
             made++;
           end
           if (rng.chance(15)) begin
-            dx = rng.range(-step, step);
-            dy = rng.range(-step, step);
+            dx = rng.range(-step, step) * size_percent / 100;
+            dy = rng.range(-step, step) * size_percent / 100;
           end
           px += dx;
           py += dy;

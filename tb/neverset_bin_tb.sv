@@ -1015,8 +1015,6 @@ module neverset_bin_tb;
   // ==========================================================================
 
   task automatic start_up(bit random_start);
-    status_t status;
-
     // The design's own assertions and unique-case checks hold only after a
     // reset, so they are off until the core reset has acted. Until the bank
     // reset arrives at the fifth edge, the tile-state phase register and the
@@ -1053,6 +1051,11 @@ module neverset_bin_tb;
     core_release_ns = $realtime;
     wait_core_ready(core_release_ns);
 
+    expect_after_resets();
+  endtask
+
+  task automatic expect_after_resets();
+    status_t status;
     expect_register(ADDR_ID, ID_VALUE, "ID after reset");
     expect_register(ADDR_SCREEN, SCREEN_RESET, "SCREEN after reset");
     status_settle();
@@ -1060,6 +1063,28 @@ module neverset_bin_tb;
     if (status !== 32'h0000_0004)
       fail($sformatf("STATUS after both resets reads %08h, expected 00000004", status));
     expect_register(ADDR_STALLS, 32'h0, "STALLS after both resets");
+  endtask
+
+  // Both resets between two seeds of one run. The generators are set as a
+  // run of its own at that seed sets them before its first word, so the
+  // seed's stimulus is the same.
+  task automatic restart(int run_seed);
+    seed       = run_seed;
+    drive_rng  = new(longint'(seed) * 7919 + 17);
+    test_rng   = new(longint'(seed));
+    traffic    = new(test_rng);
+    void'(test_rng.below(2300));
+    source_gap = 0;
+    ready_mode = READY_ALWAYS;
+
+    core_rst_n = 1'b0;
+    fabric_reset(FABRIC_RESET_MIN);
+    core_cycles(CORE_RESET_MIN + 4);
+    at_random_phase();
+    core_rst_n      = 1'b1;
+    core_release_ns = $realtime;
+    wait_core_ready(core_release_ns);
+    expect_after_resets();
   endtask
 
   // ==========================================================================
@@ -1084,9 +1109,11 @@ module neverset_bin_tb;
     send(traffic.tile(x, y));
   endfunction
 
-  // Sends single-tile primitives with new runs until the input backs up
-  task automatic back_up_with(int x, int y, int x1 = -1, int y1 = -1);
-    for (int cycle = 0; ready_low_run < 20; cycle++) begin
+  // Sends single-tile primitives with new runs until the input backs up,
+  // and with writer_held until a chunk waits at the port as well
+  task automatic back_up_with(int x, int y, int x1 = -1, int y1 = -1, int low_cycles = 20,
+                              bit writer_held = 1'b0);
+    for (int cycle = 0; ready_low_run < low_cycles || (writer_held && !chunk_waiting); cycle++) begin
       if (cycle > 6000) begin
         fail("chunk_ready held low never backed up to prim_ready");
         return;
@@ -1103,17 +1130,88 @@ module neverset_bin_tb;
   // Workload
   // ==========================================================================
 
+  localparam int  WORKLOAD_FRAMES  = 4;
+  localparam int  WORKLOAD_DRAWS   = 16;
+  localparam int  NEAR_LIMIT_DRAWS = 4;
+  localparam real NEAR_LIMIT_TILES = 3.8;
+  localparam real TILES_LIMIT      = 4.0;
+
+  function automatic void workload_words(bin_random rng, bin_traffic source, ref word_t words[$]);
+    for (int frame = 0; frame < WORKLOAD_FRAMES; frame++) begin
+      source.scene(rng.range(900, 1100), words);
+      words.push_back(source.flush());
+    end
+  endfunction
+
+  // Average tiles per primitive on the full screen
+  function automatic real words_tiles(word_t words[$]);
+    bin_primitive prim;
+    int           tiles[$];
+    longint       hits, count;
+    prim  = new();
+    hits  = 0;
+    count = 0;
+    foreach (words[i]) begin
+      prim.unpack(words[i]);
+      if (prim.flush)
+        continue;
+      prim.hits(SCREEN_COLS, SCREEN_ROWS, tiles);
+      hits += tiles.size();
+      count++;
+    end
+    return (count == 0) ? 0.0 : real'(hits) / real'(count);
+  endfunction
+
+  // The seed's workload with its sizes scaled up in steps of 1%, at the
+  // last scale between the bounds before the average first reaches the
+  // limit. One large triangle can carry the average across the whole band
+  // in one step, so the search goes on past such a step until a scale
+  // lands inside. Percent 0 means that none does.
+  function automatic void near_limit_words(int draw_seed, ref word_t words[$], output int percent,
+                                           output real tiles);
+    bin_random  rng;
+    bin_traffic source;
+    word_t      candidate[$];
+    real        average;
+    percent = 0;
+    tiles   = 0.0;
+    for (int scale = 100; scale <= 300; scale++) begin
+      rng    = new(longint'(draw_seed));
+      source = new(rng);
+      source.size_percent = scale;
+      candidate.delete();
+      workload_words(rng, source, candidate);
+      average = words_tiles(candidate);
+      if (average >= TILES_LIMIT && percent != 0)
+        break;
+      if (average >= NEAR_LIMIT_TILES && average < TILES_LIMIT) begin
+        words   = candidate;
+        percent = scale;
+        tiles   = average;
+      end
+    end
+  endfunction
+
   task automatic run_workload(output real rate, output real tiles);
     word_t words[$];
-    int    frames;
+    workload_words(test_rng, traffic, words);
+    run_frames(words, rate, tiles);
+  endtask
 
-    frames = 4;
-    for (int frame = 0; frame < frames; frame++) begin
-      traffic.scene(test_rng.range(900, 1100), words);
-      words.push_back(traffic.flush());
-    end
-    foreach (words[i])
+  // Frames of the workload, each closed by its flush
+  task automatic run_frames(word_t words[$], output real rate, output real tiles);
+    int frames;
+
+    frames = 0;
+    foreach (words[i]) begin
       send(words[i]);
+      if (words[i][255])
+        frames++;
+    end
+    window_cycles   = 0;
+    window_prims    = 0;
+    window_first_ns = -1.0;
+    window_last_ns  = 0.0;
 
     // Each steady window runs from 32 cycles after the previous marker to
     // the frame's flush, so that the sweeps are left out.
@@ -1162,6 +1260,263 @@ module neverset_bin_tb;
 
     status_settle();
     expect_status(1'b0, 1'b1, out_frame, "STATUS after the workload");
+  endtask
+
+  // The workload at seeds 1 to 16, then near the tile limit at four more
+  // seeds, each after both resets, with the checks of the workload run
+  int draw_only = 0;
+
+  task automatic test_draws();
+    word_t     words[$];
+    real       rate, tiles, planned, lowest_rate, highest_tiles;
+    int        percent, below_one;
+    longint    lost;
+    bit [31:0] data;
+    string     kind;
+
+    lowest_rate   = 2.0;
+    highest_tiles = 0.0;
+    below_one     = 0;
+    start_up(1'b0);
+    for (int draw_seed = 1; draw_seed <= WORKLOAD_DRAWS + NEAR_LIMIT_DRAWS; draw_seed++) begin
+      if (draw_only != 0 && draw_seed != draw_only)
+        continue;
+      words.delete();
+      percent = 100;
+      planned = 0.0;
+      kind    = "workload";
+      if (draw_seed > WORKLOAD_DRAWS) begin
+        kind = "near-limit";
+        near_limit_words(draw_seed, words, percent, planned);
+        if (percent == 0) begin
+          fail($sformatf("bench: no size scale puts draw %0d between %0.1f and %0.1f tiles per primitive",
+                         draw_seed, NEAR_LIMIT_TILES, TILES_LIMIT));
+          continue;
+        end
+      end
+      if (draw_seed != seed)
+        restart(draw_seed);
+      if (draw_seed <= WORKLOAD_DRAWS)
+        workload_words(test_rng, traffic, words);
+      run_frames(words, rate, tiles);
+
+      lost = window_cycles - window_prims;
+      $display("draw %0d (%s, sizes at %0d%%): %0d primitives, %0.4f tiles per primitive, %0d of %0d window cycles took a primitive, %0.4f per cycle, %0d cycles lost in the windows and %0d in all",
+               draw_seed, kind, percent, model.primitives, tiles, window_prims, window_cycles, rate, lost, input_lost);
+      if (tiles >= TILES_LIMIT)
+        fail($sformatf("bench: draw %0d averages %0.4f tiles per primitive", draw_seed, tiles));
+      if (draw_seed > WORKLOAD_DRAWS && tiles != planned)
+        fail($sformatf("bench: near-limit draw %0d averages %0.4f tiles per primitive, planned %0.4f",
+                       draw_seed, tiles, planned));
+      if (draw_seed > WORKLOAD_DRAWS && tiles < NEAR_LIMIT_TILES)
+        fail($sformatf("bench: near-limit draw %0d averages %0.4f tiles per primitive", draw_seed, tiles));
+      // A draw's rate is judged by the sign-off goal on the lowest rate
+      // printed below, so that a draw below one primitive per cycle is
+      // listed there while the run still checks order, STATUS and STALLS,
+      // and coverage and mutants stay judged.
+      if (rate < 1.0) begin
+        below_one++;
+        $display("MISS draw %0d: %0.4f primitives per cycle in the steady windows at %0.4f tiles per primitive, one expected",
+                 draw_seed, rate, tiles);
+      end
+      if (rate < lowest_rate)
+        lowest_rate = rate;
+      if (tiles > highest_tiles)
+        highest_tiles = tiles;
+
+      status_settle();
+      expect_status(1'b0, 1'b1, out_frame, $sformatf("STATUS after draw %0d", draw_seed));
+      expect_stalls($sformatf("STALLS after draw %0d", draw_seed), data);
+    end
+
+    $display("draws: %0d below one primitive per cycle", below_one);
+    $display("FIGURE min_workload_prims_per_cycle %0.4f", lowest_rate);
+    $display("FIGURE max_workload_tiles_per_prim %0.4f", highest_tiles);
+  endtask
+
+  // ==========================================================================
+  // Bursts after a hold
+  // ==========================================================================
+
+  localparam int TABLE_CREDITS = 16;
+  localparam int BURST_WORDS   = 31;
+  localparam int BURST_START   = 28;
+
+  // Box of the given number of windows, of a random shape and place, with
+  // one edge that fails everywhere, so that it needs no credit
+  function automatic word_t missing_box(int windows);
+    bin_primitive prim;
+    int           shapes[$];
+    int           columns, rows, column, row, x0, x1, y0, y1;
+    for (int count = 1; count <= SCREEN_COLS / 4; count++)
+      if (windows % count == 0 && windows / count <= SCREEN_ROWS / 4)
+        shapes.push_back(count);
+    if (shapes.size() == 0) begin
+      fail($sformatf("bench: no box on the screen has %0d windows", windows));
+      shapes.push_back(1);
+      windows = 1;
+    end
+    columns = shapes[test_rng.below(shapes.size())];
+    rows    = windows / columns;
+    column  = test_rng.below(SCREEN_COLS / 4 - columns + 1);
+    row     = test_rng.below(SCREEN_ROWS / 4 - rows + 1);
+    x0      = 4 * column + test_rng.below(4);
+    x1      = 4 * (column + columns - 1) + test_rng.range((columns == 1) ? x0 % 4 : 0, 3);
+    y0      = 4 * row + test_rng.below(4);
+    y1      = 4 * (row + rows - 1) + test_rng.range((rows == 1) ? y0 % 4 : 0, 3);
+
+    prim       = new();
+    prim.index = traffic.take_index();
+    prim.draw  = traffic.draw;
+    prim.set_box(x0, x1, y0, y1);
+    prim.set_edge(test_rng.below(3), 0, 0, -1 - test_rng.below(1000));
+    return prim.pack();
+  endfunction
+
+  // Primitive sizes in windows that exceed the lanes' capacity by excess,
+  // as many of the largest size as fit, in random order
+  function automatic void burst_sizes(int excess, int largest, ref int sizes[$]);
+    sizes.delete();
+    while (largest > 2 * LANES && excess >= largest - LANES) begin
+      sizes.push_back(largest);
+      excess -= largest - LANES;
+    end
+    while (excess >= LANES) begin
+      sizes.push_back(2 * LANES);
+      excess -= LANES;
+    end
+    if (excess > 0)
+      sizes.push_back(LANES + excess);
+    for (int i = sizes.size() - 1; i > 0; i--) begin
+      int j, size;
+      j        = test_rng.below(i + 1);
+      size     = sizes[i];
+      sizes[i] = sizes[j];
+      sizes[j] = size;
+    end
+  endfunction
+
+  // A hold of the walker behind a flush sweep, then one-window words in
+  // every cycle, with the burst taken from BURST_START cycles after
+  // prim_ready rises. prim_ready must be low at exactly drops edges, and
+  // INPUT_STALLS must count them.
+  task automatic burst_after_hold(int sizes[$], int drops);
+    word_t     burst[$];
+    int        x, y, windows, excess, hold_edges, low_edges, longest;
+    longint    taken, rise_edge, rise_words, start_edge;
+    bit [31:0] start_read, end_read;
+    bit [15:0] count_before, counted;
+    real       before_ns;
+
+    windows = 0;
+    foreach (sizes[i]) begin
+      burst.push_back(missing_box(sizes[i]));
+      windows += sizes[i];
+    end
+    excess = windows - LANES * sizes.size();
+
+    // The flush token and 15 one-tile appends take every credit of one
+    // table, so the 16th one-tile primitive holds the walker until the
+    // bank's marker is queued.
+    x = test_rng.below(SCREEN_COLS);
+    y = test_rng.below(SCREEN_ROWS);
+    send_flush();
+    traffic.new_draw();
+    for (int i = 0; i < TABLE_CREDITS; i++)
+      send(traffic.tile(x, y));
+
+    hold_edges = 0;
+    rise_edge  = 0;
+    rise_words = 0;
+    for (int cycle = 0; rise_edge == 0; cycle++) begin
+      if (cycle > 3000) begin
+        fail("bench: prim_ready did not fall and rise again behind the flush sweep");
+        return;
+      end
+      while (send_queue.size() < 2 * BURST_START)
+        send(missing_box(1));
+      taken = words_taken;
+      core_tick();
+      if (ready_low_run != 0)
+        hold_edges++;
+      else if (hold_edges != 0 && words_taken != taken) begin
+        rise_edge  = core_edge;
+        rise_words = words_taken;
+      end
+    end
+
+    // One-window words up to the burst, the burst, then enough to catch up
+    while (send_queue.size() > BURST_START - 1)
+      void'(send_queue.pop_back());
+    foreach (burst[i])
+      send(burst[i]);
+    for (int i = 0; i < 2 * BURST_WORDS + 8; i++)
+      send(missing_box(1));
+
+    // The STALLS read before the burst is sampled after the hold, and long
+    // before the burst can lower prim_ready.
+    low_edges  = 0;
+    longest    = 0;
+    start_edge = 0;
+    fork
+      begin
+        for (int cycle = 0; send_queue.size() != 0; cycle++) begin
+          if (cycle > 2000) begin
+            fail("bench: the words of the burst were not all taken");
+            break;
+          end
+          core_tick();
+          if (ready_low_run != 0)
+            low_edges++;
+          if (ready_low_run > longest)
+            longest = ready_low_run;
+          if (start_edge == 0 && words_taken >= rise_words + BURST_START)
+            start_edge = core_edge;
+        end
+      end
+      begin
+        core_cycles(BURST_START + 4);
+        ahb_wait_timed(ahb_post(ahb_request(1'b0, ADDR_STALLS)), start_read, before_ns);
+      end
+    join
+    expect_stalls("STALLS after a burst", end_read);
+    counted = end_read[15:0] - start_read[15:0];
+
+    $display("burst of %0d primitives, %0d windows, %0d above the lanes' capacity: hold of %0d edges, burst taken from edge %0d after prim_ready rose, prim_ready low at %0d edges (longest %0d), INPUT_STALLS %0d to %0d",
+             sizes.size(), windows, excess, hold_edges, start_edge - rise_edge, low_edges, longest,
+             start_read[15:0], end_read[15:0]);
+    if (!stalls.input_over(before_ns - stalls_lag_ns(), before_ns, count_before))
+      fail("bench: the STALLS read before the burst fell where the count changed");
+    if (start_edge != rise_edge + BURST_START && low_edges == 0)
+      fail($sformatf("bench: the burst was taken from edge %0d after prim_ready rose", start_edge - rise_edge));
+    if (low_edges != drops || longest > 1)
+      fail($sformatf("prim_ready low at %0d edges (longest run %0d) from its rise through a burst %0d windows above the lanes' capacity, %0d expected",
+                     low_edges, longest, excess, drops));
+    if (counted != 16'(drops) || counted != 16'(low_edges))
+      fail($sformatf("INPUT_STALLS rose by %0d across a burst %0d windows above the lanes' capacity, with %0d stalled edges at the port",
+                     counted, excess, low_edges));
+    core_cycles(2 * BURST_WORDS);
+  endtask
+
+  task automatic test_burst();
+    int sizes[$];
+
+    start_up(1'b0);
+
+    // 31 primitives of 16 windows, then one window more
+    burst_sizes(LANES * BURST_WORDS, 2 * LANES, sizes);
+    burst_after_hold(sizes, 0);
+    burst_sizes(LANES * BURST_WORDS + 1, 2 * LANES, sizes);
+    burst_after_hold(sizes, 1);
+
+    // The same excess in whole-screen primitives
+    burst_sizes(LANES * BURST_WORDS, (SCREEN_COLS / 4) * (SCREEN_ROWS / 4), sizes);
+    burst_after_hold(sizes, 0);
+
+    send_flush();
+    wait_idle();
+    status_settle();
+    expect_status(1'b0, 1'b1, out_frame, "STATUS after the bursts");
   endtask
 
   // ==========================================================================
@@ -2917,19 +3272,24 @@ module neverset_bin_tb;
     send_flush();
     wait_idle();
 
-    // Back-to-back empty frames under output stall
+    // Back-to-back empty frames under output stall. Flushes are offered
+    // until the input backs up, since the number that the unit holds
+    // grows with the depth of its input FIFO.
     ready_mode = READY_NEVER;
-    for (int i = 0; i < 40; i++)
-      send_flush();
-    for (int cycle = 0; cycle < 600 && ready_low_run < 20; cycle++)
+    for (int cycle = 0; cycle < 600 && ready_low_run < 20; cycle++) begin
+      if (send_queue.size() < 4)
+        send_flush();
       core_tick();
+    end
     if (ready_low_run < 20)
       fail("prim_ready did not fall under a run of flushes with chunk_ready low");
+    drop_unoffered();
     core_cycles(200);
     ready_mode = READY_ALWAYS;
     wait_idle(20000);
     status_settle();
-    expect_status(1'b0, 1'b1, out_frame, "STATUS after 41 empty frames");
+    expect_status(1'b0, 1'b1, out_frame, $sformatf("STATUS after %0d empty frames", out_frame));
+    $display("flush: %0d empty frames back to back under output stall", out_frame);
 
     // Flush with every table full and chunk_ready low
     ready_mode = READY_NEVER;
@@ -3069,10 +3429,23 @@ module neverset_bin_tb;
   // Random traffic
   // ==========================================================================
 
+  // Seeds seed to seed + seeds - 1, each after both resets
+  int seeds = 1;
+
   task automatic test_random();
+    int first_seed;
+    first_seed = seed;
+    start_up(1'b0);
+    for (int run_seed = first_seed; run_seed < first_seed + seeds; run_seed++) begin
+      if (run_seed != first_seed)
+        restart(run_seed);
+      random_seed();
+    end
+  endtask
+
+  task automatic random_seed();
     int frames, width, height;
 
-    start_up(1'b0);
     frames = 5;
     for (int frame = 0; frame < frames; frame++) begin
       if (test_rng.chance(50)) begin
@@ -3104,7 +3477,8 @@ module neverset_bin_tb;
     ready_mode = READY_ALWAYS;
     wait_idle();
     status_settle();
-    expect_status(1'b0, 1'b1, out_frame, "STATUS after random traffic");
+    expect_status(1'b0, 1'b1, out_frame, $sformatf("STATUS after random traffic at seed %0d", seed));
+    $display("random: seed %0d, %0d frames checked", seed, out_frame);
   endtask
 
   // ==========================================================================
@@ -3155,11 +3529,11 @@ module neverset_bin_tb;
   // ==========================================================================
 
   // Input backed up with words to a random tile
-  task automatic stalls_back_up();
+  task automatic stalls_back_up(int low_cycles = 20, bit writer_held = 1'b0);
     int x, y;
     x = test_rng.below(SCREEN_COLS);
     y = test_rng.below(SCREEN_ROWS);
-    back_up_with(x, y);
+    back_up_with(x, y, -1, -1, low_cycles, writer_held);
   endtask
 
   // Window edges and STALLS reads of the stall workload. A read is used
@@ -3901,10 +4275,12 @@ module neverset_bin_tb;
       fail($sformatf("%s: no STATUS read gave CORE_READY 1", what));
   endfunction
 
-  // Input and writer stalled in every cycle
+  // Input and writer stalled in every cycle. Words are offered until both
+  // ports are held, because the input takes two words in a cycle and can
+  // empty a short queue before the back-up is complete.
   task automatic stalls_both_moving();
     ready_mode = READY_NEVER;
-    stalls_back_up();
+    stalls_back_up(40, 1'b1);
     drop_unoffered();
     for (int limit = 0; !(chunk_waiting && ready_low_run >= 40) && limit < 2000; limit++)
       core_tick();
@@ -4455,12 +4831,15 @@ module neverset_bin_tb;
     void'($value$plusargs("stalls_case=%s", stalls_case));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("seeds=%d", seeds));
+    void'($value$plusargs("draw=%d", draw_only));
 
     // About three times the run's length, so that a hung run ends early
     case (test_name)
       "resets": watchdog_ns = 150000.0;
       "count":  watchdog_ns = 550000.0;
-      "random": watchdog_ns = 100000.0;
+      "random": watchdog_ns = 100000.0 * seeds;
+      "draws":  watchdog_ns = 600000.0;
       "review": watchdog_ns = 60000.0;
       "flush":  watchdog_ns = 80000.0;
       "stalls": watchdog_ns = 500000.0;
@@ -4500,6 +4879,8 @@ module neverset_bin_tb;
     $display("neverset_bin_tb: test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
     case (test_name)
       "workload": test_workload();
+      "draws":    test_draws();
+      "burst":    test_burst();
       "latency":  test_latency();
       "review":   test_review();
       "resets":   test_resets();
