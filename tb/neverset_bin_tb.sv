@@ -1408,12 +1408,16 @@ module neverset_bin_tb;
     bit [15:0] count_before, counted;
     real       before_ns;
 
+    // A primitive adds its windows beyond the lanes' eight to the excess,
+    // and one of eight windows or fewer adds nothing.
     windows = 0;
+    excess  = 0;
     foreach (sizes[i]) begin
       burst.push_back(missing_box(sizes[i]));
       windows += sizes[i];
+      if (sizes[i] > LANES)
+        excess += sizes[i] - LANES;
     end
-    excess = windows - LANES * sizes.size();
 
     // The flush token and 15 one-tile appends take every credit of one
     // table, so the 16th one-tile primitive holds the walker until the
@@ -1512,6 +1516,20 @@ module neverset_bin_tb;
     // The same excess in whole-screen primitives
     burst_sizes(LANES * BURST_WORDS, (SCREEN_COLS / 4) * (SCREEN_ROWS / 4), sizes);
     burst_after_hold(sizes, 0);
+
+    // The same excess with 16 primitives of five windows among the 31,
+    // first, last and between them
+    for (int place = 0; place < 3; place++) begin
+      burst_sizes(LANES * BURST_WORDS, 2 * LANES, sizes);
+      for (int i = 0; i < 16; i++) begin
+        case (place)
+          0:       sizes.push_front(5);
+          1:       sizes.push_back(5);
+          default: sizes.insert(2 * i + 1, 5);
+        endcase
+      end
+      burst_after_hold(sizes, 0);
+    end
 
     send_flush();
     wait_idle();
