@@ -4657,7 +4657,9 @@ module neverset_bin_tb;
   // inputs, then a core reset with scan_mode low and no word offered.
   // The shift is longer than the longest chain of the routed top.
   task automatic stalls_scan();
-    localparam int SCAN_SHIFT = 7000;
+    // Longer than the longest chain, 8,674 flops at the top, so that no
+    // flop keeps its power-up value
+    localparam int SCAN_SHIFT = 10000;
     longint    tickets[$];
     bit [31:0] data;
     real       read_ns, low_ns, high_ns, fabric_ns;
