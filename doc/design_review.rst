@@ -714,3 +714,26 @@ cycles and from steady state, with no hold from the issue stage after it. The fi
                                                      sets the flag. Four model runs from
                                                      random start states found no fault.
 ===  ====================================  ========  ====================================  ====================================
+
+Findings 42, 43, 44, 46, 47, 50 and 51 changed the text of both
+specifications. The bench case ``burst`` covers 42 and 43 with the bursts
+that they name and with mixed bursts that put 16 primitives of five windows
+first, last and between the 31 of 16 windows, all at the stated 28 cycles
+after ``prim_ready`` rises. Finding 49 changed the RTL: the second transit
+place and the next slot's payload now load only for a valid word, and the
+FIFO's entry gates load from registers alone, which also keeps the take out
+of the 32 gate enables. For finding 48, sign-off timing of the laid-out top
+passes at SS with the late selects in place (run 013). For finding 45 the
+FIFO stays where placement puts it. The laid-out top routes without
+violations, with 6% of the die above the capacity of detailed routing at
+global route and the tightest cell at 121%, near the spine's centre. The
+move of the FIFO beside the walker that the finding proposes is not made.
+The directed case of finding 47, a primitive of 20 windows with a flush as
+the second word, is not in the bench; random traffic and the review's model
+cover flushes taken as second words.
+
+After the review the FIFO's two read ports over all 32 entries were replaced
+by even and odd banks of 16 with one read port each, to relieve the spine
+(design specification, section 5.9). The review's model was not run again
+on that version. The bench (all runs, on the RTL) and the four-state,
+scan shift and equivalence checks of the laid-out top cover it.

@@ -54,14 +54,18 @@ that the target check holds the layout to, within a tenth. The sizes are
 given in the following table, as placed logic cells without taps and fill.
 
 ===========================  ==========  ============  ==================
-Item                         Estimate    Planned       Measured (run 012)
+Item                         Estimate    Planned       Measured (run 013)
 ===========================  ==========  ============  ==================
 ``LANES``                    8           8             8
 cells in one partition       31,000      15,700        15,771
-cells in the top             38,000      70,900        70,488
-cells in all                 286,000     196,500       196,656
+cells in the top             38,000      70,900        83,122
+cells in all                 286,000     196,500       209,290
 SRAM macros                  80          80            80
 ===========================  ==========  ============  ==================
+
+The 32-word primitive FIFO, its second read path and the walker's second
+clamp of release 1.3 added 12,634 cells to the top, so the whole lies 6.5%
+above the planned size, within the tenth that the target check allows.
 
 The partition keeps its lists and tile state in its ten macros (147,456
 bits), so its cells are the two append FIFOs of 16 references, the chunk
