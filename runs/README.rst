@@ -42,6 +42,8 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 012a   1147d42   neverset_bin    sign-off      +18.8      0            +7.2      --        0      10,809
 012    ebcbd9b   bin_bank        release       +39.9      0            +12.6     0         0      2,679
 012    ebcbd9b   neverset_bin    release       +18.8      0            +7.2      --        0      10,809
+013    1cb21ec   bin_bank        sign-off      +39.9      0            +12.6     0         0      2,679
+013    1cb21ec   neverset_bin    not ended     +13.8      0            +7.3      7 tracks  --     --
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -99,3 +101,11 @@ top with the completed stall count cases (record 012, section 10), and run
 section 5). Neither has layout figures; the changed top's GDS is that of
 run 012. Run 012f recorded the bench figures of the completed cases in
 ``signoff.csv``.
+
+Run 013 is the recording run of the release 1.3 candidate, which takes two
+primitive words per cycle behind a 32-word primitive FIFO (record 013). It
+ran on a clean checkout whose build folder began empty. The top's run had
+not ended when the record was written, so its DRC and cell area have no
+figure; its slack passed in both modes. The top's overflow is that of its
+last global route before detailed routing, which then left no violation,
+and its hold figure is the lower of its two modes.
