@@ -178,12 +178,12 @@ verdicts are the following.
 
    SIGNOFF PASS bin_bank: 28 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
-   neverset_bin: no verdict; the run had not ended when this record was
-   written. Passed (25): lock, size, design, structure, crossings, bench,
+   neverset_bin: no verdict; the run was stopped unfinished so that the
+   work could land within the session. Passed (25): lock, size, design, structure, crossings, bench,
    coverage, equiv, placement, rtl, grid, power, macros, lvs, electrical,
    parasitics, slack, corners, gatesim, ir, mutants, exceptions, clocks,
-   constrained, sdc. Not applicable: rebuilt, frozen, antenna. Still
-   running: routing, drc (198 of 328 windows), levels, goals.
+   constrained, sdc. Not applicable: rebuilt, frozen, antenna. Not
+   ended: routing, drc (198 of 328 windows), levels, goals.
 
 The flat timing and clock checks read the netlist and parasitics that the
 top's run had exported and extracted, once those files were complete, and
@@ -280,7 +280,7 @@ its GDS is unchanged byte for byte.
 7. Not checked or open
 ======================
 
-* The top's recording run had not ended (section 4). Its goals check
+* The top's recording run was stopped unfinished (section 4). Its goals check
   will fail on the pending rate goal, so the top can give SIGNOFF OPEN at
   best, and no figure was recorded in ``signoff.csv``.
 * Release run. The release run with the release bars, ``make handoff`` and

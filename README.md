@@ -25,19 +25,19 @@ change. Run 013, the recording run, ran on a clean checkout of commit
 1cb21ec whose build folder began empty (record in `runs/013-release.rst`).
 The partition gave SIGNOFF PASS (28 checks passed) with its GDS unchanged
 byte for byte since release 1.1 (SHA-256 719470a2...162293). The top's run
-had not ended when this was written: every one of its checks that had ended
-passed (25 checks: lock, size, design, structure, crossings, bench,
-coverage, equiv, placement, rtl, grid, power, macros, lvs, electrical,
-parasitics, slack, corners, gatesim, ir, mutants, exceptions, clocks,
-constrained and sdc; rebuilt, frozen and antenna not applicable), and its
-routing, DRC, levels and goals checks were still running at 198 of the DRC's
-328 windows. The goals check will fail on the pending rate goal, so the
-top's verdict can be SIGNOFF OPEN at best. The flat timing, clock and target
-checks passed on the run's layouts and each rejected its bad input. Two of
-the twenty workload draws stay below one primitive per cycle, which
-`signoff/pending` lists, so the release bars cannot pass, and no release run
-was made. `runs/signoff.csv` still holds the figures of releases 1.1 and
-1.2.
+was stopped unfinished so that this work could land within the session.
+Every one of its checks that had ended passed (25 checks: lock, size,
+design, structure, crossings, bench, coverage, equiv, placement, rtl, grid,
+power, macros, lvs, electrical, parasitics, slack, corners, gatesim, ir,
+mutants, exceptions, clocks, constrained and sdc; rebuilt, frozen and
+antenna not applicable), and its routing, DRC, levels and goals checks had
+not ended, the DRC at 198 of its 328 windows. The goals check will fail on
+the pending rate goal, so the top's verdict can be SIGNOFF OPEN at best. The
+flat timing, clock and target checks passed on the run's layouts and each
+rejected its bad input. Two of the twenty workload draws stay below one
+primitive per cycle, which `signoff/pending` lists, so the release bars
+cannot pass, and no release run was made. `runs/signoff.csv` still holds the
+figures of releases 1.1 and 1.2.
 
 Release 1.2 (commit 59ebab7) is the last signed-off release; release 1.1 is
 commit 6d8731d and release 1.0 is commit d416e53. Release 1.2 was made as
@@ -100,7 +100,7 @@ The following items are open or known weak, and are written down.
   beyond the planned size's tenth). The draws run reports a draw below the
   rate as a miss and the sign-off goal on the lowest rate fails, so that
   coverage and mutants stay judged.
-- Release 1.3 is not cut. The top's recording run had not ended, no
+- Release 1.3 is not cut. The top's recording run was stopped unfinished, no
   release run was made, and none of the nine other DRC draws of the new
   top finished: draws 1 and 2 were stopped unfinished after 79 minutes to
   give the recording run the cores (record 013, section 6). The release bars
