@@ -106,5 +106,6 @@ Run 013 is the recording run of the release 1.3 candidate, which takes two
 primitive words per cycle behind a 32-word primitive FIFO (record 013). It
 ran on a clean checkout whose build folder began empty. The top's run was
 stopped unfinished, so its DRC and cell area have no figure; its slack
-passed in both modes. The top's overflow is that of its last global route before detailed routing, which then left no violation,
-and its hold figure is the lower of its two modes.
+passed in both modes. The top's overflow is that of its last global route
+before detailed routing, which then left no violation, and its hold figure
+is the lower of its two modes.
