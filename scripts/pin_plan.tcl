@@ -97,16 +97,18 @@ set recorder {
     }
   }
 
-  # Only a path cut for setup takes a port out of timing.
+  # Only a path cut for setup takes a port out of timing. A cut for setup
+  # alone leaves the minimum budget timed.
   proc set_false_path {args} {
     lassign [parse $args] flags values others
     if {"-hold" in $flags} {
       return
     }
+    set kind [expr {"-setup" in $flags ? "setupcut" : "cut"}]
     foreach option {-from -to} {
       if {[dict exists $values $option]} {
         foreach port [ports_of [dict get $values $option]] {
-          set ::found(cut,$port) 1
+          set ::found($kind,$port) 1
         }
       }
     }
@@ -152,6 +154,9 @@ proc budget {found scale port} {
   }
   if {[dict exists $found cut,$port]} {
     return "false path"
+  }
+  if {[dict exists $found setupcut,$port] && [dict exists $found delaymin,$port]} {
+    return "cut / [ps [dict get $found delaymin,$port] $scale]"
   }
   if {[dict exists $found delaymax,$port]} {
     return "[ps [dict get $found delaymax,$port] $scale] / [ps [dict get $found delaymin,$port] $scale]"
@@ -412,7 +417,9 @@ edges. The budgets are the port delays of the constraints of each mode, as
 maximum / minimum in ps, counted from the mean clock arrival at the port
 registers. A clock port gives its period, a port that the mode holds by
 case analysis its constant, and a port whose paths the mode cuts "false
-path". "max delay" is a bound on the route from a port with no clock.} ""
+path". Where a mode cuts only the setup paths of a port, "cut" stands for
+the maximum. "max delay" is a bound on the route from a port with no
+clock.} ""
 
   set header {Group Ports Dir Pins Edge Layer {Position (um)} Clock {Func (ps)} {Shift (ps)}}
   set section 2
