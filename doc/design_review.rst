@@ -734,6 +734,9 @@ cover flushes taken as second words.
 
 After the review the FIFO's two read ports over all 32 entries were replaced
 by even and odd banks of 16 with one read port each, to relieve the spine
-(design specification, section 5.9). The review's model was not run again
-on that version. The bench (all runs, on the RTL) and the four-state,
-scan shift and equivalence checks of the laid-out top cover it.
+(design specification, section 5.9). The review's model was run again on
+that version (the RTL of run 013). Its recovery and burst figures and its
+twenty random runs came out identical to those of the reviewed version,
+cycle counts included, with no error. The bench (all runs, on the RTL) and
+the four-state, scan shift and equivalence checks of the laid-out top run
+on it too.
