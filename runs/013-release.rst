@@ -105,15 +105,14 @@ tile, one per cycle, and takes the burst's first word 28 cycles after
 ``prim_ready`` rises. Its results are given in the following table, as the
 edges with ``prim_ready`` low and the stalls that ``INPUT_STALLS`` added.
 
-=========================================  ======  =============  =============
-Burst                                      Excess  1.2            1.3
-=========================================  ======  =============  =============
-31 primitives of 16 windows                248     30, +30 (fail) 0, +0
-31 of 16 windows, then one of 9            249     31, +31 (fail) 1, +1
-2 of 128 windows and one of 16             248     30, +30 (fail) 0, +0
-31 of 16 windows with 16 of 5 (first,      248     --             0, +0
-last and between)
-=========================================  ======  =============  =============
+=========================================  ======  ==============  =============
+Burst                                      Excess  1.2             1.3
+=========================================  ======  ==============  =============
+31 primitives of 16 windows                248     30, +30 (fail)  0, +0
+31 of 16 windows, then one of 9            249     31, +31 (fail)  1, +1
+2 of 128 windows and one of 16             248     30, +30 (fail)  0, +0
+31 of 16 windows and 16 of 5 among them    248     --              0, +0
+=========================================  ======  ==============  =============
 
 The hold lasted 107 edges on 1.2 and 90 on 1.3. A burst taken from edge 27
 also passed on 1.3, so the stated 28 cycles hold with one to spare. The
@@ -171,19 +170,34 @@ byte for byte. Their SHA-256 are the following.
    719470a2a11369209db420efe6ba9f691a608d857400f63abeabf2b657162293  bin_bank
    b65183c03a375f07fde2db92980d67ff4dc674bc5019a7496164a5d8a04396e1  neverset_bin
 
-The partition's GDS is that of releases 1.1 and 1.2 byte for byte. The
-verdicts are the following.
+The partition's GDS is that of releases 1.1 and 1.2 byte for byte.
+
+The top's first run in this clone was stopped unfinished when the work
+landed, with 25 checks passed and routing, drc, levels and goals not
+ended. Its whole run was then made again in the same clone on the same
+build (run 013b). The clone was moved forward to commit 7e4ee8f, whose
+changes after 1cb21ec are documents and synthesis notes, and ``make all``
+then rebuilt nothing. ``signoff run signoff/neverset_bin.toml -j 6
+--record`` took 127 minutes beside three DRC draws (section 6) and wrote
+33 figures to ``signoff.csv`` (commit cf1d71b). The verdicts are the
+following.
 
 .. code-block:: text
 
    SIGNOFF PASS bin_bank: 28 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
-   neverset_bin: no verdict; the run was stopped unfinished so that the
-   work could land within the session. Passed (25): lock, size, design, structure, crossings, bench,
-   coverage, equiv, placement, rtl, grid, power, macros, lvs, electrical,
-   parasitics, slack, corners, gatesim, ir, mutants, exceptions, clocks,
-   constrained, sdc. Not applicable: rebuilt, frozen, antenna. Not
-   ended: routing, drc (198 of 328 windows), levels, goals.
+   SIGNOFF OPEN neverset_bin (not signed off): 28 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, faults, record
+   OPEN  goals        9 of 10 items passed, 0 s
+           fail bench_min_workload_prims_per_cycle: 0.9833 (at least 1)
+   PASS  drc          3 of 3 items passed, 7614 s
+   PASS  mutants      2 of 2 items passed, 5356 s
+   PASS  gatesim      24 of 24 items passed, 4226 s
+
+The only item that is not met is the pending rate goal. The top's mutants
+were killed in full in this run (100% of all and of the control mutants),
+and coverage was 100% of lines and branches. Its slack, hold, power and
+cell figures equal those of the first run.
 
 The flat timing and clock checks read the netlist and parasitics that the
 top's run had exported and extracted, once those files were complete, and
@@ -253,9 +267,23 @@ drop check.
 
 The hierarchy's skew grew from 50.1 to 90.5 ps, and insertion by 48 ps,
 with some 4,000 more flops in the spine, most of them behind the FIFO's
-entry gates. The cause was not traced further. The worst flat hold paths at
-FF run from the primitive input ports to the input register
-(``prim_data[87]`` to ``u_prim_in.in_fields[87]``, +2.81 ps).
+entry gates. The clock check's report of run 013 at SS gives the cause, in
+the following lines (pin names left out). The latest flops are the FIFO's
+entries behind their clock gates (``u_prim_in.g_entry[2].stored[57]`` at
+530.4 ps), and the earliest are those of banks 1 and 5, which the tree
+reaches 17 to 33 ps before the other six banks.
+
+.. code-block:: text
+
+   Clock      Group  Kind   Sinks Earliest   Latest     Mean     Late  Spread
+   core_clk   top    flop   17351    458.9    530.4    484.1    565.2    71.4
+   core_clk   bank1  flop    3617    439.9    453.2    445.3    483.4    13.3
+   core_clk   bank3  flop    3617    472.5    485.9    477.9    518.1    13.3
+   core_clk   all    flop   46287    439.9    530.4    472.6    565.2    90.5
+
+The worst flat hold paths at FF run from the primitive input ports to the
+input register (``prim_data[87]`` to ``u_prim_in.in_fields[87]``, +2.81
+ps).
 
 The worst setup paths of the top's own timing at SS run from a lane's
 triple to the issue stage's demand (+13.8 ps), from a lane's origin
@@ -268,33 +296,86 @@ transit word and the entry gates' enables also came within 5 ps.
 =======================
 
 The DRC deck samples 328 of the top's 1,638 windows of 10 um, and ``make
-drc-seeds`` runs it again with nine other draws. Draws 1 and 2 were started
-on the top's GDS in the working checkout (SHA-256 b65183c0...96e1, equal to
-the recording run's) at 3 jobs each, beside the recording run, and were
-stopped after 79 minutes, unfinished, to give the recording run the cores.
-No other draw was run, so only the recording run's own draw of the top
-stands. The partition's draws of release 1.1 (seeds 1 to 9) stand, because
-its GDS is unchanged byte for byte.
+drc-seeds`` runs it again with nine other draws (run 013c). The draws ran
+on the top's GDS in the working checkout, whose SHA-256 b65183c0...96e1
+equals the recording run's. Draws 1 to 3 ran at 3 jobs each beside run
+013b, draws 4 to 8 at 3 jobs each after them, and draw 9 at 13 jobs at
+the end. A first start of draw 9 at 2 jobs was stopped after 29 windows,
+because it would not have ended within the session. The results are given
+in the following table, with the markers in the rules that the check
+does not judge.
 
+=====  ====  ========  ========  ==========================
+Draw   Jobs  Time      Verdict   Markers in unjudged rules
+=====  ====  ========  ========  ==========================
+1      3     124 min   PASS      252,126
+2      3     128 min   PASS      257,688
+3      3     128 min   PASS      261,554
+4      3     114 min   PASS      256,217
+5      3     117 min   PASS      258,259
+6      3     118 min   PASS      259,249
+7      3     113 min   PASS      259,337
+8      3     115 min   PASS      259,161
+9      13    38 min    PASS      255,936
+=====  ====  ========  ========  ==========================
 
-7. Not checked or open
+Every draw passed, which with the recording run's own draw makes ten draws
+of the top's windows. Each log ends with lines like the following (draw 1).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7420 s
+           note: the deck ran on 328 of the die's 1638 windows; --seed draws others
+           note: 252126 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The partition's draws of release 1.1 (seeds 1 to 9) stand, because its
+GDS is unchanged byte for byte.
+
+7. Hand-off and the partition's release run
+============================================
+
+``make handoff`` ran in the recording run's clone after run 013b, on commit
+7e4ee8f, and took 3 minutes. It wrote the 24 files of both levels, the
+constraints of each level read cleanly alone in both modes, and the bad
+constraints failed on 4 items.
+
+.. code-block:: text
+
+   PASS: the constraints of bin_bank read alone
+   PASS: the constraints of neverset_bin read alone
+   PASS: check_sdc rejects the bad constraints in 4 items: files/func names/func unconstrained/func check_setup/func
+
+The partition's release run (run 013d) ran ``signoff run
+signoff/bin_bank.toml -j 14 --release`` in the same clone, moved to commit
+cf1d71b whose run table holds run 013's figures, into a folder of its own,
+after the DRC draws. It took 15 minutes, and its record check found every
+figure equal to the run table's.
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS bin_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition's and the top's timing views are each written in a session
+that loads one corner, from constraints without a driving cell, so the fast
+views carry the fast corner's delays.
+
+8. Not checked or open
 ======================
 
-* The top's recording run was stopped unfinished (section 4). Its goals check
-  will fail on the pending rate goal, so the top can give SIGNOFF OPEN at
-  best, and no figure was recorded in ``signoff.csv``.
-* Release run. The release run with the release bars, ``make handoff`` and
-  the nine DRC draws of the top were not made. The release bars cannot pass
-  while the rate goal is pending.
-* Workload draws 10 and 20 stay below one primitive per cycle (section 2),
-  listed in ``signoff/pending``.
+* The top is SIGNOFF OPEN on the pending rate goal: workload draws 10 and
+  20 stay below one primitive per cycle (section 2).
+* The top's release run was not made. The release bars fail on any open
+  item, so the top cannot pass them while the rate goal is pending, and
+  the cores went to the DRC draws of section 6. The partition's release
+  run passed (section 7).
 * The pin placer moved pins within their groups (commit 6cf2ead), where the
-  release asked for the pin plan of 1.2.
-* The FIFO was not moved beside the walker (design review, finding 45), the
-  directed case of finding 47 is not in the bench, and the review's model
-  was not run on the banked FIFO.
-* No CI dry run was made of the final commits. Every step of ``make ci``
-  ran and passed, either in the recording run's clone (synthesis, layouts,
-  views, the partition's mutants) or on the working checkout's layouts,
-  which equal the clone's byte for byte (section 4).
-
+  release asked for the pin plan of 1.2. The plan's scan inputs, which
+  showed "false path" in the functional mode, now show their timed hold
+  budget (commit 366f1b5).
+* The FIFO was not moved beside the walker (design review, finding 45), and
+  the directed case of finding 47 is not in the bench. The review's model
+  was run again on the banked FIFO, with the reviewed version's figures
+  (design review, section 8).
+* CI passed on commit 7e4ee8f. No CI dry run was made of the later commits,
+  which change documents, the pin plan's script and the run table.

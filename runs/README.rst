@@ -44,6 +44,8 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 012    ebcbd9b   neverset_bin    release       +18.8      0            +7.2      --        0      10,809
 013    1cb21ec   bin_bank        sign-off      +39.9      0            +12.6     0         0      2,679
 013    1cb21ec   neverset_bin    not ended     +13.8      0            +7.3      7 tracks  --     --
+013b   7e4ee8f   neverset_bin    sign-off      +13.8      0            +7.3      7 tracks  0      13,431
+013d   cf1d71b   bin_bank        release       +39.9      0            +12.6     0         0      2,679
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -106,6 +108,10 @@ Run 013 is the recording run of the release 1.3 candidate, which takes two
 primitive words per cycle behind a 32-word primitive FIFO (record 013). It
 ran on a clean checkout whose build folder began empty. The top's run was
 stopped unfinished, so its DRC and cell area have no figure; its slack
-passed in both modes. The top's overflow is that of its last global route
+passed in both modes. Run 013b is the top's whole run on the same build,
+SIGNOFF OPEN on the pending rate goal alone, and run 013c the DRC draws
+of the top with seeds 1 to 9 (record 013, section 6). Run 013d is the
+partition's release run on the same build (record 013, section 7). None of
+them changed the layouts. The top's overflow is that of its last global route
 before detailed routing, which then left no violation, and its hold figure
 is the lower of its two modes.
