@@ -17,27 +17,29 @@ partition's own picture is in the floorplan note (`doc/floorplan.rst`).
 
 ## Status
 
-Release 1.3 is **not released**. Its candidate takes two primitive words per
-cycle behind a 32-word primitive FIFO, so that the FIFO runs down after a
-flush sweep and absorbs bursts of large boxes (design specification,
-sections 1.3 and 5.9; design review, section 8). The partition did not
-change. Run 013, the recording run, ran on a clean checkout of commit
-1cb21ec whose build folder began empty (record in `runs/013-release.rst`).
-The partition gave SIGNOFF PASS (28 checks passed) with its GDS unchanged
-byte for byte since release 1.1 (SHA-256 719470a2...162293). The top's run
-was stopped unfinished so that this work could land within the session.
-Every one of its checks that had ended passed (25 checks: lock, size,
-design, structure, crossings, bench, coverage, equiv, placement, rtl, grid,
-power, macros, lvs, electrical, parasitics, slack, corners, gatesim, ir,
-mutants, exceptions, clocks, constrained and sdc; rebuilt, frozen and
-antenna not applicable), and its routing, DRC, levels and goals checks had
-not ended, the DRC at 198 of its 328 windows. The goals check will fail on
-the pending rate goal, so the top's verdict can be SIGNOFF OPEN at best. The
-flat timing, clock and target checks passed on the run's layouts and each
-rejected its bad input. Two of the twenty workload draws stay below one
-primitive per cycle, which `signoff/pending` lists, so the release bars
-cannot pass, and no release run was made. `runs/signoff.csv` still holds the
-figures of releases 1.1 and 1.2.
+Release 1.3 stands as a candidate and is **not signed off**: its top gives
+SIGNOFF OPEN on one pending goal. It takes two primitive words per cycle
+behind a 32-word primitive FIFO, so that the FIFO runs down after a flush
+sweep and absorbs bursts of large boxes (design specification, sections
+1.3 and 5.9; design review, section 8). The partition did not change.
+
+Run 013, the recording run, was made on a clean checkout whose build folder
+began empty (record in `runs/013-release.rst`). The partition gave SIGNOFF
+PASS (28 checks passed), with its GDS unchanged byte for byte since release
+1.1 (SHA-256 719470a2...162293). The top's whole run was made again on the
+same build (run 013b, commit 7e4ee8f) and gave SIGNOFF OPEN: 28 checks
+passed, and the goals check is open on the rate goal that `signoff/pending`
+lists. Two of the twenty workload draws stay below one primitive per cycle
+(draw 10 at 0.9833 and near-limit draw 20 at 0.9972). The top's DRC passed
+on its own draw and on each of the nine other draws of `make drc-seeds`
+(run 013c). The flat timing, clock and target checks passed on the run's
+layouts and each rejected its bad input. `make handoff` wrote the 24
+hand-off files, whose constraints read cleanly alone and whose bad
+constraints failed. The release run with the release bars was made at the
+partition (run 013d, SIGNOFF PASS, 29 checks passed, its record check 25
+of 25 items). It was not made at the top, because the release bars fail on
+any open item and the top cannot pass them while the rate goal is
+pending.
 
 Release 1.2 (commit 59ebab7) is the last signed-off release; release 1.1 is
 commit 6d8731d and release 1.0 is commit d416e53. Release 1.2 was made as
@@ -54,9 +56,10 @@ change is part of `rtl/` and `tb/`, and the top is laid out again from its
 floorplan by the normal stages.
 
 The targets and the measured results are given in the following table.
-The figures are those of run 013 and of the checks that ran on its layouts,
-which the working checkout's layouts equal byte for byte; rows that name
-another run come from it.
+The figures are those of run 013 (build of commit 1cb21ec, the top's
+sign-off run 013b at commit 7e4ee8f) and of the checks that ran on its
+layouts, which the working checkout's layouts equal byte for byte; rows
+that name another run come from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,15 +69,15 @@ another run come from it.
 | Append latency, input register to state write | <= 12 cycles, equal for all banks; 10 after half fills (section 5.3) | 10, spread 0 over 16 tables; 10 after fills in every table | bench `test=latency`, `test=review` |
 | `STALLS` and `ID` | as interface section 6.2 | every read of every run checked against the reference model within the lag (largest 18.87 ns); every case of design specification section 12.1; the scan case also in four states on the RTL and the routed netlists | bench `test=stalls`; `make stalls-scan` |
 | Rate after a stall of `chunk_ready` (no limit) | -- | 0.922, 0.906, 0.828 appends per cycle over the 64 cycles after holds of 1, 4 and 16 cycles | bench `test=stalls` |
-| Bench, gatesim, coverage, mutants | pass | bench 16 of 16 items at the top and 14 of 14 at the partition; coverage 100% of lines and branches at both levels (689 and 310 at the top); mutants at the top 2 of 2 items in run 013 and 30 of 30 and 20 of 20 in control in the CI step's run on the working checkout, 29 of 30 and 18 of 20 at the partition; gatesim 22 of 22 at the partition and 24 of 24 at the top | 013 |
+| Bench, gatesim, coverage, mutants | pass | bench 16 of 16 items at the top and 14 of 14 at the partition; coverage 100% of lines and branches at both levels (689 and 310 at the top); mutants at the top 100% of all and of the control mutants (2 of 2 items), at the partition 29 of 30 and 18 of 20; gatesim 22 of 22 at the partition and 24 of 24 at the top | 013, 013b |
 | Setup slack, SS | >= 0 | partition +39.9 ps; top +13.8 ps (func), +605.8 ps (shift); flat +6.02 ps (func), +605.9 ps (shift) | 013 |
 | Hold slack, FF | >= 0 | partition +12.6 ps; top +7.3 ps (func and shift); flat +2.81 ps (func and shift) | 013 |
 | Insertion delay | <= 650 ps | 565.2 ps at SS (382.3 ps at FF) | 013, clock check |
 | Clock skew | 60 ps partition, 120 ps hierarchy | 13.3 ps and 90.5 ps at SS (flop arrivals) | 013, clock check |
-| Router violations | 0 | 0 at both levels (the layout stages' count; the top's routing check had not ended) | 013 |
-| DRC, LVS | clean | partition clean; top LVS clean, top DRC not ended (198 of 328 windows run); the other draws of the top's windows not finished | 013 |
+| Router violations | 0 | 0 at both levels (routing check) | 013, 013b |
+| DRC, LVS | clean | partition clean; top LVS clean, top DRC clean on its own draw of 328 windows and on each of the nine other draws | 013, 013b, 013c |
 | IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.64%, top 1.21% | 013 |
-| Power on the workload, TT | (no limit) | partition 55.9 mW; the top's own cells 25.7 mW (its power check passed; the whole design about 472.7 mW with eight partitions) | 013 |
+| Power on the workload, TT | (no limit) | partition 55.9 mW; the top's own cells 25.7 mW; the whole design 472.7 mW with eight partitions | 013, 013b |
 | Partition outline | at most 14,460 um2, 62% utilization | 14,238 um2, 62.52% | 013, targets |
 | Die | at most 160,000 um2, aspect <= 1.5 | 157,848 um2, aspect 1.065 (384.96 x 410.04 um) | 013, targets |
 | Plain channels | <= 12 um | 12.0 um | targets |
@@ -94,27 +97,22 @@ The following items are open or known weak, and are written down.
   3.8150). Runs of large triangles exhaust table credits for 26 to 46
   cycles, longer than the 32-word FIFO covers, while the tables take their
   peak of 16 appends per cycle. Three designs were measured (record 013,
-  section 2): the two-word take alone (11 of 16 seeds), with the 32-word
-  FIFO (adopted, 15 of 16 seeds and 3 of 4 near-limit draws) and with a
-  64-word FIFO in simulation (draw 10 at 0.9992, about 17,000 more cells,
-  beyond the planned size's tenth). The draws run reports a draw below the
-  rate as a miss and the sign-off goal on the lowest rate fails, so that
-  coverage and mutants stay judged.
-- Release 1.3 is not cut. The top's recording run was stopped unfinished, no
-  release run was made, and none of the nine other DRC draws of the new
-  top finished: draws 1 and 2 were stopped unfinished after 79 minutes to
-  give the recording run the cores (record 013, section 6). The release bars
-  cannot pass while the rate goal is pending.
+  section 2): the two-word take with a 16-word FIFO (11 of 16 seeds), with
+  the 32-word FIFO (adopted, 15 of 16 seeds and 3 of 4 near-limit draws)
+  and with a 64-word FIFO in simulation (draw 10 at 0.9992, about 17,000
+  more cells, beyond the planned size's tenth). The draws run reports a
+  draw below the rate as a miss and the sign-off goal on the lowest rate
+  fails, so that coverage and mutants stay judged.
+- Release 1.3 is not signed off. The top gives SIGNOFF OPEN on the rate
+  goal above, and its release run was not made, since the release bars
+  fail on any open item.
 - The pin placer moved pins of the top within their groups (commit
   6cf2ead), where the release asked for the pin plan of 1.2. Groups, edges,
-  layers and budgets are unchanged. The plan still shows the scan inputs as
-  "false path" in the functional mode, whose constraints now time their
-  hold.
+  layers and budgets are unchanged.
 - Design review, section 8: the FIFO was not moved beside the walker
   (finding 45); the spine routes clean with 6% of the die above the capacity
   of detailed routing at global route. The directed case of finding 47 is
-  not in the bench, and the review's model was not run again on the banked
-  FIFO that followed the review.
+  not in the bench.
 - The stall count run's check of `INPUT_STALLS` inside the steady windows of
   seed 2 now compares 0 with 0, since that draw no longer loses a cycle. The
   whole-run count and the 249-window burst still check stalls counted in
@@ -175,9 +173,9 @@ sign-off checks on the placed databases, equivalence of the last layout
 netlists with the RTL, the reset and scan shift checks, the stall counts'
 scan case in the four-state simulator on the RTL and the routed netlists,
 the read-queue bound, and the bad inputs of the project's own checks (18
-steps). No CI dry run was made of this commit. Every step
-ran and passed either in run 013's clone or on the working checkout's
-layouts, which equal the clone's byte for byte (record 013, section 4).
+steps). CI passed on commit 7e4ee8f in 68 minutes. The commits after it
+change documents, the pin plan's script and the run table, and no CI dry
+run was made of them.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the whole
 sign-off of the partition and of the top, followed by the flat timing and
