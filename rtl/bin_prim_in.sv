@@ -258,6 +258,7 @@ module bin_prim_in
   logic [PTR_W:0] fill_ahead;
   logic           room_after_taken;
   logic           room_after_idle;
+  logic           ready_q;
 
   assign fill_ahead       = fill + (PTR_W + 1)'(in_valid);
   assign room_after_taken = (fill_ahead <= (PTR_W + 1)'(DEPTH - 2));
@@ -265,10 +266,17 @@ module bin_prim_in
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      prim_ready <= 1'b0;
+      ready_q <= 1'b0;
     else
-      prim_ready <= core_ready & (accepted ? room_after_taken : room_after_idle);
+      ready_q <= core_ready & (accepted ? room_after_taken : room_after_idle);
   end
+
+  // rst_n is the reset synchronizer's output register (held high in scan
+  // mode). Gating the ready register with it lowers prim_ready at the edge
+  // at which rst_n falls, so no word is taken at the next edge, the first at
+  // which this stage is held in reset. Both inputs change only at clock
+  // edges.
+  assign prim_ready = ready_q & rst_n;
 
   // --------------------------------------------------------------------------
   // Checks

@@ -338,7 +338,11 @@ module neverset_bin
     );
   end
 
-  assign chunk_valid         = link_valid[COLUMNS];
+  // The last stage's valid register is gated with the synchronized core
+  // reset, so chunk_valid falls at the edge at which that reset falls and no
+  // chunk is sent at the next edge, the first at which the chunk path is
+  // held in reset. Both inputs change only at clock edges.
+  assign chunk_valid         = link_valid[COLUMNS] & core_rst_sync_n;
   assign chunk_data          = link_data[COLUMNS];
   assign chunk_tile          = link_tile[COLUMNS];
   assign chunk_last          = link_last[COLUMNS];

@@ -136,6 +136,13 @@ module neverset_bin_tb;
   bit          ready_seen       = 1'b0;
   bit          noise            = 1'b0;
 
+  // The word offered at the first edge at which the core is held in reset,
+  // which must be the first word taken after the release
+  bit          offer_check      = 1'b0;
+  bit          offer_pending    = 1'b0;
+  bit          offer_ready_before = 1'b0;
+  word_t       offer_word;
+
   // Source
   word_t       send_queue[$];
   bit          offering         = 1'b0;
@@ -304,12 +311,26 @@ module neverset_bin_tb;
       release_edges = 0;
       core_running = 1'b0;
       ready_seen   = 1'b0;
-      if (reset_edges >= 5) begin
+      // Edge 1 is the first edge after core_rst_n falls. The synchronizer's
+      // output falls at edge 2, so edge 3 is the first edge at which the
+      // core is held in reset, and the ports must be low from there on.
+      if (reset_edges >= 5)
         core_judged = 1'b1;
+      if (reset_edges >= 3 && core_judged) begin
         if (prim_ready !== 1'b0)
-          fail("prim_ready is not low from the fourth edge of the core reset");
+          fail($sformatf("prim_ready is high at edge %0d of the core reset, at or after the first edge in reset",
+                         reset_edges));
         if (chunk_valid !== 1'b0)
-          fail("chunk_valid is not low from the fourth edge of the core reset");
+          fail($sformatf("chunk_valid is high at edge %0d of the core reset, at or after the first edge in reset",
+                         reset_edges));
+      end
+      if (offer_check && reset_edges == 2)
+        offer_ready_before = (prim_ready === 1'b1);
+      if (offer_check && reset_edges == 3) begin
+        if (!offer_ready_before || prim_valid !== 1'b1)
+          fail("bench: no word offered with prim_ready high when the core reset took effect");
+        offer_pending = 1'b1;
+        offer_word    = prim_data;
       end
       if (reset_edges > CORE_RESET_MIN && perf_append !== '0)
         fail($sformatf("append event %04h during the core reset", perf_append));
@@ -381,6 +402,14 @@ module neverset_bin_tb;
     if (send_queue.size() != 0)
       void'(send_queue.pop_front());
     offering = 1'b0;
+    if (!core_rst_n && reset_edges >= 3)
+      fail($sformatf("a word was taken at edge %0d of the core reset, at or after the first edge in reset",
+                     reset_edges));
+    if (offer_pending && core_rst_n && core_running) begin
+      offer_pending = 1'b0;
+      if (word !== offer_word)
+        fail("the first word taken after the core reset is not the word offered when the reset took effect");
+    end
     if (!core_rst_n || !core_running) begin
       words_dropped++;
       return;
@@ -430,6 +459,9 @@ module neverset_bin_tb;
       fail("chunk_valid is high after the core reset before any word was taken");
     if (!chunk_ready)
       return;
+    if (!core_rst_n && reset_edges >= 3)
+      fail($sformatf("a chunk was sent at edge %0d of the core reset, at or after the first edge in reset",
+                     reset_edges));
     if (logging)
       port_log.push_back('{chunk_data, chunk_tile, chunk_last});
 
@@ -979,8 +1011,10 @@ module neverset_bin_tb;
   // ==========================================================================
 
   // Core reset of the given length, asserted at phase_ns after an edge.
-  // Words in restart_words are offered from the middle of the reset on.
-  task automatic core_reset(real phase_ns, int cycles, real release_phase_ns = -1.0);
+  // Words in restart_words are offered from the middle of the reset on,
+  // unless keep_offer holds the offered word and the queue over the reset.
+  task automatic core_reset(real phase_ns, int cycles, real release_phase_ns = -1.0,
+                            bit keep_offer = 1'b0);
     real hold_ns;
     @(posedge core_clk);
     #(phase_ns);
@@ -990,11 +1024,13 @@ module neverset_bin_tb;
     if (release_phase_ns >= 0.0)
       hold_ns += release_phase_ns - phase_ns;
     #(hold_ns / 2.0);
-    send_queue.delete();
-    offering = 1'b0;
-    foreach (restart_words[i])
-      send(restart_words[i]);
-    restart_words.delete();
+    if (!keep_offer) begin
+      send_queue.delete();
+      offering = 1'b0;
+      foreach (restart_words[i])
+        send(restart_words[i]);
+      restart_words.delete();
+    end
     #(hold_ns / 2.0);
     core_rst_n      = 1'b1;
     core_release_ns = $realtime;
@@ -2879,6 +2915,34 @@ module neverset_bin_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
+  // Core reset of the minimum length with a word offered and prim_ready
+  // high at every edge up to the reset. One-tile words keep prim_ready high.
+  // From the first edge at which the core is held in reset (the third after
+  // the fall) to the release no word may be taken; the word offered at that
+  // edge stays offered and must be the first one taken after the release.
+  task automatic resets_core_offered(real phase_ns);
+    int cycle;
+    source_gap = 0;
+    ready_mode = READY_ALWAYS;
+    for (int i = 0; i < 200; i++)
+      send(traffic.tile(test_rng.below(model.screen_width), test_rng.below(model.screen_height)));
+    for (cycle = 0; cycle < 1000 && !(prim_ready === 1'b1 && offering); cycle++)
+      core_tick();
+    core_cycles(test_rng.range(2, 20));
+    offer_check = 1'b1;
+    core_reset(phase_ns, CORE_RESET_MIN, random_phase(), 1'b1);
+    wait_core_ready(core_release_ns);
+    for (cycle = 0; cycle < 100 && offer_pending; cycle++)
+      core_tick();
+    if (offer_pending)
+      fail($sformatf("the word offered when the core reset %0.3f ns after an edge took effect was not taken after the release",
+                     phase_ns));
+    offer_check   = 1'b0;
+    offer_pending = 1'b0;
+    send_flush();
+    wait_idle();
+  endtask
+
   // Fabric reset alone in mid-traffic, with accesses right after it
   task automatic resets_fabric_alone();
     bit [31:0] data;
@@ -3063,6 +3127,9 @@ module neverset_bin_tb;
     foreach (phases[i])
       resets_core_phase(phases[i]);
     resets_core_phase(random_phase());
+    foreach (phases[i])
+      resets_core_offered(phases[i]);
+    resets_core_offered(random_phase());
 
     resets_fabric_alone();
     for (int delay = 0; delay < 12; delay++)
