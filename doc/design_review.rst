@@ -43,13 +43,13 @@ The findings of the plan review are listed in the following table.
      the clearing sweep fails.
 3    A port could accept a transfer while  high      ``ahb_hresetn`` is taken as a         AHB write and read in the first
      the logic behind it was in reset. A             synchronous reset by the register     cycle after ``ahb_hresetn`` rises.
-     synchronized fabric reset loses the             block. The core reset holds           ``core_rst_n`` asserted in each
-     first write after its release.                  ``prim_ready`` and ``chunk_valid``    phase of a primitive transfer, with
-     ``core_rst_n`` falling 0.3 ns before            low, and ``prim_ready`` stays low     no word taken. A primitive offered
-     an edge leaves ``prim_ready`` high,             until every table has returned its    in the first cycle after the core
-     so a word is counted as delivered               initial credits.                      reset ends.
-     and dropped. After the release
-     ``prim_ready`` rose before the banks
+     synchronized fabric reset loses the             block. ``prim_ready`` and             ``core_rst_n`` asserted in each
+     first write after its release.                  ``chunk_valid`` are each gated with   phase of a primitive transfer, with
+     ``core_rst_n`` falling 0.3 ns before            the synchronized core reset, so they  no word taken from the first edge in
+     an edge leaves ``prim_ready`` high,             are low from the first edge in        reset, and the word offered then
+     so a word is counted as delivered               reset, and ``prim_ready`` stays low   taken first after the release. A
+     and dropped. After the release                  until every table has returned its    primitive offered in the first cycle
+     ``prim_ready`` rose before the banks            initial credits.                      after the core reset ends.
      had credits.
 4    A flush took no credit. With the      high      A flush takes one credit and one      Flush with every table full and
      writer stalled a table holds 16                 FIFO place in each of the 16          ``chunk_ready`` low. Back-to-back

@@ -73,7 +73,8 @@ Reset            Timing               Minimum length            Effect
 
 After ``core_rst_n`` is released the block clears its tile state, requests
 its configuration again, and then raises ``prim_ready``. That takes at most
-400 core cycles plus 16 fabric cycles while the fabric reset is inactive.
+400 core cycles plus 16 fabric cycles, counted from the later of the
+releases of ``core_rst_n`` and ``ahb_hresetn``.
 Primitives offered before then wait. The registers stay accessible during a
 core reset, and ``STATUS.CORE_RESET`` reads 1 meanwhile.
 

@@ -82,14 +82,15 @@ In functional operation ``scan_en`` and ``scan_mode`` are held at 0.
 3.1 Handshake
 -------------
 
-``prim_ready`` is driven from a register. It is low while the core is in
+``prim_ready`` is driven by a register gated with the core's synchronized
+reset, so it changes only at clock edges. It is low while the core is in
 reset and until the core has finished its initialization (section 8.1), and
-low while the input FIFO of 32 words is full or has one place left. A word is taken at every edge
-at which ``prim_valid`` and ``prim_ready`` are both high. ``prim_data`` need
-not be stable while ``prim_valid`` is low. A word offered while
-``prim_ready`` is low stays offered until it is taken, as usual for the
-protocol; the unit never takes a word at an edge at which ``prim_ready`` was
-low.
+low while the input FIFO of 32 words is full or has one place left. A word
+is taken at every edge at which ``prim_valid`` and ``prim_ready`` are both
+high. ``prim_data`` need not be stable while ``prim_valid`` is low. A word
+offered while ``prim_ready`` is low stays offered until it is taken, as
+usual for the protocol; the unit never takes a word at an edge at which
+``prim_ready`` was low.
 
 3.2 Primitive word
 ------------------
@@ -197,7 +198,8 @@ chunk of that frame and before every chunk of the next. On a chunk transfer
 4.4 Handshake
 -------------
 
-``chunk_valid`` is driven from a register. Once raised it stays high, with
+``chunk_valid`` is driven by a register gated with the core's synchronized
+reset, so it changes only at clock edges. Once raised it stays high, with
 stable ``chunk_data``, ``chunk_tile`` and ``chunk_last``, until the transfer,
 except that the core reset lowers it (section 8.1). ``chunk_ready`` may
 change freely. While ``chunk_ready`` is low, chunks back up into the banks,
@@ -221,7 +223,8 @@ Without contention, the first append of a primitive in each table has
 L = 10, for every table alike, whether earlier appends of the table closed
 runs or filled halves. Without contention means that every earlier
 primitive has had its appends written when this one is taken, that no
-other table of the unit sends chunks, and that ``chunk_ready`` is high.
+other table of the unit sends chunks, that ``chunk_ready`` is high, and
+that the marker of every earlier flush has been sent.
 Chunks of other tables compete for their bank's chunk port and for the
 merge chain, so they can delay the append. A window holds
 one tile of every table, so a primitive that spans several windows puts
@@ -281,8 +284,9 @@ read's address phase.
 Field           Meaning
 ==============  ============================================================
 ``CORE_RESET``  the core logic is held in reset
-``CFG_BUSY``    a ``SCREEN`` value has been written (or must be replayed
-                after a core reset) and is not yet in force in the core
+``CFG_BUSY``    a write that selects byte 0 or 1 of ``SCREEN``, of any
+                value, is not yet in force in the core (or a replay after a
+                core reset is due)
 ``CORE_READY``  the core has left reset and finished its initialization
 ``FRAMES``      markers sent at the chunk port since the core reset, modulo
                 2^16
@@ -402,12 +406,16 @@ inversions are listed with the netlist. Clock gates are open while
 --------------
 
 ``core_rst_n`` is asynchronous. Both its assertion and its release pass a
-two-stage synchronizer, so the reset reaches the core logic at a clock edge,
-and ``prim_ready`` and ``chunk_valid`` change only at clock edges. They are
-low from the fourth ``core_clk`` edge after ``core_rst_n`` falls at the
-latest. The minimum length of a core reset is 16 ``core_clk`` cycles with
-the clock running, which covers the synchronizer and the reset pipeline to
-the banks.
+two-stage synchronizer, so the reset reaches the core logic at a clock edge.
+The first edge at which the core is held in reset is the third ``core_clk``
+edge after ``core_rst_n`` falls, or the fourth when the first synchronizer
+stage misses the fall. ``prim_ready`` and ``chunk_valid`` are low at that
+edge and at every later edge of the reset, so no word is taken and no chunk
+or marker is sent from that edge until after the release. A transfer at an
+earlier edge completes, and a word so taken is discarded with everything
+else in flight. The minimum length of a core reset is 16 ``core_clk``
+cycles with the clock running, which covers the synchronizer and the reset
+pipeline to the banks.
 
 A core reset alone clears the input FIFO, the walker, the lanes, the banks,
 the chunk path and the core side of the clock crossings. Every primitive,
@@ -420,10 +428,11 @@ reset. The registers keep their values, ``STATUS.CORE_RESET`` reads 1, and
 After the release every tile-state table clears its 128 rows, the banks
 return their append credits, and the core requests the configuration again.
 ``prim_ready`` then rises, at most 400 core cycles plus 16 fabric cycles
-after the release if ``ahb_hresetn`` is inactive by then. It never rises
-sooner than 144 core cycles after the release, because every table first
-clears its 128 rows and then returns its 16 credits. A word offered from the first cycle after the release
-waits for ``prim_ready``.
+after the later of the releases of ``core_rst_n`` and ``ahb_hresetn``. It
+never rises sooner than 144 core cycles after the release of
+``core_rst_n``, because every table first clears its 128 rows and then
+returns its 16 credits. A word offered during the reset or after it stays
+offered and is taken once ``prim_ready`` is high.
 
 8.2 Fabric reset
 ----------------
@@ -472,10 +481,14 @@ two tables with chunks in one cycle        both are sent; their order is free
 AHB access during a core reset             served; a ``SCREEN`` write is in
                                            force after the core's reset
 ``SCREEN`` write while a frame runs        in force from the first frame
-                                           after the walker passes the flush
+                                           whose first word is taken after
+                                           the walker has passed the flush
+                                           (section 6.3)
 core reset during a chunk transfer         the transfer completes if it is at
-                                           an edge before ``chunk_valid``
-                                           falls; nothing after it
+                                           the first or second edge after
+                                           ``core_rst_n`` falls; none is made
+                                           from the first edge in reset
+                                           (section 8.1)
 ``STALLS`` read while a copy crosses       the whole earlier copy or the
                                            whole new one
 ``STATUS`` and ``STALLS`` read in turn     each returns the copy in place at
@@ -487,7 +500,11 @@ core reset during a chunk transfer         the transfer completes if it is at
 ===============
 
 The unit takes one primitive in every cycle while the primitives' boxes
-average under four tiles and the memory writer does not stall. A table
+average under four tiles and the memory writer does not stall. The rate is
+missed on streams with runs of large triangles, whose hits exhaust a
+table's credits for longer than the input FIFO covers. Two draws of the
+testbench's sustained workload, at 3.9475 and 3.8150 tiles per primitive,
+reach 0.9833 and 0.9972 primitives per cycle. A table
 takes one append in every cycle, whether its appends extend runs, close
 them or fill halves. It tests up
 to 128 tiles, writes up to 16 appends and sends one chunk or marker in each
@@ -497,9 +514,10 @@ Bursts of large boxes are absorbed by the input FIFO, as long as no table
 receives more hits than one for each cycle and its 16 credits (section 11).
 A primitive whose box covers w windows of 4 x 4 tiles, aligned to
 multiples of four, counts max(w - 8, 0) windows towards a burst. A burst of
-up to 248 such windows in all keeps ``prim_ready`` high when it starts at
-least 28 cycles after ``prim_ready`` has risen at the end of a hold and the
-primitives around it cover one window each. The design specification gives
+up to 248 such windows in all keeps ``prim_ready`` high when its first word
+is taken at least 28 edges after the first edge at which ``prim_ready`` is
+high again at the end of a hold, and the primitives around it cover one
+window each. The design specification gives
 the derivation in its section 1.3.
 
 11. Partition ports

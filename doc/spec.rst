@@ -80,11 +80,14 @@ none is cut.
 ---------------
 
 The unit takes one primitive per cycle while the boxes average under four
-tiles and the memory writer does not stall. A table takes one append per
-cycle whether its appends extend runs, close them or fill halves (section
-5.3). The testbench must measure at least 1.0 primitive per cycle on its
-sustained workload and on streams of closing appends and half fills in one
-table. The peak in one
+tiles and the memory writer does not stall. The rate is missed on streams
+with runs of large triangles, whose hits exhaust a table's credits for 26 to
+46 cycles, longer than the 32-word primitive FIFO covers. Draws of 3.9475
+and 3.8150 tiles per primitive in the sustained workload reach 0.9833 and
+0.9972 primitives per cycle. A table takes one append per cycle whether its
+appends extend runs, close them or fill halves (section 5.3). The testbench
+must measure at least 1.0 primitive per cycle on its sustained workload and
+on streams of closing appends and half fills in one table. The peak in one
 cycle is ``LANES`` windows (128 tile tests at 8 lanes), 16 appends and one
 chunk or marker.
 
@@ -103,7 +106,8 @@ which returns one credit in each cycle.
 Figure                                      Value
 ==========================================  ===============================
 unit back to one waiting word after a       30 cycles after the hold ends,
-hold of the walker                          28 after ``prim_ready`` rises
+hold of the walker                          28 edges after the first edge
+                                            with ``prim_ready`` high
 burst absorbed with ``prim_ready`` high     248 windows above the lanes'
                                             capacity
 31 primitives of 16 windows, then one of 9  ``prim_ready`` low for exactly
@@ -119,10 +123,11 @@ primitives and the walker never runs ahead of the source. With the unit
 back to one waiting word, it holds 31 more words with ``prim_ready`` high:
 the next slot, the second transit place and 29 FIFO places, because
 ``prim_ready`` falls one word early (interface specification, section 3.1).
-This gives 8 x 31 = 248 windows. The burst may start in any cycle from 28
-cycles after ``prim_ready`` has risen at the end of a hold. Whether a burst
-of more than 248 windows lowers ``prim_ready``, and for how long, depends on
-its shape, so the one-cycle figure is given for the named burst alone.
+This gives 8 x 31 = 248 windows. The burst's first word may be taken at
+any edge from 28 edges after the first edge at which ``prim_ready`` is high
+again at the end of a hold. Whether a burst of more than 248 windows lowers
+``prim_ready``, and for how long, depends on its shape, so the one-cycle
+figure is given for the named burst alone.
 Bursts whose hits exhaust a table's credits lower ``prim_ready`` until the
 table has caught up.
 
@@ -540,19 +545,19 @@ synchronizer stages take no reset, so that they keep tracking the far side
 while their own side is in reset.
 
 The fabric side of the configuration crossing has a dirty flag (set by a
-write to the ``SCREEN`` fields, cleared by the fabric reset), a holding
-register and the request. The holding register takes no reset and loads only
-while the handshake is idle, so its value is stable whenever the request is
-high. A transfer starts when the dirty flag or the core's need for a
+write that selects byte 0 or 1 of ``SCREEN``, cleared by the fabric reset),
+a holding register and the request. The holding register takes no reset and
+loads only while the handshake is idle, so its value is stable whenever the
+request is high. A transfer starts when the dirty flag or the core's need for a
 configuration is seen and the synchronized acknowledge is low. It loads the
 holding register, raises the request and clears the dirty flag. The request
 falls when the acknowledge is seen high, and the handshake is idle again
 once the acknowledge is seen low.
 
 The core side captures the holding register into a pending register when it
-sees the request. It applies the pending value only when the walker is
-between frames, that is, when no primitive has been walked since the last
-flush or core reset (interface specification, section 6.3). At that point it
+sees the request. It applies the pending value only when no frame is open,
+that is, when the walker has passed the last flush taken and no word has
+been taken since (interface specification, section 6.3). At that point it
 loads the walker's configuration and raises the acknowledge. If the request
 falls before the value is applied, a fabric reset has aborted the transfer,
 and the core drops the pending value. The acknowledge falls when the request
@@ -737,9 +742,15 @@ timing needs them, must stay at or below 32% of the cells.
 
 ``core_rst_n`` may be asserted at any time. Both its assertion and its
 release pass the two-stage synchronizer of ``bin_reset``, and every core
-register takes the synchronized reset synchronously. ``prim_ready`` and
-``chunk_valid`` therefore change only at clock edges. The banks take the
-same reset through two further registers, the same for all banks.
+register takes the synchronized reset synchronously. Counted from the fall
+of ``core_rst_n``, the synchronizer's output falls at the second
+``core_clk`` edge (the third when the first stage misses the fall), and the
+next edge is the first at which the core is held in reset. ``prim_ready``
+is the input stage's ready register, and ``chunk_valid`` the last merge
+stage's valid register, each ANDed with that output. Both change only at
+clock edges and are low from the first edge in reset until after the
+release, as the interface specification requires in section 8.1. The banks
+take the same reset through two further registers, the same for all banks.
 
 A core reset alone clears the input FIFO, walker, lanes, credits, banks,
 merge chain and the core side of both crossings. Everything in flight is
@@ -1077,11 +1088,12 @@ sustained workload    several frames of a stated mix averaging under four tiles,
                       average lies between 3.8 and 4.0 tiles, at four more
                       seeds; every draw at one primitive per cycle
 burst                 a hold of the walker behind a flush sweep, then
-                      primitives of one window each and, from 28 cycles
-                      after ``prim_ready`` rises, a burst 248 windows above
-                      the lanes' capacity (section 1.3) with ``prim_ready``
-                      high throughout, among them a mixed burst with
-                      primitives of five windows, and the named burst of
+                      primitives of one window each and, taken from 28
+                      edges after the first edge with ``prim_ready`` high,
+                      a burst 248 windows above the lanes' capacity
+                      (section 1.3) with ``prim_ready`` high throughout,
+                      among them a mixed burst with primitives of five
+                      windows, and the named burst of
                       249 windows with ``prim_ready`` low for exactly one
                       cycle, which ``INPUT_STALLS`` counts. The hits of the
                       burst and of the words around it leave every table
