@@ -80,10 +80,10 @@ reason = "the stall counts are held on the core side with the marker count, in t
 
 [[crossing]]
 scheme = "static"
-from   = ["g_bank[*].u_bank.chunk_data"]
+from   = ["g_bank[*].u_bank.chunk_data[60]", "g_bank[*].u_bank.chunk_data[61]", "g_bank[*].u_bank.chunk_data[62]", "g_bank[*].u_bank.chunk_data[124]", "g_bank[*].u_bank.chunk_data[125]", "g_bank[*].u_bank.chunk_data[126]", "g_bank[*].u_bank.chunk_data[188]", "g_bank[*].u_bank.chunk_data[189]", "g_bank[*].u_bank.chunk_data[190]", "g_bank[*].u_bank.chunk_data[252]", "g_bank[*].u_bank.chunk_data[253]", "g_bank[*].u_bank.chunk_data[254]"]
 to     = ["g_merge[*].u_merge.east_data", "g_merge[*].u_merge.skid_data"]
 modes  = ["func"]
-reason = "bits 62 to 60 of every list entry are reserved and tied low inside the partition, so its timing view has no arc for them (interface specification, section 4.1); the other bits are timed on core_clk"
+reason = "bits 62 to 60 of every list entry are reserved and tied low inside the partition, so its timing view has no arc for them (interface specification, section 4.1)"
 
 [[crossing]]
 scheme = "static"
