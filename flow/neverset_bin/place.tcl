@@ -70,6 +70,70 @@ global_placement -timing_driven -routability_driven -density $place_density
 run_hook global_placement
 
 # ----------------------------------------------------------------------------
+# Primitive input register
+# ----------------------------------------------------------------------------
+
+# Each input register bit fans out to the 32 FIFO entries along the spine,
+# so timing-driven placement pulls some bits far from their west pins, where
+# the port budget can't carry the wire. They go into columns beside their
+# pins, and the long wire falls on the register-to-FIFO paths, which have
+# the whole cycle.
+# The cells from a pin to its register bit: the bit, then any buffers or
+# inverters that placement put in front of it, up to the pin's net.
+proc input_chain {inst} {
+  set chain [list $inst]
+  set iterm [$inst findITerm D]
+  while {$iterm ne "NULL" && [set net [$iterm getNet]] ne "NULL"} {
+    if {[llength [$net getBTerms]] == 1} {
+      return [list [lindex [$net getBTerms] 0] $chain]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell   [$driver getInst]
+    set inputs {}
+    foreach other [$cell getITerms] {
+      if {[$other isInputSignal] && ![$other isOutputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    lappend chain $cell
+    set iterm [lindex $inputs 0]
+  }
+  return {}
+}
+
+set input_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_prim_in.in_*} [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    set found [input_chain $inst]
+    if {$found ne {}} {
+      lassign $found bterm chain
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend input_flops [list [$pin_box yCenter] $chain]
+    }
+  }
+}
+
+set input_columns 8
+set input_pitch   1.6
+set column        0
+foreach entry [lsort -integer -index 0 $input_flops] {
+  lassign $entry pin_y chain
+  set x [expr {round(($margin + 1.0 + $column * $input_pitch) * $dbu)}]
+  foreach cell $chain {
+    $cell setLocation $x $pin_y
+    $cell setPlacementStatus PLACED
+  }
+  set column [expr {($column + 1) % $input_columns}]
+}
+puts "placed [llength $input_flops] input register bits beside their pins"
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
