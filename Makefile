@@ -140,6 +140,19 @@ build/signoff_drc/%.verdict: $(PNR_DIR)/bin_bank/final.gds $(PNR_DIR)/neverset_b
 	echo "$$level seed $$seed: $$(tail -1 build/signoff_drc/$*.log)" > $@.new; \
 	grep -q "SIGNOFF PARTIAL" $@.new && mv $@.new $@ || { cat $@.new; exit 1; }
 
+# The top's IR drop with its M9 straps fed only at bumps on the array that
+# scripts/feed_points.py gives, as a figure for the GPU's budget. Sign-off
+# holds each strap at the supply over its whole length, so this run stands
+# outside sign-off and CI, and its verdict on the top's share is reported as
+# it comes.
+.PHONY: ir-bumps
+ir-bumps: $(PNR_DIR)/neverset_bin/2_pdn.def
+	@mkdir -p build/ir_bumps
+	{ echo 'include = "signoff/neverset_bin.toml"'; echo; python3 scripts/feed_points.py $<; } \
+	  > build/ir_bumps/neverset_bin_bumps.toml
+	$(SIGNOFF) run build/ir_bumps/neverset_bin_bumps.toml --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out build/ir_bumps/signoff
+
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
 # ----------------------------------------------------------------------------
