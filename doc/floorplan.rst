@@ -75,16 +75,20 @@ handshake pins, whose inside budget is short.
 ============
 
 Banks 0 to 3 stand north of the spine in R0, and banks 4 to 7 south of it
-in MX, so that both rows face the spine with their port edges. Bank b stands
-in column b mod 4, so the merge stage under each column takes banks c and
-c + 4. Data flows west to east along the spine: the input stage at the west
-end beside the primitive pins, the walker, lanes and ``bin_issue`` at the
-centre, one merge stage under each column, and the output stage at the east
-end beside the chunk pins. The AHB pins and ``fabric_clk`` take the middle
-40 um of the north edge and reach the register block at the centre of the
-spine through the middle channel. ``core_clk`` and ``core_rst_n`` enter at
-the southwest corner, beside the clock controller. The channels and margins
-hold soft blockages, so that only buffers are placed there.
+in MX, so that both rows face the spine with their port edges. Bank b
+stands in column b mod 4, so the merge stage under each column takes banks
+c and c + 4. Data flows west to east along the spine: the input stage at
+the west end beside the primitive pins, the walker, lanes and
+``bin_issue`` at the centre, one merge stage under each column, and the
+output stage at the east end beside the chunk pins. The bits of the input
+register are placed in columns beside their pins after global placement,
+because timing-driven placement pulls them towards their 32 FIFO entries
+along the spine, where the 410 ps input budget can't carry the wire. The
+AHB pins and ``fabric_clk`` take the middle 40 um of the north edge and
+reach the register block at the centre of the spine through the middle
+channel. ``core_clk`` and ``core_rst_n`` enter at the southwest corner,
+beside the clock controller. The channels and margins hold soft blockages,
+so that only buffers are placed there.
 
 .. figure:: images/neverset_bin_final.png
    :width: 70%
