@@ -994,7 +994,7 @@ the spine.
 The static IR-drop limit is 3% of the supply on each rail. Because the drop
 inside a partition adds to that of the top, the limit is shared as 1.0%
 inside a partition, from its M6 supply pins to its cells and macros, and
-2.0% in the top, from its feed points to the partition pins and its own
+2.0% in the top, from its M9 straps to the partition pins and its own
 cells. At the typical supply of 0.70 V these are 7 mV and 14 mV.
 
 The macro power estimates are given in the following table.
@@ -1008,8 +1008,14 @@ total                             15.6 mW     124.8 mW
 ======================  ========  ==========  ==============
 
 The partition grid has M1 rails, M5 and M6 straps, and supply pins on M6.
-The top is fed at bump points on M9, which the sign-off configuration names,
-and steps down through M9 and M8 to the partition pins.
+The top's supply pins are its M9 straps, and its grid steps down through M8
+and M7 to the partition pins. The top's share is measured with each M9 strap
+held at the supply over its whole length, so the drop along M9 from the
+GPU's bumps to the straps is not included and must be budgeted at the GPU
+level. Fed only at bumps on a 43.2 um array, VDD and VSS in a checkerboard
+on the nearest strap of each net, the top's drop is 3.56% of the supply on
+VDD and 17.2% on VSS, whose worst cell is the clock root buffer at the
+southwest corner, below the array's first row (run 014c).
 
 The top's IR-drop analysis loads each partition instance with the total
 power of that partition from its own sign-off run, cells and SRAMs, on the
@@ -1284,8 +1290,9 @@ first synthesis will be filled in then.
   (1.07:1).
 * Utilization is read as macros and cells over the outline, as section 8.1
   uses it. Cells alone over the area left by the macros would be 38%.
-* The feed points of the top's grid on M9 are named in the sign-off
-  configuration and not in this document.
+* The top's IR-drop figure holds each M9 strap at the supply over its whole
+  length. The drop along M9 from the GPU's bumps is left to the GPU's budget
+  (section 10).
 * Whether synchronizer stages are scanned is left to the stitching, within
   the rule of section 7.
 * No memory test is planned. The macros are not on the scan chains.
