@@ -146,15 +146,15 @@ The block's total power comes from its sign-off run on the workload of its
 testbench, and the partitions' share is taken from their own runs. The
 block's supply pins are its M9 straps, 1.6 um wide at a 21.6 um pitch for
 each net, and the GPU's grid must hold each strap at the supply over its
-whole length. The block's static IR drop is held to 2.0% of the supply from
-the straps so held to the partition pins, and to 1.0% inside each partition,
-so the 3% covers the drop from the M9 straps to the cells. The drop along M9
-from the GPU's bumps, in the GPU's grid and in the package is not included
-and must be budgeted at the GPU level. Fed only at bumps on a 43.2 um array,
-VDD and VSS in a checkerboard on the nearest strap of each net, the block's
-drop is 3.56% of the supply on VDD and 17.2% on VSS (``make ir-bumps``, run
-014c), whose worst cell is the clock root buffer at the southwest corner, below
-the array's first row.
+whole length. The block's static IR drop is held to 2.0% of the supply
+from the straps so held to the partition pins, and to 1.0% inside each
+partition, so the 3% covers the drop from the M9 straps to the cells. The
+drop along M9 from the GPU's bumps, in the GPU's grid and in the package
+is not included and must be budgeted at the GPU level. Fed only at bumps
+on a 43.2 um array, VDD and VSS in a checkerboard on the nearest strap of
+each net, the block's drop is 3.56% of the supply on VDD and 17.2% on VSS
+(``make ir-bumps``, run 014c), whose worst cell is the clock root buffer
+at the southwest corner, below the array's first row.
 
 7. Hand-off views
 =================
