@@ -42,19 +42,19 @@ neverset_bin,bench_wave_prims_per_cycle,1
 neverset_bin,bench_workload_seed2_lost_cycles,0
 neverset_bin,bench_workload_seed2_prims_per_cycle,1
 neverset_bin,bench_workload_seed2_window_input_stalls,0
-neverset_bin,cell_area_um2,13430.8
+neverset_bin,cell_area_um2,13179.9
 neverset_bin,core_area_um2,157552
 neverset_bin,die_area_um2,157849
 neverset_bin,excepted_endpoints,306
 neverset_bin,exceptions,18
-neverset_bin,hold_slack_ns,0.007308
+neverset_bin,hold_slack_ns,0.009677
 neverset_bin,max_delays_ns,0.909
 neverset_bin,period_ns,0.909
-neverset_bin,power_mw,472.675
-neverset_bin,setup_slack_ns,0.013816
-neverset_bin,synth_cells,62654
+neverset_bin,power_mw,472.688
+neverset_bin,setup_slack_ns,0.016118
+neverset_bin,synth_cells,62858
 neverset_bin,timed_endpoints,77310
-neverset_bin,wire_length_um,1.17303e+06
+neverset_bin,wire_length_um,1.11719e+06
 neverset_bin_eco,bench_append_latency,10
 neverset_bin_eco,bench_append_latency_after_fill,10
 neverset_bin_eco,bench_append_latency_spread,0
