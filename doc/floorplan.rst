@@ -93,7 +93,7 @@ so that only buffers are placed there.
 .. figure:: images/neverset_bin_final.png
    :width: 70%
 
-   Routed top level of run 011: eight partitions in two rows around the
+   Routed top level of run 014: eight partitions in two rows around the
    spine.
 
 4. Power grid
@@ -148,7 +148,7 @@ The top crosses the partitions on M7.
 ===================
 
 The figures measured on the layouts are given in the following table. They
-come from release run 011 of both levels, and the clock figures from the
+come from recording run 014 of both levels, and the clock figures from the
 clock check on the flat routed design of that run, so the insertion delay
 is that of every register of both levels. The SRAMs have typical timing
 views only, so their paths and power are estimates.
@@ -158,15 +158,16 @@ Figure                             Partition           Top
 =================================  ==================  ==================
 utilization                        62.5%               --
 die aspect, widest channel         --                  1.065, 12.0 um
-setup slack at SS                  +39.9 ps            +20.1 ps
-hold slack at FF                   +12.6 ps            +7.1 ps (shift)
+setup slack at SS                  +39.9 ps            +16.1 ps
+hold slack at FF                   +12.6 ps            +9.7 ps
 IR drop, VDD and VSS               0.635%, 0.637%      1.21%, 1.22%
-insertion delay at SS (FF)         --                  517 ps (331 ps)
-clock skew at SS                   13.3 ps             50.1 ps
-port register skew at SS           8.0 ps              11.9 ps
-overflow at the last global route  0                   0
+insertion delay at SS (FF)         --                  557 ps (369 ps)
+clock skew at SS                   13.4 ps             80.6 ps
+port register skew at SS           8.0 ps              19.8 ps
+overflow at the last global route  0                   2 tracks
 router violations                  0                   0
-power on the workload, TT          55.9 mW             471.0 mW
+power on the workload, TT          55.9 mW             472.7 mW
 =================================  ==================  ==================
 
-The partition's drop and the top's add to 1.86% of the 3% allowed.
+The partition's drop and the top's add to 1.86% of the 3% allowed, with
+each of the top's M9 straps held at the supply over its whole length.
