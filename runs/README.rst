@@ -46,6 +46,9 @@ Run    Commit    Level           Stage         WNS (ps)   TNS (ps)     Hold     
 013    1cb21ec   neverset_bin    not ended     +13.8      0            +7.3      7 tracks  --     --
 013b   7e4ee8f   neverset_bin    sign-off      +13.8      0            +7.3      7 tracks  0      13,431
 013d   cf1d71b   bin_bank        release       +39.9      0            +12.6     0         0      2,679
+014a   2bbc0d9   neverset_bin    GDS           -32.0      -139.1       +13.2     1 track   --     --
+014    bc7cf68   bin_bank        sign-off      +39.9      0            +12.6     0         0      2,679
+014    bc7cf68   neverset_bin    sign-off      +16.1      0            +9.7      2 tracks  0      13,180
 =====  ========  ==============  ============  =========  ===========  ========  ========  =====  ==========
 
 Run 002a placed a bank from which synthesis had removed two list SRAMs
@@ -115,3 +118,13 @@ partition's release run on the same build (record 013, section 7). None of
 them changed the layouts. The top's overflow is that of its last global route
 before detailed routing, which then left no violation, and its hold figure
 is the lower of its two modes.
+
+Run 014 is the recording run of the core reset change, on a clean checkout
+whose build folder began empty (record 014). The top was laid out again,
+with its input register beside its pins, and is SIGNOFF OPEN on the pending
+rate goal alone; the partition is that of release 1.3 byte for byte. Run
+014a is the first layout of the change, whose final stage missed setup on
+the input ports and which was not signed off; its figures are those of the
+layout flow. Runs 014b are trials of the power and IR checks alone with
+feed points on M9, and run 014c is ``make ir-bumps`` on run 014's layout
+(record 014, section 4). They have no layout figures.
