@@ -9,57 +9,56 @@ the memory writer as 256-bit chunks. It is built in ASAP7 for 1.1 GHz, as a
 shared top (`neverset_bin`) around eight copies of one hardened bank
 partition (`bin_bank`), with 80 SRAM macros.
 
-![Routed top level of release 1.3: eight bank partitions around the spine](doc/images/neverset_bin_final.png)
+![Routed top level of the release 1.3 candidate: eight bank partitions around the spine](doc/images/neverset_bin_final.png)
 
-The picture shows the routed top of run 013: the eight partitions in two
+The picture shows the routed top of run 014: the eight partitions in two
 rows facing the 60 um spine that holds the top's logic and its buses. The
 partition's own picture is in the floorplan note (`doc/floorplan.rst`).
 
 ## Status
 
-Release 1.3 stands as a candidate and is **not signed off**: its top gives
-SIGNOFF OPEN on one pending goal. It takes two primitive words per cycle
-behind a 32-word primitive FIFO, so that the FIFO runs down after a flush
-sweep and absorbs bursts of large boxes (design specification, sections
-1.3 and 5.9; design review, section 8). The partition did not change.
+The release 1.3 candidate is **not signed off**: its top gives SIGNOFF OPEN
+on one pending goal, the sustained rate. It takes two primitive words per
+cycle behind a 32-word primitive FIFO (design specification, sections 1.3
+and 5.9). Since run 013, a core reset lowers `prim_ready` and `chunk_valid`
+at the first edge at which the core is held in reset, so no word is taken
+and no chunk is sent from that edge (interface specification, section 8.1),
+and the top was laid out again with its input register beside its pins.
+The partition did not change.
 
-Run 013, the recording run, was made on a clean checkout whose build folder
-began empty (record in `runs/013-release.rst`). The partition gave SIGNOFF
-PASS (28 checks passed), with its GDS unchanged byte for byte since release
-1.1 (SHA-256 719470a2...162293). The top's whole run was made again on the
-same build (run 013b, commit 7e4ee8f) and gave SIGNOFF OPEN: 28 checks
-passed, and the goals check is open on the rate goal that `signoff/pending`
-lists. Two of the twenty workload draws stay below one primitive per cycle
-(draw 10 at 0.9833 and near-limit draw 20 at 0.9972). The top's DRC passed
-on its own draw and on each of the nine other draws of `make drc-seeds`
-(run 013c). The flat timing, clock and target checks passed on the run's
-layouts and each rejected its bad input. `make handoff` wrote the 24
+Run 014, the recording run, was made on a clean checkout of commit bc7cf68
+whose build folder began empty (record in `runs/014-release.rst`). The
+partition gave SIGNOFF PASS (28 checks passed), with its GDS unchanged byte
+for byte since release 1.1 (SHA-256 719470a2...162293). The top gave
+SIGNOFF OPEN: 28 checks passed, and the goals check is open on the rate
+goal that `signoff/pending` lists. Two of the twenty workload draws stay
+below one primitive per cycle (draw 10 at 0.9833 and near-limit draw 20 at
+0.9972). The static crossing entry of the top now names only the reserved
+bits of the partitions' chunk output, and the crossing check passed with
+it. The top's IR figure holds each M9 strap at the supply over its whole
+length; the drop along M9 from the GPU's bumps is left to the GPU's budget
+(integration notes, section 6), and `make ir-bumps` gives it for one bump
+array (run 014c). The top's DRC passed on its own draw of the run, and on
+draws 1 and 2 of `make drc-seeds`; draws 3 to 9 were not run. The flat
+timing, clock and target checks passed on the run's layouts and each
+rejected its bad input, and the equivalence, four-state reset, scan shift
+and stall count checks passed on its netlists. `make handoff` wrote the 24
 hand-off files, whose constraints read cleanly alone and whose bad
-constraints failed. The release run with the release bars was made at the
-partition (run 013d, SIGNOFF PASS, 29 checks passed, its record check 25
-of 25 items). It was not made at the top, because the release bars fail on
-any open item and the top cannot pass them while the rate goal is
-pending.
+constraints failed. The release run with the release bars was not made at
+the top, because the release bars fail on any open item.
 
 Release 1.2 (commit 59ebab7) is the last signed-off release; release 1.1 is
 commit 6d8731d and release 1.0 is commit d416e53. Release 1.2 was made as
-an ECO on the routed top of release 1.1 and is rebuilt from its own commit:
-there, `make signoff` applies `eco/rtl.patch` and `eco/tb.patch` to a copy
-in `build/eco/src`, synthesizes it, patches the netlist with
-`scripts/eco_patch.py` (`scripts/eco.mk`), lays the change out with
-`flow/neverset_bin/eco_place.tcl` and `flow/neverset_bin/eco_route.tcl`
-(settings in `flow/settings/neverset_bin_eco.tcl`) and signs the changed
-top off with `signoff/neverset_bin_eco.toml`. The four-state checks of that
-changed design, `make eco-xcheck` and `make eco-stalls-scan`, were added
-after 59ebab7 and last stand in commit 9b007ab. From release 1.3 on, the
-change is part of `rtl/` and `tb/`, and the top is laid out again from its
-floorplan by the normal stages.
+an ECO on the routed top of release 1.1 and is rebuilt from its own commit.
+Its patches, netlist patch script, layout stages and sign-off configuration
+are kept in `eco/`, at the paths they had then, and run at commit 9b007ab,
+which adds the changed design's four-state checks (`eco/README.rst`). No
+make rule or CI step of this commit reads them.
 
 The targets and the measured results are given in the following table.
-The figures are those of run 013 (build of commit 1cb21ec, the top's
-sign-off run 013b at commit 7e4ee8f) and of the checks that ran on its
-layouts, which the working checkout's layouts equal byte for byte; rows
-that name another run come from it.
+The figures are those of run 014 (clean checkout of commit bc7cf68) and of
+the checks that ran on its layouts, which the working checkout's layouts
+equal byte for byte; rows that name another run come from it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,23 +68,23 @@ that name another run come from it.
 | Append latency, input register to state write | <= 12 cycles, equal for all banks; 10 after half fills (section 5.3) | 10, spread 0 over 16 tables; 10 after fills in every table | bench `test=latency`, `test=review` |
 | `STALLS` and `ID` | as interface section 6.2 | every read of every run checked against the reference model within the lag (largest 18.87 ns); every case of design specification section 12.1; the scan case also in four states on the RTL and the routed netlists | bench `test=stalls`; `make stalls-scan` |
 | Rate after a stall of `chunk_ready` (no limit) | -- | 0.922, 0.906, 0.828 appends per cycle over the 64 cycles after holds of 1, 4 and 16 cycles | bench `test=stalls` |
-| Bench, gatesim, coverage, mutants | pass | bench 16 of 16 items at the top and 14 of 14 at the partition; coverage 100% of lines and branches at both levels (689 and 310 at the top); mutants at the top 100% of all and of the control mutants (2 of 2 items), at the partition 29 of 30 and 18 of 20; gatesim 22 of 22 at the partition and 24 of 24 at the top | 013, 013b |
-| Setup slack, SS | >= 0 | partition +39.9 ps; top +13.8 ps (func), +605.8 ps (shift); flat +6.02 ps (func), +605.9 ps (shift) | 013 |
-| Hold slack, FF | >= 0 | partition +12.6 ps; top +7.3 ps (func and shift); flat +2.81 ps (func and shift) | 013 |
-| Insertion delay | <= 650 ps | 565.2 ps at SS (382.3 ps at FF) | 013, clock check |
-| Clock skew | 60 ps partition, 120 ps hierarchy | 13.3 ps and 90.5 ps at SS (flop arrivals) | 013, clock check |
-| Router violations | 0 | 0 at both levels (routing check) | 013, 013b |
-| DRC, LVS | clean | partition clean; top LVS clean, top DRC clean on its own draw of 328 windows and on each of the nine other draws | 013, 013b, 013c |
-| IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.64%, top 1.21% | 013 |
-| Power on the workload, TT | (no limit) | partition 55.9 mW; the top's own cells 25.7 mW; the whole design 472.7 mW with eight partitions | 013, 013b |
-| Partition outline | at most 14,460 um2, 62% utilization | 14,238 um2, 62.52% | 013, targets |
-| Die | at most 160,000 um2, aspect <= 1.5 | 157,848 um2, aspect 1.065 (384.96 x 410.04 um) | 013, targets |
+| Bench, gatesim, coverage, mutants | pass | bench 16 of 16 items at the top, with the core reset case at eight phases, and 14 of 14 at the partition; coverage 100% of lines and branches at both levels (689 and 310 at the top); mutants at the top 100% of all and of the control mutants (2 of 2 items), at the partition 29 of 30 and 18 of 20; gatesim 22 of 22 at the partition and 24 of 24 at the top | 014 |
+| Setup slack, SS | >= 0 | partition +39.9 ps; top +16.1 ps (func), +477.0 ps (shift); flat +11.92 ps (func), +477.05 ps (shift) | 014 |
+| Hold slack, FF | >= 0 | partition +12.6 ps; top +9.7 ps (func and shift); flat +9.68 ps (func and shift) | 014 |
+| Insertion delay | <= 650 ps | 557.0 ps at SS (369.3 ps at FF) | 014, clock check |
+| Clock skew | 60 ps partition, 120 ps hierarchy | 13.4 ps and 80.6 ps at SS (flop arrivals) | 014, clock check |
+| Router violations | 0 | 0 at both levels (routing check) | 014 |
+| DRC, LVS | clean | partition clean; top LVS clean, top DRC clean on its own draw of 328 windows and on draws 1 and 2 of `make drc-seeds` | 014, 014 drc-seeds |
+| IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.64%; top 1.21% (VDD) and 1.22% (VSS) with each M9 strap held at the supply over its whole length. Fed only at bumps on a 43.2 um array: 3.56% and 17.2%, left to the GPU's budget | 014, 014c (`make ir-bumps`) |
+| Power on the workload, TT | (no limit) | partition 55.9 mW; the top's own cells 25.7 mW; the whole design 472.7 mW with eight partitions | 014 |
+| Partition outline | at most 14,460 um2, 62% utilization | 14,238 um2, 62.52% | 014, targets |
+| Die | at most 160,000 um2, aspect <= 1.5 | 157,848 um2, aspect 1.065 (384.96 x 410.04 um) | 014, targets |
 | Plain channels | <= 12 um | 12.0 um | targets |
 | SLVT share | <= 32% of cells | 0% at both levels | targets |
-| Equivalence, netlist to RTL | proved | both levels' final netlists proved against the synthesized netlists and the RTL | 013 (`equiv`, `rtl`) |
-| Cells, whole design | planned 196,500 (design specification, section 1.2; estimate 286,000) | 209,290 (top 83,122, partition 15,771 x 8) placed logic cells | 013, targets |
-| Scan shift | a pattern through every chain | 19 chains of the top with the banks linked (chains 16 and 17 now 8,674 flops each, chain 18 112), 2 of the partition: pass | CI `scan-shift` |
-| Four-state reset | no unknown control output after each reset | pass on the RTL and the synthesized and routed netlists | CI `xcheck` |
+| Equivalence, netlist to RTL | proved | both levels' final netlists proved against the synthesized netlists and the RTL | 014 (`equiv`, `rtl`, `make layout-equivalence`) |
+| Cells, whole design | planned 196,500 (design specification, section 1.2; estimate 286,000) | 207,307 (top 81,139, partition 15,771 x 8) placed logic cells | 014, targets |
+| Scan shift | a pattern through every chain | 19 chains of the top with the banks linked, 2 of the partition: pass | 014, `make scan-shift` |
+| Four-state reset | no unknown control output after each reset | pass on the RTL and the synthesized and routed netlists | 014, `make xcheck` |
 | Protocol models | no error | both models pass (release 1.1; the change does not touch the append protocol) | `make model` |
 
 ## Open items and weaknesses
@@ -106,9 +105,20 @@ The following items are open or known weak, and are written down.
 - Release 1.3 is not signed off. The top gives SIGNOFF OPEN on the rate
   goal above, and its release run was not made, since the release bars
   fail on any open item.
+- The top's IR share is met with each M9 strap held at the supply over its
+  whole length, which the GPU's grid must provide. Fed only at bumps on a
+  43.2 um array, the top's drop is 3.56% on VDD and 17.2% on VSS (run
+  014c), above its 2.0% share; the integration notes leave the drop along
+  M9 to the GPU's budget. A trial grid with 2.0 um M8 and M9 straps at half
+  the pitch brought the bump-fed drop to 4.95% and was not adopted (record
+  014, section 4).
+- DRC draws 3 to 9 of `make drc-seeds` were not run on the relaid top. Its own draw in run 014 and draws 1 and 2 passed.
+- The core reset case runs on the RTL, where the first synchronizer stage
+  never misses the fall of `core_rst_n`; a fall inside its setup window,
+  after which the ports fall one edge later, is not simulated.
 - The pin placer moved pins of the top within their groups (commit
-  6cf2ead), where the release asked for the pin plan of 1.2. Groups, edges,
-  layers and budgets are unchanged.
+  6cf2ead, and again in the layout of run 014), where the release asked for
+  the pin plan of 1.2. Groups, edges, layers and budgets are unchanged.
 - Design review, section 8: the FIFO was not moved beside the walker
   (finding 45); the spine routes clean with 6% of the die above the capacity
   of detailed routing at global route. The directed case of finding 47 is
@@ -129,9 +139,8 @@ The following items are open or known weak, and are written down.
   estimates at SS and FF, and their power is the specification's estimate.
 - At a flush, a table that has ended its sweep holds the next frame's
   appends until the bank's marker is queued (design review, finding 29).
-- Mutant survivors: none at the top (30 of 30 and 20 of 20 in the CI
-  step's run on the working checkout); at the partition in run 013
-  mutants 21, 98 and 106, the cleared-word bit, the direct write beside a
+- Mutant survivors: none at the top (30 of 30 and 20 of 20 in run 014);
+  at the partition in run 014 mutants 21, 98 and 106, the cleared-word bit, the direct write beside a
   read and the push place of a full read queue, as in release 1.1 (record 011 gives the argument for
   each). The read-queue bound stands as an assertion bound into every list
   port by its own run (`make list-queue-check`).
@@ -157,6 +166,7 @@ The following items are open or known weak, and are written down.
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `doc/` | specification, interface, design review, integration notes, floorplan note, pin plan |
 | `runs/` | run table, run records and `signoff.csv` |
+| `eco/` | the files of the release 1.2 change on the routed top of release 1.1, which run at commit 9b007ab and no make rule reads (`eco/README.rst`) |
 | `tools/` | tool-specific make rules, scripts and notes (see `tools/README.rst`) |
 
 ## Building and testing
@@ -173,9 +183,9 @@ sign-off checks on the placed databases, equivalence of the last layout
 netlists with the RTL, the reset and scan shift checks, the stall counts'
 scan case in the four-state simulator on the RTL and the routed netlists,
 the read-queue bound, and the bad inputs of the project's own checks (18
-steps). CI passed on commit 7e4ee8f in 68 minutes. The commits after it
-change documents, the pin plan's script and the run table, and no CI dry
-run was made of them.
+steps). Its command passed all 18 steps on a clean clone of commit d64a05d
+in 34 minutes. The commits after it change documents, the run table and the
+picture.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the whole
 sign-off of the partition and of the top, followed by the flat timing and
@@ -188,7 +198,10 @@ at SS, TT and FF, netlists, SPEF and stand-alone constraints) and reads the
 constraints alone in a plain timer. The integration notes, section 7, list
 the files; the pin plan is `doc/pin_plan.rst` (`make pin-plan`). `make
 drc-seeds` runs the DRC check of the top again with nine other draws of
-windows, each into its own folder.
+windows, each into its own folder. `make ir-bumps` runs the top's power and
+IR checks with its M9 straps fed only at bumps on a 43.2 um array
+(`scripts/feed_points.py`), outside sign-off and CI; its IR items fail
+against the top's share, and the figures are for the GPU's budget.
 
 The project needs the `signoff` command, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, `patch` and the
