@@ -1115,7 +1115,10 @@ resets                each reset alone and in mid-traffic at its minimum
                       length, both together and overlapping, from a random
                       start state, the fabric reset in each cycle of a
                       configuration transfer, an access in the first cycle
-                      after each reset
+                      after each reset, and the core reset at several phases
+                      with a word offered and ``prim_ready`` high, with
+                      nothing taken or sent from the first edge in reset and
+                      the held word taken first after the release
 flush                 back-to-back flushes of empty frames under output stall,
                       a flush with every table full and ``chunk_ready`` low
 random                random traffic with random ``chunk_ready``
