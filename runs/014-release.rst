@@ -254,6 +254,8 @@ Draw   Jobs  Time      Verdict   Markers in unjudged rules
 =====  ====  ========  ========  ==========================
 1      7     33 min    PASS      248,262
 2      7     34 min    PASS      254,018
+3      7     36 min    PASS      256,963
+4      7     35 min    PASS      253,608
 =====  ====  ========  ========  ==========================
 
 9. Not checked or open
@@ -268,8 +270,8 @@ Draw   Jobs  Time      Verdict   Markers in unjudged rules
   on VDD and 17.2% on VSS (run 014c), above the 2.0% share, and the
   documents leave the drop along M9 to the GPU's budget. The trial grid of
   section 4 lowered the bump-fed drop to 4.95% and was not adopted.
-* DRC draws 1 and 2 of ``make drc-seeds`` ran on run 014's GDS in the
-  recording run's clone and passed; draws 3 to 9 were not run in the
+* DRC draws 1 to 4 of ``make drc-seeds`` ran on run 014's GDS in the
+  recording run's clone and passed; draws 5 to 9 were not run in the
   session's time.
 * The new reset case runs on the RTL in simulation, where the first
   synchronizer stage never misses the fall of ``core_rst_n``. The case of a
