@@ -246,8 +246,9 @@ RTL and the routed netlists.
 =======================
 
 The DRC draws of ``make drc-seeds`` ran on run 014's GDS in the
-recording run's clone, two at a time, after the run. Their results are
-given in the following table.
+recording run's clone after the run, draws 1 to 4 two at a time and
+the others five at a time. Their results are given in the following
+table.
 
 =====  ====  ========  ========  ==========================
 Draw   Jobs  Time      Verdict   Markers in unjudged rules
@@ -256,6 +257,11 @@ Draw   Jobs  Time      Verdict   Markers in unjudged rules
 2      7     34 min    PASS      254,018
 3      7     36 min    PASS      256,963
 4      7     35 min    PASS      253,608
+5      3     83 min    PASS      252,093
+6      3     85 min    PASS      254,899
+7      3     84 min    PASS      255,174
+8      3     85 min    PASS      253,362
+9      3     84 min    PASS      251,784
 =====  ====  ========  ========  ==========================
 
 9. Not checked or open
@@ -270,9 +276,6 @@ Draw   Jobs  Time      Verdict   Markers in unjudged rules
   on VDD and 17.2% on VSS (run 014c), above the 2.0% share, and the
   documents leave the drop along M9 to the GPU's budget. The trial grid of
   section 4 lowered the bump-fed drop to 4.95% and was not adopted.
-* DRC draws 1 to 4 of ``make drc-seeds`` ran on run 014's GDS in the
-  recording run's clone and passed; draws 5 to 9 were not run in the
-  session's time.
 * The new reset case runs on the RTL in simulation, where the first
   synchronizer stage never misses the fall of ``core_rst_n``. The case of a
   fall inside the stage's setup window, after which the reset takes effect

@@ -39,13 +39,13 @@ it. The top's IR figure holds each M9 strap at the supply over its whole
 length; the drop along M9 from the GPU's bumps is left to the GPU's budget
 (integration notes, section 6), and `make ir-bumps` gives it for one bump
 array (run 014c). The top's DRC passed on its own draw of the run, and on
-draws 1 to 4 of `make drc-seeds`; draws 5 to 9 were not run. The flat
-timing, clock and target checks passed on the run's layouts and each
-rejected its bad input, and the equivalence, four-state reset, scan shift
-and stall count checks passed on its netlists. `make handoff` wrote the 24
-hand-off files, whose constraints read cleanly alone and whose bad
-constraints failed. The release run with the release bars was not made at
-the top, because the release bars fail on any open item.
+each of the nine other draws of `make drc-seeds`. The flat timing, clock
+and target checks passed on the run's layouts and each rejected its bad
+input, and the equivalence, four-state reset, scan shift and stall count
+checks passed on its netlists. `make handoff` wrote the 24 hand-off files,
+whose constraints read cleanly alone and whose bad constraints failed. The
+release run with the release bars was not made at the top, because the
+release bars fail on any open item.
 
 Release 1.2 (commit 59ebab7) is the last signed-off release; release 1.1 is
 commit 6d8731d and release 1.0 is commit d416e53. Release 1.2 was made as
@@ -74,7 +74,7 @@ equal byte for byte; rows that name another run come from it.
 | Insertion delay | <= 650 ps | 557.0 ps at SS (369.3 ps at FF) | 014, clock check |
 | Clock skew | 60 ps partition, 120 ps hierarchy | 13.4 ps and 80.6 ps at SS (flop arrivals) | 014, clock check |
 | Router violations | 0 | 0 at both levels (routing check) | 014 |
-| DRC, LVS | clean | partition clean; top LVS clean, top DRC clean on its own draw of 328 windows and on draws 1 to 4 of `make drc-seeds` | 014, 014 drc-seeds |
+| DRC, LVS | clean | partition clean; top LVS clean, top DRC clean on its own draw of 328 windows and on each of the nine draws of `make drc-seeds` | 014, 014 drc-seeds |
 | IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.64%; top 1.21% (VDD) and 1.22% (VSS) with each M9 strap held at the supply over its whole length. Fed only at bumps on a 43.2 um array: 3.56% and 17.2%, left to the GPU's budget | 014, 014c (`make ir-bumps`) |
 | Power on the workload, TT | (no limit) | partition 55.9 mW; the top's own cells 25.7 mW; the whole design 472.7 mW with eight partitions | 014 |
 | Partition outline | at most 14,460 um2, 62% utilization | 14,238 um2, 62.52% | 014, targets |
@@ -112,7 +112,6 @@ The following items are open or known weak, and are written down.
   M9 to the GPU's budget. A trial grid with 2.0 um M8 and M9 straps at half
   the pitch brought the bump-fed drop to 4.95% and was not adopted (record
   014, section 4).
-- DRC draws 5 to 9 of `make drc-seeds` were not run on the relaid top. Its own draw in run 014 and draws 1 to 4 passed.
 - The core reset case runs on the RTL, where the first synchronizer stage
   never misses the fall of `core_rst_n`; a fall inside its setup window,
   after which the ports fall one edge later, is not simulated.
