@@ -288,8 +288,9 @@ Draw   Jobs  Time      Verdict   Markers in unjudged rules
   finding 45) and the directed case of finding 47 is not in the bench; the
   seed-2 in-window stall check compares 0 with 0; the partition's mutant
   survivors 21, 98 and 106; the other weaknesses that the README lists.
-* The files of the release 1.2 change are back in ``eco/`` (commit
-  4787ffe); they run at commit 9b007ab and were not run here.
+* The files of the release 1.2 change are in ``eco/`` from commit
+  e156a2f, which came after this run; they run at commit 9b007ab and were
+  not run here.
 * CI's command ran on a clean clone of commit d64a05d and passed its 18
   steps in 34 minutes. The later commits change documents, the run table
   and the picture.

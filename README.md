@@ -51,7 +51,7 @@ Release 1.2 (commit 59ebab7) is the last signed-off release; release 1.1 is
 commit 6d8731d and release 1.0 is commit d416e53. Release 1.2 was made as
 an ECO on the routed top of release 1.1 and is rebuilt from its own commit.
 Its patches, netlist patch script, layout stages and sign-off configuration
-are kept in `eco/`, at the paths they had then, and run at commit 9b007ab,
+are kept below `eco/`, at the paths they had then, and run at commit 9b007ab,
 which adds the changed design's four-state checks (`eco/README.rst`). No
 make rule or CI step of this commit reads them.
 
