@@ -485,10 +485,9 @@ AHB access during a core reset             served; a ``SCREEN`` write is in
                                            the walker has passed the flush
                                            (section 6.3)
 core reset during a chunk transfer         the transfer completes if it is at
-                                           the first or second edge after
-                                           ``core_rst_n`` falls; none is made
-                                           from the first edge in reset
-                                           (section 8.1)
+                                           an edge before the first edge in
+                                           reset, and none is made from that
+                                           edge (section 8.1)
 ``STALLS`` read while a copy crosses       the whole earlier copy or the
                                            whole new one
 ``STATUS`` and ``STALLS`` read in turn     each returns the copy in place at
@@ -501,14 +500,15 @@ core reset during a chunk transfer         the transfer completes if it is at
 
 The unit takes one primitive in every cycle while the primitives' boxes
 average under four tiles and the memory writer does not stall. The rate is
-missed on streams with runs of large triangles, whose hits exhaust a
-table's credits for longer than the input FIFO covers. Two draws of the
+missed where a table's credits stay exhausted for longer than the input FIFO
+covers: on runs of large triangles, whose hits reach a table faster than it
+takes them, and on streams whose appends close runs at close to four per
+cycle, whose chunks hold the chunk port at one per cycle. Two draws of the
 testbench's sustained workload, at 3.9475 and 3.8150 tiles per primitive,
-reach 0.9833 and 0.9972 primitives per cycle. A table
-takes one append in every cycle, whether its appends extend runs, close
-them or fill halves. It tests up
-to 128 tiles, writes up to 16 appends and sends one chunk or marker in each
-cycle.
+reach 0.9833, the lowest rate measured, and 0.9972 primitives per cycle. A
+table takes one append in every cycle, whether its appends extend runs,
+close them or fill halves. It tests up to 128 tiles, writes up to 16 appends
+and sends one chunk or marker in each cycle.
 
 Bursts of large boxes are absorbed by the input FIFO, as long as no table
 receives more hits than one for each cycle and its 16 credits (section 11).

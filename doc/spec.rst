@@ -80,14 +80,17 @@ none is cut.
 ---------------
 
 The unit takes one primitive per cycle while the boxes average under four
-tiles and the memory writer does not stall. The rate is missed on streams
-with runs of large triangles, whose hits exhaust a table's credits for 26 to
-46 cycles, longer than the 32-word primitive FIFO covers. Draws of 3.9475
-and 3.8150 tiles per primitive in the sustained workload reach 0.9833 and
-0.9972 primitives per cycle. A table takes one append per cycle whether its
-appends extend runs, close them or fill halves (section 5.3). The testbench
-must measure at least 1.0 primitive per cycle on its sustained workload and
-on streams of closing appends and half fills in one table. The peak in one
+tiles and the memory writer does not stall. The rate is missed where a
+table's credits stay exhausted for longer than the 32-word primitive FIFO
+covers: on runs of large triangles, whose hits reach a table faster than it
+takes them (credits exhausted for 26 to 46 cycles), and on streams whose
+appends close runs at close to four per cycle, whose chunks hold the chunk
+port at one per cycle. Draws of 3.9475 and 3.8150 tiles per primitive in the
+sustained workload reach 0.9833, the lowest rate measured, and 0.9972
+primitives per cycle. A table takes one append per cycle whether its appends
+extend runs, close them or fill halves (section 5.3). The testbench must
+measure at least 1.0 primitive per cycle on its sustained workload and on
+streams of closing appends and half fills in one table. The peak in one
 cycle is ``LANES`` windows (128 tile tests at 8 lanes), 16 appends and one
 chunk or marker.
 
